@@ -1,0 +1,508 @@
+Oise-SGM specification
+======================
+
+Oise-SGM is the semi-global-matching disparity engine of a stereo camera chip.
+It receives one left and one right 48-bit 7x7 census descriptor per core clock
+from the rectification block, in four-row wavefront order, and returns one
+disparity per clock in the same order, a fixed 14 cycles later. At 1.4 GHz
+(714 ps) that is 1.4 Gpixel/s, enough for a 1024x1024 stereo pair at 1,200
+frames/s. The search range is 96 disparities, computed by 16 copies of one tile
+(`sgm_tile`) that own 6 disparities each. The top (`sgm_top`) holds the input
+stage, the band sequencer, the reduction and broadcast network, the winner tree,
+the stream register file of 32 SRAMs, the output stage and the APB registers.
+The engine is built in ASAP7 and closed at the SS corner.
+
+The ports and registers are specified in the Oise-SGM interface description,
+which this document refers to by signal name. The Python reference model in
+model/ implements the function section below, and every result of the engine is
+bit-exact to it.
+
+Function
+--------
+
+Image, costs and paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame has a row width W of 128 to 1,024 pixels and a height H that is a
+multiple of 4. Pixel (x, y) has a left descriptor ``left(x, y)`` and a right
+descriptor ``right(x, y)``. The number of disparities is
+D = 16 x `DISPARITIES_PER_TILE` = 96.
+
+The matching cost of disparity d at pixel (x, y) is the Hamming distance
+
+    C(x, y, d) = popcount(left(x, y) XOR right(x - d, y))     for d <= x
+    C(x, y, d) = 48                                           for d > x
+
+A candidate with d > x lies past the left border. It takes the largest cost that
+a descriptor pair can have (48), takes part in path aggregation and in every
+path minimum like any other candidate, and is never chosen as the winner.
+
+Costs are aggregated along four paths r, each with a predecessor offset
+(dx, dy):
+
+============  ========  =======
+path          dx        dy
+============  ========  =======
+left          -1        0
+up-left       -1        -1
+up            0         -1
+up-right      +1        -1
+============  ========  =======
+
+The predecessor of (x, y) on path r is (x + dx, y + dy). It exists when
+0 <= x + dx < W and y + dy >= 0, where y counts rows from the top of the current
+frame. A path therefore starts at column 0 (left and up-left), at column W - 1
+(up-right) and in the first row of the frame (up-left, up and up-right). The
+first row of a frame never reads a predecessor from the previous frame.
+
+Where the predecessor does not exist, ``L_r(x, y, d) = C(x, y, d)``. Otherwise,
+with ``Lp(d) = L_r(x + dx, y + dy, d)`` and ``m = min over all d of Lp(d)``
+(all 96 disparities, border candidates included):
+
+    M3 = min(Lp(d), Lp(d - 1) + P1, Lp(d + 1) + P1)
+    L_r(x, y, d) = C(x, y, d) + min(M3 - m, P2)
+
+where a term whose disparity lies outside 0 to 95 is left out of M3. This is the
+usual recursion ``C + min(Lp(d), Lp(d+-1) + P1, m + P2) - m``, normalized by the
+predecessor's minimum. Because 0 <= M3 - m and C <= 48, every path cost lies in
+0 to 48 + 63 = 111 and is held in 7 bits without saturation. Intermediate sums
+such as ``Lp(d - 1) + P1`` need 8 bits.
+
+The path sum is ``S(x, y, d) = L_left + L_up-left + L_up + L_up-right``, at most
+444, held in 9 bits.
+
+Winner and threshold
+~~~~~~~~~~~~~~~~~~~~
+
+The winner of pixel (x, y) is the disparity d <= x with the lowest S. Of equal
+sums the lower disparity wins. Because d = 0 is never past the border, every
+pixel has a winner. The engine outputs the winner (``out_disparity``), its sum
+(``out_cost``) and ``out_invalid``, which is 1 when the sum is greater than the
+threshold T (0 to 511). The reset value T = 511 never marks a pixel invalid.
+
+Settings
+~~~~~~~~
+
+=========  =====================  =======  ======================================
+setting    range                  reset    use
+=========  =====================  =======  ======================================
+P1         0 to 62, P1 < P2       10       small-change penalty
+P2         1 to 63                40       large-change penalty
+T          0 to 511               511      invalid threshold on the winning sum
+W          128 to 1,024           1,024    row width in pixels
+=========  =====================  =======  ======================================
+
+One frame is computed with one set of settings. The set is taken from the
+core's copy of the APB registers when the first pixel of the frame (row 0,
+column 0, with ``in_frame_start``) is accepted. Each of the four rows of a band
+(each slot, below) switches to the new frame's set at its own first pixel of the
+frame and keeps the previous frame's set until then, because the last band of a
+frame and the first band of the next one share the stream for up to six pixel
+groups. The set travels with every pixel to the stages that use it (P1 and P2 to
+the tiles, T to the threshold stage, W to the band sequencer), so that a change
+never alters the pipeline's timing.
+
+A settings write that reaches the core in the same clock cycle as a frame start
+is not seen by that frame. The APB side of the transfer is described under
+Clocks and resets.
+
+Stream order
+~~~~~~~~~~~~
+
+Pixels arrive in bands of four rows. The four rows of a band are interleaved
+cycle by cycle, so that the stream forms pixel groups of four cycles in which
+slot s (0 to 3) carries row s of the band. Each row trails the row above it by
+two pixels: in group g the band that started in group g0 carries column
+x = g - g0 - 2s in slot s, for 0 <= x < W. A band therefore spans W + 6 groups,
+and the cycle of pixel (x, s) is 4(g0 + x + 2s) + s.
+
+Bands follow each other with no gap in every slot (g0 of the next band is
+g0 + W), or after any number of idle groups (g0 + W + G). Frames follow each
+other in the same way, and the first band of a frame may start while the last
+band of the previous frame is still entering in slots 1 to 3. Every cycle that
+carries no pixel has ``in_valid`` low.
+
+``in_line_start`` is asserted with column 0 of every row. ``in_frame_start`` is
+asserted with row 0, column 0 of the first band of a frame only, and sets the
+slot phase: its cycle is slot 0. The slot counter then runs freely modulo 4. A
+frame start in another phase is legal only when no pixel of the previous frame
+is still to enter. Markers are read only in cycles with ``in_valid`` high.
+
+After a core reset, pixels are dropped (never output) until the first accepted
+frame start.
+
+Output
+~~~~~~
+
+The result of a pixel leaves on ``out_*`` in the same order, with
+``out_valid``, ``out_frame_start`` and ``out_line_start`` copied from the input.
+In every cycle with ``out_valid`` low, all other ``out_*`` outputs are 0.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency is 14 cycles for every pixel and every setting: the result of the
+pixel sampled on ``in_*`` at rising edge n of ``clk`` is sampled on ``out_*`` at
+rising edge n + 14, driven by the output port register that is loaded at edge
+n + 13. The engine accepts one pixel in every cycle and has no backpressure.
+
+Pipeline
+--------
+
+Cycle k of a pixel is the cycle after edge n + k - 1, so that cycle 0 is the
+cycle in which it is on the input pins and the register of stage k holds it
+during cycle k.
+
+=====  =======  ==========================================================
+cycle  level    register loaded at the end of the previous cycle
+=====  =======  ==========================================================
+1      top      input port registers, slot and column counters
+2      top      broadcast registers (left descriptor and tile control),
+                entry of the right chain into tile 0
+3      tile     tile input registers (tile phase 1)
+4      tile     XOR and partial popcount
+5      tile     matching costs C, border cost applied
+6      tile     path costs L (stage 4 of the loop)
+7      tile     path sums S; tile loop output registers (stage 1)
+8      tile     local winner (tile output); centre registers of the loop
+9      top      winner tree, first 4-way stage
+10     top      winner tree, second 4-way stage
+11     top      threshold and invalid flag
+12     top      output pipeline towards the east edge
+13     top      output pipeline towards the east edge
+14     top      output port registers
+=====  =======  ==========================================================
+
+The tile phase of a pixel is its top cycle minus 2: the tile sees the left
+descriptor on its pins in tile phase 0 and holds the pixel's path costs in its L
+registers in tile phase 4 (cycle 6).
+
+The four-cycle loop
+~~~~~~~~~~~~~~~~~~~
+
+The next pixel of a row arrives four cycles after the previous one, so the left
+path closes its recursion in exactly four cycles. The loop has four register
+stages:
+
+=====  =====  ===================================  =========================================
+stage  level  from, to                             work
+=====  =====  ===================================  =========================================
+1      tile   L register, tile loop output         minimum of the tile's six costs per path
+                register (``min_out``)
+2      top    ``min_out`` pins, centre register    wire to the centre, first flat 4-way
+                                                   minimum (over four tiles)
+3      top    centre register, tile loop input     last flat 4-way minimum, broadcast to 16
+              register (``min_in``)                tiles
+4      tile   tile loop input register, L          ``L = C + min(M3 - m, P2)``, with M3
+              register                             prepared in earlier cycles
+=====  =====  ===================================  =========================================
+
+M3 does not depend on the broadcast and is computed while the minimum travels
+through stages 1 to 3. Each flat 4-way minimum compares all six pairs and selects
+one operand by a one-hot code, because a tree of two-input minimums over 16 tiles
+is about 30 gate levels deep and would not fit stages 2 and 3 with their wires.
+
+The cross-row paths use the same network. Row s of a band (s >= 1) takes its
+up-right, up and up-left predecessors from row s - 1, whose costs were in the L
+registers 5, 9 and 13 cycles earlier. Their minima leave the network 1, 5 and 9
+cycles before they are needed and are delayed in the top, so that every tile
+receives the predecessor minimum of every path in the same tile phase. Row 0
+takes its cross-row predecessors, costs and minima, from the stream register
+file.
+
+Loop budget
+~~~~~~~~~~~
+
+The budget splits the 714 ps period of each stage. Uncertainty (21 ps) and the
+late derate are charged to every stage. The tile's port shares come from the SS
+Liberty of a scan flip-flop (clock to QN 68 ps), a port buffer (25 to 35 ps) and
+the synchronous reset gate, with 5% derate:
+
+=================================  =========  ========================================
+segment                            budget     note
+=================================  =========  ========================================
+tile output (clock pin to pin)     100 ps     stage 1 ends at the tile's pin
+tile input (pin to setup)          85 ps      stage 4 starts at the tile's pin
+stages 2 and 3 in the top          640 ps     both stages, logic and wire, with the
+                                              centre register's own clock to Q and setup
+tile stage 1 (L to min_out)        593 ps     714 - 21 - 100
+tile stage 4 (min_in to L)         608 ps     714 - 21 - 85
+=================================  =========  ========================================
+
+The tile's loop port registers sit within 10 ps of the tile's mean clock
+arrival. The budget is final at RTL freeze, and the routed slack of each segment
+is reported from flat timing of the whole design.
+
+Tile
+----
+
+Each tile owns disparities 6k to 6k + 5, where k = ``tile_index`` is tied at the
+top, so one layout serves all 16 copies. Its ports are listed in the interface
+description. The timing contract of the ports, in tile phases of the pixel p
+whose left descriptor is on ``left`` in phase 0, is:
+
+===================  =============  ===============================================
+port                 tile phase     content
+===================  =============  ===============================================
+``rf_in``            -1             p's cross-row predecessor costs when p is in row 0
+``left``, control    0              p's left descriptor, column, slot, flags, P1, P2
+``right_in``         0              ``right(x - 6k, y)`` of p's row
+``right_out``        0              ``right(x - 6k - 6, y)``, from the 24th stage
+``min_in``           2              each path's predecessor minimum ``m`` of p
+``min_out``          5              each path's minimum over the tile's costs of p
+``win_*``            6              p's local winner
+``rf_out``           5 to 8         p's up-left, up and up-right costs when p is in row 3
+===================  =============  ===============================================
+
+Tile units:
+
+* right-descriptor chain, 24 stages of 48 bits (6 disparities times 4 rows),
+  from ``right_in`` to ``right_out``, so that the stage 4j + 1 holds
+  ``right(x - 6k - j)`` in tile phase 1;
+* six matching costs (XOR and 48-bit popcount, 6-bit result) over two cycles,
+  with the border cost 48 for 6k + j > column;
+* path aggregation of four paths for six disparities, 7-bit costs;
+* cross-row delay lines from the L registers of row s - 1, and the choice of
+  ``rf_in`` for row 0;
+* the exchange of edge predecessor costs with the neighbouring tiles
+  (``west_*``, ``east_*``), flip-flop to flip-flop, one cycle before M3 is
+  formed, since M3 of disparity 6k needs ``Lp(6k - 1)`` of tile k - 1 and M3 of
+  6k + 5 needs ``Lp(6k + 6)`` of tile k + 1;
+* flat 6-way path minima, one per path;
+* the path sums and the local winner: the lowest sum among the tile's
+  disparities that are not past the border, ties to the lower index, with
+  ``win_none`` when all six are past the border.
+
+``west_in`` of tile 0 and ``east_in`` of tile 15 are tied to all ones (127 on
+every path). A cost of 127 plus P1 is larger than any real M3, which never
+exceeds 111, so the missing neighbours of disparities 0 and 95 drop out of M3
+without extra logic.
+
+A path start (``L = C``) is decided in the tile from the column (0 starts the
+left and up-left paths), ``last_column`` (starts up-right) and ``top_edge``
+(row 0 of the first band of a frame, which starts up-left, up and up-right).
+
+Top
+---
+
+Input stage
+~~~~~~~~~~~
+
+The west input ports are registered (cycle 1). The left descriptor and the tile
+control are broadcast through one register stage (cycle 2) to all 16 tiles.
+In the same cycle the right descriptor enters the chain at tile 0.
+
+Band sequencer
+~~~~~~~~~~~~~~
+
+The sequencer keeps the slot phase and, for each slot, the column counter,
+the first-band flag, the pending-frame flag and the slot's copy of the settings.
+A slot's column counter is cleared by ``in_line_start`` and advances with every
+valid pixel of that slot. ``last_column`` is column = W - 1 of the slot's W.
+``top_edge`` is slot 0 in a band whose row 0 carried ``in_frame_start``. It also
+drives the register-file addresses and enables and the minima delay lines.
+
+Reduction and broadcast network
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each of the four paths, the 16 tiles' ``min_out`` values are reduced in two
+flat 4-way stages (stage 2 ends in the centre register, stage 3 in the tiles'
+``min_in`` registers). The left path's result goes straight back to the tiles.
+The up-right, up and up-left results are delayed by 1, 5 and 9 cycles, and for
+a row-0 pixel replaced by the minima read from the register file.
+
+Winner tree
+~~~~~~~~~~~
+
+The 16 local winners are reduced in two flat 4-way stages (cycles 9 and 10) by
+the lowest sum, ties to the lower tile, with tiles that report ``win_none``
+left out. The disparity is 6k plus the tile's index. The threshold stage
+(cycle 11) compares the sum with the pixel's T.
+
+Stream register file
+~~~~~~~~~~~~~~~~~~~~
+
+The register file holds the previous band's last row: for each column, the
+up-left, up and up-right costs of all 96 disparities and the three path minima
+of the row-3 pixel. One word is 16 tiles x 3 paths x 6 disparities x 7 bits
+plus 3 x 7 bits = 2,037 bits.
+
+It is built from 32 single-port SRAMs (`fakeram7_256x256`, 256 words of
+256 bits) behind the wrapper `sgm_sram`. Eight macros side by side form a
+2,048-bit word, and four banks of eight cover 1,024 columns: the bank is column
+bits [9:8] and the address column bits [7:0]. Macro column j (0 to 7) holds
+tiles 2j and 2j + 1 in bits [125:0] and [251:126], and bits [255:252] of macro
+columns 0 to 5 hold the 21 minimum bits, four per macro (three in column 5).
+Within a tile's 126 bits, the order from bit 0 is up-left, up, up-right, each
+as disparities 0 to 5 of 7 bits.
+
+Every pixel group makes at most one read and one write, in fixed and different
+slots, so single-port macros suffice, and at most 16 macros are accessed in one
+group and 8 in one cycle. Row 0 reads two columns ahead (column x + 2 during
+the group of column x) and holds three words, so that the words for columns
+x - 1, x and x + 1 are ready when the pixel of column x arrives. Near the end of
+each band's row 0, the reads of columns W and W + 1 are replaced by columns 0
+and 1 of the next band, which are held, so that a band start needs no look-ahead
+of the input and any number of idle groups may follow. Row 3 writes its column
+x once its minima have left the network, eight or more groups before the next
+band's row 3 overwrites it and after the next band's row 0 has read it. The
+first band of a frame reads nothing.
+
+The SRAMs are clocked 40 to 60 ps before their read and write stage registers,
+from a branch of their own, to meet the macro's 50 ps hold without rows of hold
+buffers. The macro's Liberty is typical only, so its timing carries a 10%
+derate and figures that rest on it are estimates.
+
+Output stage
+~~~~~~~~~~~~
+
+The threshold stage's result travels towards the east edge in two pipeline
+stages and leaves through the output port registers (cycle 14).
+
+Clocks, resets, modes and scan
+------------------------------
+
+=========================  ==========  ===========  ================================
+clock (SDC name)           port        func         shift
+=========================  ==========  ===========  ================================
+``core_clk``               ``clk``     714 ps       10 ns
+``apb_clk``                ``apb_clk`` 10 ns        10 ns
+=========================  ==========  ===========  ================================
+
+``apb_clk`` is asynchronous to ``core_clk``. Uncertainty is 21 ps for setup and
+8 ps for hold in both modes, and OCV is 5% (10% on the SRAMs). Setup is signed
+off at SS with maximum RC and hold at SS and FF.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``apb_rst_n`` (APB) are active low and asynchronous at the
+pin. Each passes a two-flip-flop synchronizer (`sgm_sync`) into its domain and
+is then used synchronously by every flip-flop, pipelined through one register
+for each tile and for the top's core logic. The minimum lengths are:
+
+=============  ==================================================  ===============
+reset          minimum low time                                    clears
+=============  ==================================================  ===============
+``rst_n``      16 ``clk`` cycles and 8 ``apb_clk`` cycles          core pipeline,
+                                                                   sequencer,
+                                                                   settings copies
+``apb_rst_n``  8 ``apb_clk`` cycles and 16 ``clk`` cycles          APB registers,
+                                                                   transfer state
+=============  ==================================================  ===============
+
+A core reset alone clears the pipeline, so ``out_valid`` is low from the fifth
+rising edge of ``clk`` after ``rst_n`` falls until results of the first frame
+after the reset leave. Results that leave before that edge are correct.
+The core's settings return to their reset values, and the APB side sends its
+current registers again once it sees the core out of reset. A frame that starts
+before that transfer has completed uses the values the core then holds. APB
+transfers continue through a core reset, and STATUS reports it.
+
+An APB reset alone returns the APB registers to their reset values and sends
+them to the core after the reset ends, so frames that start after that transfer
+use the reset values. Pixel processing continues undisturbed.
+
+No port accepts a transfer while the logic behind it is in reset: the core
+drops pixels while in reset and until the next frame start, and ``apb_pready``
+stays low while the APB logic is in reset. The first edge at which a port
+accepts is the third rising edge of its clock after its reset pin rises.
+
+Settings transfer
+~~~~~~~~~~~~~~~~~
+
+The APB registers are copied into the core by a four-phase handshake
+(``req`` from the APB domain, ``ack`` from the core, each through `sgm_sync`).
+The APB side raises ``req`` after an accepted write, or when the core has been
+reset, and holds the registers stable while ``req`` or the synchronized ``ack``
+is high. The core captures the whole set when it sees ``req`` while ``ack`` is
+low. A settings write that arrives during a transfer waits with ``apb_pready``
+low until it has completed. If the core is reset during a transfer, ``req``
+falls and the transfer is made again after the core reset.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 by case
+analysis and both clocks run at 100 MHz. Every flip-flop uses a synchronous
+reset and lies on a scan chain. The top has 17 chains (``scan_in[16:0]``,
+``scan_out[16:0]``): chain i (0 to 15) passes a share of the top's core
+flip-flops and then tile i, and chain 16 holds the APB domain. No chain mixes
+clock domains or ends on a synchronizer's first stage. The tile has one chain
+(``scan_in``, ``scan_out``). The RTL declares the scan ports with outputs tied
+low, and the chains are stitched after placement.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load less often than every cycle are clock-gated by
+`sgm_clock_gate` (an ``ICGx1`` with its test enable on ``scan_en``): the tile's
+``rf_out`` register, the register file's read and write stages, the settings
+copies and the APB registers. A gate's enable includes the synchronous reset, so
+that a reset always reaches the gated registers.
+
+Floorplan
+---------
+
+::
+
+                 north: APB pins (centre), routed over the SRAMs
+   +--------------------------------------------------------------------+
+   |  SRAM row N: 16 macros, 4 over each tile pair (banks 0 to 3)       |
+   |  read and write stage N                                            |
+   W  T0   T1   T2   T3   T4   T5   T6   T7      tiles R0, chain east   E
+   |  centre: loop reduction and broadcast, winner tree, sequencer, APB |
+   |  T15  T14  T13  T12  T11  T10  T9   T8     tiles R180, chain west  |
+   |  read and write stage S                                            |
+   |  SRAM row S: 16 macros                                             |
+   +--------------------------------------------------------------------+
+     west: descriptor inputs       south: clk, rst_n, scan       east: outputs
+
+The tiles form a 2 by 8 array in disparity order along a serpentine, so that
+the right chain and every neighbour link join abutting tiles, and tile 7 meets
+tile 8 across the centre at the east end. North-row tiles are placed R0 and
+south-row tiles R180, so that every tile's inner (south) edge, which carries
+the loop ports, faces the centre strip, and its outer edge faces its SRAM row.
+
+With a tile in R0, its pins are:
+
+=======  ======  =================================================================
+edge     layer   pins
+=======  ======  =================================================================
+north    M5      ``rf_in``, ``rf_out``
+south    M4      ``min_in``, ``min_out``, ``win_*``, ``left``, control,
+                 ``tile_index``, ``clk``, ``rst_n``, ``scan_*``
+west     M4      ``right_in``, ``west_in``, ``west_out``
+east     M4      ``right_out``, ``east_in``, ``east_out``
+=======  ======  =================================================================
+
+The right chain and the neighbour links run flip-flop to flip-flop across a
+plain channel. The tile's SDC gives its west and east inputs a minimum input
+delay of -60 ps, so that the tile pads them itself, and the top's clock tree
+feeds each tile row from one spine and keeps abutting tiles' clock pins within
+40 ps.
+
+First sizes, to be set from the first synthesis: the tile is about 63 um
+square at 62% utilization (about 2,400 um2 of cells), plain channels between
+tiles are at most 10 um, and the tile pitch is about 71 um. The macro is
+33.25 um by 84 um with its pins on one 84 um edge. Four macros over each tile
+pair stand with their pin edges facing in pairs across an 8 um pin channel, so
+a group is 4 x 33.25 + 2 x 8 = 149 um and an SRAM row about 600 um. The read
+and write stages are about 12 um high and the centre strip about 30 um. The
+die comes to about 640 um by 356 um (2 x 84 + 2 x 12 + 2 x 63 + 30 = 348 um of
+rows), 1.8 to 1. Top-level signals cross tiles on M6 and M7 and cross SRAMs on
+M5 to M7, since the macro blocks M1 to M4. The register-file bus stays inside
+each tile pair's column and does not cross the centre strip, which keeps the
+centre's tracks for the loop.
+
+Power
+-----
+
+The tile's grid has M1 rails, M2 followpins, M3 and M5 straps and its supply
+pins on M5. The top's grid has M5 and M6 over the SRAMs and to the tiles' M5
+pins, M7 straps and an M8/M9 mesh that carries the power. The static drop limit
+of 3% per rail is shared as 0.5% in the tile and 2.5% in the top. The top's
+analysis feeds each rail through bump pads of about 16 um on the M9 straps, 50
+um apart for each rail, which stand for the camera chip's micro-bump array over
+the block. Every SRAM is charged 3 mW, the accessed figure, which bounds the 16
+accessed and 16 idle macros of any group.
