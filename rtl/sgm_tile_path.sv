@@ -136,23 +136,24 @@ module sgm_tile_path
   end
 
   // path costs, loop stage 4
-  // M3 - m < P2 is taken from one signed difference, and both sums are
-  // formed beside it, so only a select follows the carry network.
+  // M3 - m < P2 is the sign of one 8-bit difference, since M3 - m lies in
+  // 0 to 111 and P2 in 1 to 63. Both sums are formed beside it, so only a
+  // select follows the carry network.
   logic [COUNT-1:0][PATH_COST_BITS-1:0] next_costs;
 
   for (genvar j = 0; j < COUNT; j++) begin : g_cost
-    logic [PATH_COST_BITS+1:0] margin;
+    logic [PATH_COST_BITS:0] margin;
     logic [PATH_COST_BITS-1:0] raised;
     logic [PATH_COST_BITS-1:0] capped;
 
-    assign margin = (PATH_COST_BITS+2)'(smooth_q[j]) - (PATH_COST_BITS+2)'(previous_minimum) - (PATH_COST_BITS+2)'(p2);
+    assign margin = (PATH_COST_BITS+1)'(smooth_q[j]) - (PATH_COST_BITS+1)'(previous_minimum) - (PATH_COST_BITS+1)'(p2);
     assign raised = PATH_COST_BITS'(costs[j]) + smooth_q[j] - previous_minimum;
     assign capped = PATH_COST_BITS'(costs[j]) + PATH_COST_BITS'(p2);
 
     always_comb begin
       if (start) begin
         next_costs[j] = PATH_COST_BITS'(costs[j]);
-      end else if (margin[PATH_COST_BITS+1]) begin
+      end else if (margin[PATH_COST_BITS]) begin
         next_costs[j] = raised;
       end else begin
         next_costs[j] = capped;
