@@ -4,17 +4,16 @@ from typing import NamedTuple
 
 import numpy as np
 
-from .sgm_model import DESCRIPTOR_BITS, DISPARITIES, ROWS_PER_BAND, compute_frame
+from .sgm_model import (DESCRIPTOR_BITS, DISPARITIES, DISPARITIES_PER_TILE, ROWS_PER_BAND, TILES,
+                        compute_frame)
 
 SLOTS = ROWS_PER_BAND
-LATENCY = 14
 SETTINGS_LEAD_CYCLES = 400
 RESET_SETTINGS = {"p1": 10, "p2": 40, "threshold": 511, "width": 1024}
 
 PENALTY = 0x004
 THRESHOLD = 0x008
 WIDTH = 0x00C
-STATUS = 0x010
 
 SCENE_REGION_COLUMNS = 16
 SCENE_REGION_ROWS = 8
@@ -29,16 +28,23 @@ def scene(width, height, seed):
     """Left, right and true disparity of a scene of rectangular regions.
 
     Within a region of true disparity d, left(x, y) is right(x - d, y) with up to
-    SCENE_FLIPS random bits flipped.  A region's disparity never exceeds its first
-    column, so every pixel has its match inside the row.
+    SCENE_FLIPS random bits flipped. A region never takes a disparity above its
+    first column. Regions that can take any disparity visit the tiles in shuffled
+    rounds, so that wide frames reach every tile.
     """
     rng = np.random.default_rng(seed)
     right = random_descriptors(rng, (height, width))
 
     truth = np.zeros((height, width), dtype=np.int16)
+    tiles = []
     for y0 in range(0, height, SCENE_REGION_ROWS):
         for x0 in range(0, width, SCENE_REGION_COLUMNS):
-            disparity = rng.integers(0, min(DISPARITIES - 1, x0) + 1)
+            if x0 < DISPARITIES - 1:
+                disparity = rng.integers(0, x0 + 1)
+            else:
+                if not tiles:
+                    tiles = list(rng.permutation(TILES))
+                disparity = DISPARITIES_PER_TILE * tiles.pop() + rng.integers(0, DISPARITIES_PER_TILE)
             truth[y0:y0 + SCENE_REGION_ROWS, x0:x0 + SCENE_REGION_COLUMNS] = disparity
 
     rows = np.arange(height)[:, None]
