@@ -8,8 +8,8 @@ module sgm_tile_path
   input  logic                                      reset,
   input  logic                                      row_zero,
   input  logic [COUNT-1:0][PATH_COST_BITS-1:0]      stored,
-  input  logic [PATH_COST_BITS-1:0]                 lower,
-  input  logic [PATH_COST_BITS-1:0]                 upper,
+  input  logic [PATH_COST_BITS-1:0]                 west_predecessor,
+  input  logic [PATH_COST_BITS-1:0]                 east_predecessor,
   input  logic [PENALTY_BITS-1:0]                   p1,
   input  logic [PENALTY_BITS-1:0]                   p1_late,
   input  logic [COUNT-1:0][COST_BITS-1:0]           costs,
@@ -28,6 +28,7 @@ module sgm_tile_path
     input logic [PENALTY_BITS-1:0] penalty
   );
     logic [PATH_COST_BITS:0] step;
+
     step = (PATH_COST_BITS+1)'(neighbour) + (PATH_COST_BITS+1)'(penalty);
     if (step < (PATH_COST_BITS+1)'(centre)) begin
       return step[PATH_COST_BITS-1:0];
@@ -123,8 +124,8 @@ module sgm_tile_path
 
   always_comb begin
     smooth = inner_q;
-    smooth[0] = stepped_minimum(inner_q[0], lower, p1_late);
-    smooth[COUNT-1] = stepped_minimum(inner_q[COUNT-1], upper, p1_late);
+    smooth[0] = stepped_minimum(inner_q[0], west_predecessor, p1_late);
+    smooth[COUNT-1] = stepped_minimum(inner_q[COUNT-1], east_predecessor, p1_late);
   end
 
   always_ff @(posedge clk) begin
