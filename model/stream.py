@@ -4,12 +4,12 @@ from typing import NamedTuple
 
 import numpy as np
 
-from .sgm_model import (DESCRIPTOR_BITS, DISPARITIES, DISPARITIES_PER_TILE, ROWS_PER_BAND, TILES,
-                        compute_frame)
+from .sgm_model import (DESCRIPTOR_BITS, DISPARITIES, DISPARITIES_PER_TILE, P1_RESET, P2_RESET,
+                        ROWS_PER_BAND, THRESHOLD_RESET, TILES, WIDTH_RESET, compute_frame)
 
 SLOTS = ROWS_PER_BAND
 SETTINGS_LEAD_CYCLES = 400
-RESET_SETTINGS = {"p1": 10, "p2": 40, "threshold": 511, "width": 1024}
+RESET_SETTINGS = {"p1": P1_RESET, "p2": P2_RESET, "threshold": THRESHOLD_RESET, "width": WIDTH_RESET}
 
 PENALTY = 0x004
 THRESHOLD = 0x008
