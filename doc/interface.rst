@@ -130,7 +130,7 @@ port               dir    width  edge   description
 ``tile_index``     in     4      south  strap, tile number k
 ``left``           in     48     south  left descriptor (phase 0)
 ``column``         in     10     south  column x of the pixel (phase 0)
-``slot``           in     2      south  row of the pixel within its band (phase 0)
+``slot``           in     2      south  slot phase (phase 0), see below       
 ``last_column``    in     1      south  x = W - 1 (phase 0)
 ``top_edge``       in     1      south  row 0 of a frame's first band (phase 0)
 ``p1``             in     6      south  P1 of the pixel (phase 0)
@@ -156,3 +156,8 @@ The 28-bit path vectors hold left in bits [6:0], up-left in [13:7], up in
 bits from the low end. ``rf_in`` of a row-0 pixel at column x carries up-left
 from the stored column x - 1, up from column x and up-right from column x + 1;
 a part whose column lies outside the row is a path start and is not read.
+
+``slot`` advances by one modulo 4 in every cycle, with or without a pixel, and
+restarts at 0 with a frame start, so it gives the row within the band of any
+pixel that is present. The tile relies on this to select ``rf_in`` and to load
+its ``rf_in`` register one cycle ahead.

@@ -248,6 +248,10 @@ port                 tile phase     content
 ``left``, control    0              p's left descriptor, column, slot, flags, P1, P2
 ``right_in``         0              ``right(x - 6k, y)`` of p's row
 ``right_out``        0              ``right(x - 6k - 6, y)``, from the 24th stage
+``west_out``         1              p's ``Lp(6k)`` of each path
+``east_out``         1              p's ``Lp(6k + 5)`` of each path
+``west_in``          1              p's ``Lp(6k - 1)`` of each path, from tile k - 1
+``east_in``          1              p's ``Lp(6k + 6)`` of each path, from tile k + 1
 ``min_in``           2              each path's predecessor minimum ``m`` of p
 ``min_out``          5              each path's minimum over the tile's costs of p
 ``win_*``            6              p's local winner

@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row is a fault that was shown with a failing
+case, the fix that the plan and the specification took, and the test or run
+that covers it. A second reading of the plan added row R7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Row 0 read its predecessors one column ahead. For W = 128, band 1,
+       column 5, the stored minima reached the tile's input register in the
+       cycle that stage 4 needed them, so a read in any slot but the first came
+       1 to 3 cycles late. One idle group between bands made the first two
+       words late in every band.
+     - medium
+     - Row 0 reads two columns ahead and holds three words. The first two words
+       of the next band are read at the end of each band's row 0 and held, so a
+       band start needs no look-ahead of the input.
+     - Testbench runs ``workload``, ``idle`` (1 and 5 idle groups) and
+       ``wide`` (W = 1,024) against the model.
+   * - R2
+     - With frames back to back and every setting changed at the frame start,
+       about 12 pixels of the old frame still entered in slots 1 to 3 and
+       about 12 more were in flight before the threshold stage, so about 24
+       pixels used the wrong settings, and row 3's column counter was wrong
+       after W changed.
+     - medium
+     - Settings are copied per slot at that slot's first pixel of a frame, and
+       P1, P2 and T travel with the pixel to the stage that uses them.
+     - Testbench run ``frames`` (every setting changed between frames, W 256
+       to 128), each frame against the model with its own settings.
+   * - R3
+     - The tile's loop port shares (70 ps out, 50 ps in) were below the cells'
+       own delays at SS (97 ps out and 82 ps in, derated). A tree of two-input
+       minimums over 16 tiles is about 30 gate levels against about 20 that
+       fit stages 2 and 3.
+     - high
+     - Shares of 100 ps out and 85 ps in, loop port registers within 10 ps of
+       the tile's mean clock, the 16-way minimum as two flat 4-way stages and
+       the tile's 6-way minimum flat.
+     - Placed timing at SS of both levels at the trial netlist; loop budget and
+       routed slack per segment from flat timing at RTL freeze.
+   * - R4
+     - Single feed points at a 50 um bump pitch read about 3% of static drop at
+       the top, over its 2.5% share, at about 1.75 W/mm2 over the die and
+       4 W/mm2 over the tile rows.
+     - medium
+     - Each rail is fed through 16 um bump pads on the M9 straps, 50 um apart,
+       with a dense M8/M9 mesh. The split stays 0.5% tile and 2.5% top.
+     - Static IR analysis of both levels at the first full pass, with the
+       sources in the top's sign-off configuration, and the sum of both drops
+       against 3%.
+   * - R5
+     - The right chain and neighbour ports (104 inputs at each of 14 tile
+       boundaries) arrive 77 ps after the launch clock at FF. With 120 ps
+       between tile clocks, hold fails by 56 ps, and by 116 ps with the port
+       register window, and a plain channel has no room to pad them.
+     - medium
+     - The tile's SDC sets a minimum input delay of -60 ps on its west and
+       east inputs so that the tile pads them, and the top's clock tree feeds
+       each tile row from one spine with abutting tiles' clock pins within
+       40 ps.
+     - Flat hold at FF and SS across all 14 boundaries, with the clock
+       difference at each boundary reported.
+   * - R6
+     - Four SRAMs in 133 um with facing pin edges left 4.5 um channels for
+       about 1,044 pins and about 290 vertical tracks, and the macro's 50 ps
+       hold against 33 ps clock to output at FF needed about five buffers on
+       each of 8,512 inputs.
+     - medium
+     - 8 um pin channels (a group of about 149 um), escape on M5 to M7 over the
+       macros with power straps spaced for it, and the SRAMs clocked 40 to
+       60 ps before their read and write stage registers from a branch of
+       their own.
+     - Global-route congestion map of the SRAM rows at the first placement of
+       the top; hold at FF on SRAM pins and the count of hold buffers in the
+       run record.
+   * - R7
+     - The first pixels of slots 0 to 3 enter at cycles 0, 9, 18 and 27 of a
+       frame. A settings transfer that reached the core at cycle 12 gave slots
+       0 and 1 the old value and slots 2 and 3 the new one for a whole frame,
+       and with a new W, slots 2 and 3 wrapped at the wrong column. Ordinary
+       tests that write between frames or in mid-frame miss the 27-cycle
+       window.
+     - medium
+     - The frame's set is sampled once, when row 0's first pixel of the frame
+       enters. Slots 1 to 3 load that frame copy at their own first pixels and
+       keep the previous frame's set until then.
+     - Testbench run ``race``: the settings write swept over 40 consecutive
+       cycles across the window, every frame matching exactly the old or the
+       new settings.
