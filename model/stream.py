@@ -8,7 +8,7 @@ from .sgm_model import (DESCRIPTOR_BITS, DISPARITIES, DISPARITIES_PER_TILE, P1_R
                         ROWS_PER_BAND, THRESHOLD_RESET, TILES, WIDTH_RESET, compute_frame)
 
 SLOTS = ROWS_PER_BAND
-SETTINGS_LEAD_CYCLES = 400
+SETTINGS_MARGIN_CYCLES = 400
 RESET_SETTINGS = {"p1": P1_RESET, "p2": P2_RESET, "threshold": THRESHOLD_RESET, "width": WIDTH_RESET}
 
 PENALTY = 0x004
@@ -228,13 +228,13 @@ def register_values(settings):
     }
 
 
-def schedule_settings(frames, frame_starts, first_cycle=0, lead_cycles=SETTINGS_LEAD_CYCLES):
+def schedule_settings(frames, frame_starts, first_cycle=0, margin_cycles=SETTINGS_MARGIN_CYCLES):
     """APB writes that give every frame its own settings.
 
     A batch is written only for a frame whose registers differ from those of the
     frame before it (the reset values for the first frame). It may start one cycle
     after the previous frame's start, or at first_cycle for the first frame, and
-    must start at least lead_cycles before the frame's own start.
+    must start at least margin_cycles before the frame's own start.
     """
     accesses = []
     previous = register_values(RESET_SETTINGS)
@@ -246,17 +246,17 @@ def schedule_settings(frames, frame_starts, first_cycle=0, lead_cycles=SETTINGS_
             continue
 
         earliest = first_cycle if index == 0 else frame_starts[index - 1] + 1
-        if frame_starts[index] - earliest < lead_cycles:
+        if frame_starts[index] - earliest < margin_cycles:
             raise ValueError(f"frame {index} starts at cycle {frame_starts[index]}, less than "
-                             f"{lead_cycles} cycles after cycle {earliest}, too soon for its settings")
+                             f"{margin_cycles} cycles after cycle {earliest}, too soon for its settings")
         for position, (address, data) in enumerate(changes):
             accesses.append(ApbAccess(earliest, True, address, data, wait_busy=position == 0))
     return accesses
 
 
-def settings_offset_groups(lead_cycles=SETTINGS_LEAD_CYCLES):
+def settings_offset_groups(margin_cycles=SETTINGS_MARGIN_CYCLES):
     """Idle groups before the first frame that leave room for its settings writes."""
-    return -(-lead_cycles // SLOTS)
+    return -(-margin_cycles // SLOTS)
 
 
 def stim_word(valid, frame_start, line_start, left, right):

@@ -306,4 +306,4 @@ def test_settings_schedule():
     short = [stream.Frame(128, 1, seed=1), stream.Frame(128, 1, threshold=5, seed=2)]
     assert stream.schedule_settings(short, [400, 912])
     with pytest.raises(ValueError):
-        stream.schedule_settings(short, [1000, 1512], lead_cycles=600)
+        stream.schedule_settings(short, [1000, 1512], margin_cycles=600)
