@@ -1,0 +1,106 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/common/platform.mk
+
+BUILD := build
+PYTHON ?= python3
+LEVELS :=
+
+# A stage runs again when the content of its inputs changes. Each stage keeps
+# a stamp with the hashes of its inputs and settings, and the stamp file is
+# rewritten only when that text changes, because build/ outlives checkouts
+# and file dates say nothing there.
+# $(call stamp,FILES,WORDS)
+stamp = mkdir -p $(@D) && { printf '%s\n' $(2) '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new \
+	&& { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+LAYOUT_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(SS_LIBS) $(FF_LIBS) $(PNR_DONT_USE) $(PNR_THREADS)
+
+layout_env = LEVEL=$(1) RESULT_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc \
+	NETLIST=$(BUILD)/$(1)/synth/synth.v HOOK_DIR=$(HOOK_DIR) DONT_USE="$(PNR_DONT_USE)" \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_SS_LIBS="$(MACRO_SS_LIBS_$(1))" MACRO_FF_LIBS="$(MACRO_FF_LIBS_$(1))"
+
+# $(call picture,DEF,PNG)
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+	openroad -threads $(PNR_THREADS) -no_splash -exit flow/common/picture.tcl > $(basename $(2)).picture.log 2>&1
+
+# synthesis of a level from RTL_<level>, with BLACKBOXES_<level>,
+# MACRO_LIBS_<level> (slow views, read last) and MACRO_LEFS_<level>
+define synth_rules
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	@$$(call stamp,$$(RTL_$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT) scripts/vt_share.py $$(MACRO_LIBS_$(1)),$$(SS_LIBS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(SYNTH_THREADS))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
+	@echo "== $(1): synthesis"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL="$$(RTL_$(1))" SYNTH_LIBS="$$(SS_LIBS)" \
+	SYNTH_MACRO_LIBS="$$(MACRO_LIBS_$(1))" SYNTH_MACRO_LEFS="$$(MACRO_LEFS_$(1))" \
+	SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_THREADS=$$(SYNTH_THREADS) SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	$$(run_synth) 2>&1 | tee $$(@D)/synth.log
+	$$(PYTHON) scripts/vt_share.py $$@ --report $$(@D)/vt_share.rpt
+
+$(TAG_$(1))-synth: $(BUILD)/$(1)/synth/synth.v
+.PHONY: $(TAG_$(1))-synth
+endef
+
+# one layout stage: $(call layout_stage,LEVEL,STAGE,FILE IT READS,FURTHER INPUTS)
+# The script flow/LEVEL/STAGE.tcl writes build/LEVEL/STAGE/STAGE.odb, and a
+# picture is drawn from the DEF where it writes one.
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE | $(3)
+	@$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/config.tcl $$(FLOW_COMMON) constraints/$(1).sdc $$(wildcard $$(HOOK_DIR)/*.tcl) $(3) $(4),$$(LAYOUT_SETTINGS) $$(MACRO_LEFS_$(1)) $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)))
+
+$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+	@echo "== $(1): $(2)"
+	@rm -f $$(@D)/$(2).def
+	@$$(call layout_env,$(1)) $$(call run_pnr,flow/$(1)/$(2).tcl) 2>&1 | tee $$(@D)/$(2).log
+	@if [ -f $$(@D)/$(2).def ]; then $$(call picture,$$(@D)/$(2).def,$$(@D)/$(2).png); fi
+
+$(TAG_$(1))-$(2): $(BUILD)/$(1)/$(2)/$(2).odb
+.PHONY: $(TAG_$(1))-$(2)
+endef
+
+# sgm_tile
+LEVELS += sgm_tile
+TAG_sgm_tile := tile
+RTL_sgm_tile := rtl/sgm_pkg.sv rtl/sgm_clock_gate.sv $(sort $(wildcard rtl/sgm_tile_*.sv)) rtl/sgm_tile.sv
+TILE_VIEWS := $(addprefix $(BUILD)/sgm_tile/views/sgm_tile,.lef _ss.lib _ff.lib)
+
+$(eval $(call synth_rules,sgm_tile))
+$(eval $(call layout_stage,sgm_tile,setup,$(BUILD)/sgm_tile/synth/synth.v))
+$(eval $(call layout_stage,sgm_tile,floorplan,$(BUILD)/sgm_tile/setup/setup.odb))
+$(eval $(call layout_stage,sgm_tile,place,$(BUILD)/sgm_tile/floorplan/floorplan.odb))
+$(eval $(call layout_stage,sgm_tile,cts,$(BUILD)/sgm_tile/place/place.odb))
+$(eval $(call layout_stage,sgm_tile,route,$(BUILD)/sgm_tile/cts/cts.odb))
+$(eval $(call layout_stage,sgm_tile,final,$(BUILD)/sgm_tile/route/route.odb))
+
+# Each timing view is written in a session of its own, since a view written
+# with both corners loaded takes the slow clock-to-output at the fast corner.
+$(BUILD)/sgm_tile/views/inputs.sha: FORCE | $(BUILD)/sgm_tile/final/final.odb
+	@$(call stamp,flow/sgm_tile/views.tcl flow/sgm_tile/config.tcl $(FLOW_COMMON) constraints/sgm_tile.sdc $(BUILD)/sgm_tile/final/final.odb,$(LAYOUT_SETTINGS))
+
+$(TILE_VIEWS) &: $(BUILD)/sgm_tile/views/inputs.sha
+	@echo "== sgm_tile: views"
+	for corner in slow fast; do \
+	  $(call layout_env,sgm_tile) VIEW_CORNER=$$corner $(call run_pnr,flow/sgm_tile/views.tcl) 2>&1 \
+	    | tee $(@D)/views_$$corner.log || exit 1; \
+	done
+
+tile-views: $(TILE_VIEWS)
+tile: tile-views tile-final
+clean-tile:
+	rm -rf $(BUILD)/sgm_tile
+.PHONY: tile-views tile clean-tile
+
+-include $(sort $(wildcard flow/*/rules.mk))
+
+all: $(foreach level,$(LEVELS),$(TAG_$(level)))
+
+FORCE:
+.PHONY: all FORCE

@@ -1,0 +1,72 @@
+# units: ps, fF
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "sgm_tile.sdc: unknown mode $mode"
+}
+
+# core clock
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 714
+}
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan shift
+# In func the enable stays free, so that the flow times and repairs the scan
+# paths as well; sign-off holds it at 0 there.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# port electrical
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# port budgets from the loop budget
+# Outputs leave 100 ps from the clock pin to the tile's pin, and inputs get
+# 85 ps from the pin to the capturing register's setup.
+set input_budget [expr {$period - 21 - 85}]
+set output_budget [expr {$period - 21 - 100}]
+
+set inputs [get_ports {rst_n scan_in left[*] column[*] slot[*] last_column top_edge p1[*] p2[*] min_in[*] rf_in[*] right_in[*] west_in[*] east_in[*]}]
+set_input_delay {*}$outside -max $input_budget $inputs
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in left[*] column[*] slot[*] last_column top_edge p1[*] p2[*] min_in[*] rf_in[*]}]
+
+# right chain and neighbour links
+# The links cross a plain channel from the neighbouring tile's register, whose
+# clock may be up to 60 ps later than this tile's, so the tile pads these
+# inputs for hold itself.
+set_input_delay {*}$outside -min -60 [get_ports {right_in[*] west_in[*] east_in[*]}]
+
+# scan enable
+# It reaches every flop of the tile, so it gets half the period inside the
+# tile. It switches only between shift and capture.
+set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# tile number strap
+# tile_index is tied to a constant at the top, a different one for each copy,
+# and settles before the clock starts, so it has no port budget and no hold
+# check. The bound of two periods only keeps its paths finite.
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports {tile_index[*]}]
+set_false_path -hold -from [get_ports {tile_index[*]}]
+
+# outputs
+set_output_delay {*}$outside -max $output_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

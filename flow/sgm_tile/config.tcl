@@ -1,0 +1,59 @@
+# sgm_tile layout settings
+
+# floorplan
+# The core is square and sized from the synthesized cell area. Its width is a
+# multiple of both the site (0.054 um) and the M5 pitch (0.048 um), and its
+# height an even number of rows, so that the tile looks the same to the top's
+# grid in R0 and R180.
+set core_utilization 0.62
+set core_width_step 0.432
+set core_height_step 0.54
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# routing
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# pins
+# Each edge lists its ports in order, west to east or south to north. East
+# and west share one sequence of offsets, since east_out of tile k faces
+# west_in of tile k + 1, right_out faces right_in and west_out faces east_in
+# of tile k - 1.
+set pin_edges {
+    south {M4 {left column slot last_column top_edge p1 p2 tile_index
+               rst_n scan_en clk scan_in scan_out
+               min_in min_out win_sum win_index win_none}}
+    north {M5 {rf_in rf_out}}
+    west  {M4 {right_in west_in west_out}}
+    east  {M4 {right_out east_out east_in}}
+}
+set pin_interleave {north}
+set pin_corner_keepout 2.0
+set pin_length 0.096
+
+# power grid
+set supply_pin_layer M5
+set rail_width 0.018
+set rail_pitch 0.54
+# Strap offsets put each strap's centre on a routing track of its layer
+# (M3 0.036 um from 0.009, M5 0.048 um from 0.012, the core starting at
+# 1.08 um), so that no track is lost beside a strap.
+set m3_strap {width 0.018 spacing 0.054 pitch 5.4 offset 2.7}
+set m5_strap {width 0.12 spacing 0.072 pitch 5.376 offset 0.312}
+
+# placement
+set density_margin 0.08
+set max_density 0.85
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set port_register_window 10
+
+# repair
+set hold_margin 5
+set setup_margin 0
