@@ -1,0 +1,139 @@
+module sgm_top_register_column
+  import sgm_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    reset,
+  input  logic                                    scan_en,
+  input  logic                                    read,
+  input  logic [COLUMN_BITS-1:0]                  read_column,
+  input  logic                                    write,
+  input  logic [COLUMN_BITS-1:0]                  write_column,
+  input  logic [1:0][RF_TILE_BITS-1:0]            store_costs,
+  input  logic [SRAM_BITS-2*RF_TILE_BITS-1:0]     store_minimum,
+  output logic [1:0][RF_TILE_BITS-1:0]            rf_in,
+  output logic [SRAM_BITS-2*RF_TILE_BITS-1:0]     read_minimum
+);
+
+  localparam int ADDRESS_BITS = $clog2(SRAM_WORDS);
+  localparam int PART_BITS = DISPARITIES_PER_TILE * PATH_COST_BITS;
+  localparam int SPARE_BITS = SRAM_BITS - 2 * RF_TILE_BITS;
+
+  // macro control
+  logic [ADDRESS_BITS-1:0] address;
+  logic [RF_BANKS-1:0] enable;
+  logic write_enable;
+  logic [COLUMN_BITS-1:0] access_column;
+
+  assign access_column = read ? read_column : write_column;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      address <= '0;
+      enable <= '0;
+      write_enable <= 1'b0;
+    end else begin
+      address <= access_column[ADDRESS_BITS-1:0];
+      enable <= (read | write) ? (RF_BANKS'(1) << access_column[COLUMN_BITS-1:ADDRESS_BITS]) : '0;
+      write_enable <= write & ~read;
+    end
+  end
+
+  // macros
+  logic [SRAM_BITS-1:0] write_data;
+  logic [RF_BANKS-1:0][SRAM_BITS-1:0] read_data;
+
+  for (genvar b = 0; b < RF_BANKS; b++) begin : g_bank
+    sgm_sram u_sram (
+      .clk       (clk),
+      .enable    (enable[b]),
+      .write     (write_enable),
+      .address   (address),
+      .write_data(write_data),
+      .read_data (read_data[b])
+    );
+  end
+
+  // write stage
+  logic write_clk;
+
+  sgm_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write | reset),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (reset) begin
+      write_data <= '0;
+    end else begin
+      write_data <= {store_minimum, store_costs};
+    end
+  end
+
+  // bank of the read, for the cycle after it
+  logic [RF_BANKS-1:0] read_select;
+  logic [SRAM_BITS-1:0] word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_select <= '0;
+    end else begin
+      read_select <= enable & {RF_BANKS{~write_enable}};
+    end
+  end
+
+  // Macros that were not read drive unknown data, so the select masks
+  // every bank before the OR.
+  always_comb begin
+    word = '0;
+    for (int b = 0; b < RF_BANKS; b++) begin
+      word = word | (read_data[b] & {SRAM_BITS{read_select[b]}});
+    end
+  end
+
+  assign read_minimum = word[SRAM_BITS-1-:SPARE_BITS];
+
+  // read stage
+  // Word c arrives during the group of column c - 2 and serves three row-0
+  // pixels: up-right at column c - 1, up at c and up-left at c + 1.
+  logic read_clk;
+  logic [1:0][PART_BITS-1:0] up_right;
+  logic [1:0][PART_BITS-1:0] up;
+  logic [1:0][PART_BITS-1:0] up_left;
+  logic [1:0][PART_BITS-1:0] held_up;
+  logic [1:0][PART_BITS-1:0] held_up_left;
+  logic [1:0][PART_BITS-1:0] older_up_left;
+
+  sgm_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     ((|read_select) | reset),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      up_right <= '0;
+      up <= '0;
+      up_left <= '0;
+      held_up <= '0;
+      held_up_left <= '0;
+      older_up_left <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        up_right[t] <= word[t*RF_TILE_BITS+2*PART_BITS+:PART_BITS];
+        held_up[t] <= word[t*RF_TILE_BITS+PART_BITS+:PART_BITS];
+        held_up_left[t] <= word[t*RF_TILE_BITS+:PART_BITS];
+        up[t] <= held_up[t];
+        older_up_left[t] <= held_up_left[t];
+        up_left[t] <= older_up_left[t];
+      end
+    end
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_tile
+    assign rf_in[t] = {up_right[t], up[t], up_left[t]};
+  end
+
+endmodule

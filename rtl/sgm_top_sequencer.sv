@@ -1,0 +1,245 @@
+module sgm_top_sequencer
+  import sgm_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+  input  logic                    valid,
+  input  logic                    frame_start,
+  input  logic                    line_start,
+  input  logic [PENALTY_BITS-1:0] pending_p1,
+  input  logic [PENALTY_BITS-1:0] pending_p2,
+  input  logic [SUM_BITS-1:0]     pending_threshold,
+  input  logic [WIDTH_BITS-1:0]   pending_width,
+  output logic [COLUMN_BITS-1:0]  column,
+  output logic [1:0]              slot,
+  output logic                    last_column,
+  output logic                    top_edge,
+  output logic [PENALTY_BITS-1:0] p1,
+  output logic [PENALTY_BITS-1:0] p2,
+  output logic [SUM_BITS-1:0]     threshold,
+  output logic                    pixel_valid,
+  output logic                    pixel_frame_start,
+  output logic                    pixel_line_start,
+  output logic                    read,
+  output logic [COLUMN_BITS-1:0]  read_column,
+  output logic                    write,
+  output logic [COLUMN_BITS-1:0]  write_column
+);
+
+  localparam int SLOTS = ROWS_PER_BAND;
+  localparam int LAST_SLOT = ROWS_PER_BAND - 1;
+
+  // slot phase and frame acceptance
+  logic [1:0] phase;
+  logic [1:0] current_slot;
+  logic started;
+  logic frame_begin;
+  logic accept;
+
+  assign frame_begin = valid & frame_start;
+  assign current_slot = frame_begin ? 2'd0 : phase;
+  assign accept = valid & (started | frame_start);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= '0;
+      started <= 1'b0;
+    end else begin
+      phase <= current_slot + 2'd1;
+      started <= started | frame_begin;
+    end
+  end
+
+  // column counters
+  logic [SLOTS-1:0][COLUMN_BITS-1:0] next_column;
+  logic [COLUMN_BITS-1:0] current_column;
+  logic [COLUMN_BITS-1:0] following_column;
+
+  assign current_column = line_start ? '0 : next_column[current_slot];
+  assign following_column = current_column + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_column <= '0;
+    end else if (accept) begin
+      next_column[current_slot] <= following_column;
+    end
+  end
+
+  // pending-frame flags
+  logic [SLOTS-1:0] load;
+  logic [SLOTS-1:1] waiting;
+
+  assign load[0] = frame_begin;
+
+  for (genvar s = 1; s < SLOTS; s++) begin : g_load
+    assign load[s] = accept & line_start & (current_slot == 2'(s)) & waiting[s];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting <= '0;
+    end else if (frame_begin) begin
+      waiting <= '1;
+    end else begin
+      waiting <= waiting & ~load[SLOTS-1:1];
+    end
+  end
+
+  // settings copies
+  // Slot 0 loads at the frame start and then serves as the frame copy
+  // that slots 1 to 3 take at their own first pixel of the frame.
+  logic [SLOTS-1:0][PENALTY_BITS-1:0] slot_p1;
+  logic [SLOTS-1:0][PENALTY_BITS-1:0] slot_p2;
+  logic [SLOTS-1:0][SUM_BITS-1:0] slot_threshold;
+  logic [SLOTS-1:0][COLUMN_BITS-1:0] slot_last;
+  logic [SLOTS-1:0][PENALTY_BITS-1:0] source_p1;
+  logic [SLOTS-1:0][PENALTY_BITS-1:0] source_p2;
+  logic [SLOTS-1:0][SUM_BITS-1:0] source_threshold;
+  logic [SLOTS-1:0][COLUMN_BITS-1:0] source_last;
+
+  assign source_p1[0] = pending_p1;
+  assign source_p2[0] = pending_p2;
+  assign source_threshold[0] = pending_threshold;
+  assign source_last[0] = COLUMN_BITS'(pending_width - 1'b1);
+
+  for (genvar s = 1; s < SLOTS; s++) begin : g_source
+    assign source_p1[s] = slot_p1[0];
+    assign source_p2[s] = slot_p2[0];
+    assign source_threshold[s] = slot_threshold[0];
+    assign source_last[s] = slot_last[0];
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_settings
+    logic settings_clk;
+    logic [PENALTY_BITS-1:0] p1_q;
+    logic [PENALTY_BITS-1:0] p2_q;
+    logic [SUM_BITS-1:0] threshold_q;
+    logic [COLUMN_BITS-1:0] last_q;
+
+    sgm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load[s] | reset),
+      .test_enable(scan_en),
+      .gated_clk  (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk) begin
+      if (reset) begin
+        p1_q <= PENALTY_BITS'(P1_RESET);
+        p2_q <= PENALTY_BITS'(P2_RESET);
+        threshold_q <= SUM_BITS'(THRESHOLD_RESET);
+        last_q <= COLUMN_BITS'(WIDTH_RESET - 1);
+      end else begin
+        p1_q <= source_p1[s];
+        p2_q <= source_p2[s];
+        threshold_q <= source_threshold[s];
+        last_q <= source_last[s];
+      end
+    end
+
+    assign slot_p1[s] = p1_q;
+    assign slot_p2[s] = p2_q;
+    assign slot_threshold[s] = threshold_q;
+    assign slot_last[s] = last_q;
+  end
+
+  // settings of the pixel, new ones at its slot's first pixel of a frame
+  logic [PENALTY_BITS-1:0] pixel_p1;
+  logic [PENALTY_BITS-1:0] pixel_p2;
+  logic [SUM_BITS-1:0] pixel_threshold;
+
+  assign pixel_p1 = (|load) ? source_p1[current_slot] : slot_p1[current_slot];
+  assign pixel_p2 = (|load) ? source_p2[current_slot] : slot_p2[current_slot];
+  assign pixel_threshold = (|load) ? source_threshold[current_slot] : slot_threshold[current_slot];
+
+  // first band of a frame, row 0
+  logic row_zero;
+  logic row_start;
+  logic first_band;
+  logic band_first;
+
+  assign row_zero = accept & (current_slot == 2'd0);
+  assign row_start = row_zero & line_start;
+  assign band_first = row_start ? frame_start : first_band;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_band <= 1'b0;
+    end else if (row_start) begin
+      first_band <= frame_start;
+    end
+  end
+
+  // register-file reads, two columns ahead of row 0
+  // Columns W - 2 and W - 1 read columns 0 and 1 for the next band instead
+  // of W and W + 1.
+  logic before_last;
+  logic at_last;
+  logic read_next;
+  logic [COLUMN_BITS-1:0] read_column_next;
+
+  assign before_last = (following_column == slot_last[0]);
+  assign at_last = (current_column == slot_last[0]);
+  assign read_next = row_zero & (before_last | at_last | ~band_first);
+  assign read_column_next = (before_last | at_last) ? COLUMN_BITS'(at_last) : following_column + 1'b1;
+
+  // register-file writes, row 3, eight cycles after cycle 1
+  logic row_three_cycle;
+  logic store_valid_a;
+  logic store_valid_b;
+  logic [COLUMN_BITS-1:0] store_column_a;
+  logic [COLUMN_BITS-1:0] store_column_b;
+
+  assign row_three_cycle = (current_slot == 2'(LAST_SLOT));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      store_valid_a <= 1'b0;
+      store_valid_b <= 1'b0;
+      store_column_a <= '0;
+      store_column_b <= '0;
+    end else if (row_three_cycle) begin
+      store_valid_a <= accept;
+      store_valid_b <= store_valid_a;
+      store_column_a <= current_column;
+      store_column_b <= store_column_a;
+    end
+  end
+
+  assign write = row_three_cycle & store_valid_b;
+  assign write_column = store_column_b;
+
+  // broadcast registers, cycle 2
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      column <= '0;
+      slot <= '0;
+      last_column <= 1'b0;
+      top_edge <= 1'b0;
+      p1 <= '0;
+      p2 <= '0;
+      threshold <= '0;
+      pixel_valid <= 1'b0;
+      pixel_frame_start <= 1'b0;
+      pixel_line_start <= 1'b0;
+      read <= 1'b0;
+      read_column <= '0;
+    end else begin
+      column <= current_column;
+      slot <= current_slot;
+      last_column <= (current_column == slot_last[current_slot]);
+      top_edge <= (current_slot == 2'd0) & band_first;
+      p1 <= pixel_p1;
+      p2 <= pixel_p2;
+      threshold <= pixel_threshold;
+      pixel_valid <= accept;
+      pixel_frame_start <= accept & frame_start;
+      pixel_line_start <= accept & line_start;
+      read <= read_next;
+      read_column <= read_column_next;
+    end
+  end
+
+endmodule
