@@ -1,0 +1,53 @@
+# sgm_top layout settings
+
+# instances
+set tile_pattern {^u_tile_(\d+)$}
+set sram_master fakeram7_256x256
+set sram_bank_pattern {bank\D{0,3}(\d+)}
+set sram_column_pattern {column\D{0,3}(\d+)}
+
+# floorplan
+# The die is sized from the tile and the SRAM as the specification derives it,
+# at 1.8 to 1. Strips and channels are in um; every macro is then moved to the
+# nearest site and row at which its pins fall on tracks.
+set aspect_ratio 1.8
+set tile_channel 8.0
+set centre_strip 30.0
+set stage_strip 12.0
+set pin_channel 8.0
+set edge_margin 4.0
+set core_margin 1.08
+set macro_halo 1.08
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# pins
+# Stream pins span half this length of the west and east edges around the
+# centre strip, APB pins and the south pins this length around the middle.
+set pin_span 100.0
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+set clock_pin_layer M5
+
+# power grid
+# Rails follow the rows. M5 straps cross the SRAMs' M4 supply pins, M6 straps
+# cross the tiles' M5 supply pins, and M7 to M9 carry the power down from the
+# bumps. M8 and M9 carry no signal.
+set rail_width 0.018
+set rail_pitch 0.54
+set straps {
+    M5 {width 0.12 pitch 5.4 offset 1.35}
+    M6 {width 0.288 pitch 10.8 offset 2.7}
+    M7 {width 0.544 pitch 10.8 offset 2.7}
+    M8 {width 1.6 pitch 10.0 offset 2.5}
+    M9 {width 1.6 pitch 10.0 offset 2.5}
+}
+set supply_pin_layer M9
+
+# placement
+set place_density 0.60

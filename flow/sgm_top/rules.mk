@@ -1,0 +1,45 @@
+# sgm_top
+LEVELS += sgm_top
+TAG_sgm_top := top
+RTL_sgm_top := rtl/sgm_pkg.sv rtl/sgm_clock_gate.sv rtl/sgm_sync.sv rtl/sgm_sram.sv \
+	$(sort $(wildcard rtl/sgm_top_*.sv)) rtl/sgm_top.sv
+
+# The tiles enter as the tile's abstract and timing views. Until the tile's
+# layout has written them, TOP_TILE_VIEWS=$(BUILD)/sgm_top/standin takes
+# views made from the interface description.
+TOP_TILE_VIEWS ?= $(BUILD)/sgm_tile/views
+TOP_TILE_FILES := $(addprefix $(TOP_TILE_VIEWS)/sgm_tile,.lef _ss.lib _ff.lib)
+TOP_STANDIN := $(BUILD)/sgm_top/standin
+
+MACRO_LEFS_sgm_top := $(TOP_TILE_VIEWS)/sgm_tile.lef $(SRAM_LEF)
+MACRO_LIBS_sgm_top := $(TOP_TILE_VIEWS)/sgm_tile_ss.lib $(SRAM_LIB)
+MACRO_SS_LIBS_sgm_top := $(TOP_TILE_VIEWS)/sgm_tile_ss.lib $(SRAM_LIB)
+MACRO_FF_LIBS_sgm_top := $(TOP_TILE_VIEWS)/sgm_tile_ff.lib $(SRAM_LIB)
+
+$(addprefix $(TOP_STANDIN)/sgm_tile,.lef _ss.lib _ff.lib) &: scripts/top_standin.py doc/interface.rst
+	$(PYTHON) scripts/top_standin.py --doc doc/interface.rst --out $(TOP_STANDIN)
+
+$(eval $(call synth_rules,sgm_top))
+$(BUILD)/sgm_top/synth/inputs.sha: $(TOP_TILE_FILES)
+
+# the stage pictures read the macros' abstracts from the environment
+$(BUILD)/sgm_top/%: export MACRO_LEFS = $(MACRO_LEFS_sgm_top)
+
+$(eval $(call layout_stage,sgm_top,setup,$(BUILD)/sgm_top/synth/synth.v,$(TOP_TILE_FILES)))
+$(eval $(call layout_stage,sgm_top,floorplan,$(BUILD)/sgm_top/setup/setup.odb))
+
+# pictures without the power grid, which hides the macros and cells
+define top_picture
+$(BUILD)/sgm_top/$(1)/$(1)_cells.png: $(BUILD)/sgm_top/$(1)/$(1).odb flow/sgm_top/image.tcl
+	QT_QPA_PLATFORM=offscreen $$(call layout_env,sgm_top) IMAGE_DEF=$$(@D)/$(1).def IMAGE_PNG=$$@ \
+	openroad -threads $$(PNR_THREADS) -no_splash -exit flow/sgm_top/image.tcl > $$(@D)/$(1)_cells.log 2>&1
+
+top-$(1): $(BUILD)/sgm_top/$(1)/$(1)_cells.png
+endef
+$(foreach stage,floorplan,$(eval $(call top_picture,$(stage))))
+
+top: top-floorplan
+clean-top:
+	rm -rf $(BUILD)/sgm_top/synth $(BUILD)/sgm_top/setup $(BUILD)/sgm_top/floorplan \
+	  $(BUILD)/sgm_top/place $(BUILD)/sgm_top/cts $(BUILD)/sgm_top/route
+.PHONY: top clean-top
