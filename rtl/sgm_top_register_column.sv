@@ -19,6 +19,7 @@ module sgm_top_register_column
   localparam int SPARE_BITS = SRAM_BITS - 2 * RF_TILE_BITS;
 
   // macro control
+  // Reads and writes fall in different slots and never meet.
   logic [ADDRESS_BITS-1:0] address;
   logic [RF_BANKS-1:0] enable;
   logic write_enable;
@@ -34,7 +35,7 @@ module sgm_top_register_column
     end else begin
       address <= access_column[ADDRESS_BITS-1:0];
       enable <= (read | write) ? (RF_BANKS'(1) << access_column[COLUMN_BITS-1:ADDRESS_BITS]) : '0;
-      write_enable <= write & ~read;
+      write_enable <= write;
     end
   end
 
