@@ -299,12 +299,28 @@ In the same cycle the right descriptor enters the chain at tile 0.
 Band sequencer
 ~~~~~~~~~~~~~~
 
-The sequencer keeps the slot phase and, for each slot, the column counter,
-the first-band flag, the pending-frame flag and the slot's copy of the settings.
-A slot's column counter is cleared by ``in_line_start`` and advances with every
-valid pixel of that slot. ``last_column`` is column = W - 1 of the slot's W.
-``top_edge`` is slot 0 in a band whose row 0 carried ``in_frame_start``. It also
-drives the register-file addresses and enables and the minima delay lines.
+The sequencer works on the pixel in the input port registers (cycle 1) and
+loads the tile control into the broadcast registers (cycle 2). It keeps the
+slot phase, a column counter for each slot, the first-band flag of slot 0, the
+pending-frame flags of slots 1 to 3 and a copy of the settings for each slot.
+
+An accepted frame start sets the slot phase to 0, and the phase then advances
+by one in every cycle, with or without a pixel. The tiles' ``slot`` pins carry
+it in every cycle. After a core reset no pixel is accepted until a frame start,
+and a pixel that is not accepted travels through the pipeline as an empty
+cycle. A slot's column counter is cleared by ``in_line_start`` and advances with
+every accepted pixel of that slot. ``last_column`` is column = W - 1 of the
+slot's W. ``top_edge`` is slot 0 in a band whose row 0 carried
+``in_frame_start``.
+
+Slot 0 loads its settings from the core's copy with the frame start and keeps
+them for the whole frame, so it also holds the frame copy. A frame start marks
+slots 1 to 3 pending, and each of them loads slot 0's set with its next pixel
+that carries ``in_line_start``, which is its first pixel of the frame. A pixel
+that loads its slot's copy already carries the new set.
+
+The sequencer also issues the register-file reads of row 0 and writes of row 3,
+in the slots given below.
 
 Reduction and broadcast network
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,24 +349,54 @@ plus 3 x 7 bits = 2,037 bits.
 
 It is built from 32 single-port SRAMs (`fakeram7_256x256`, 256 words of
 256 bits) behind the wrapper `sgm_sram`. Eight macros side by side form a
-2,048-bit word, and four banks of eight cover 1,024 columns: the bank is column
-bits [9:8] and the address column bits [7:0]. Macro column j (0 to 7) holds
-tiles 2j and 2j + 1 in bits [125:0] and [251:126], and bits [255:252] of macro
-columns 0 to 5 hold the 21 minimum bits, four per macro (three in column 5).
-Within a tile's 126 bits, the order from bit 0 is up-left, up, up-right, each
-as disparities 0 to 5 of 7 bits.
+2,048-bit word, and four banks of eight cover 1,024 columns, with the bank
+given by column bits [9:8] and the address by column bits [7:0]. Macro column
+j (0 to 7) holds tiles 2j and 2j + 1 in bits [125:0] and [251:126], in the
+order of ``rf_out`` (up-left, up and up-right from bit 0, each as disparities
+0 to 5 of 7 bits). The minimum of cross path r (0 up-left, 1 up, 2 up-right)
+keeps its bits [3:0] in bits [255:252] of macro column 2r and its bits [6:4] in
+bits [254:252] of macro column 2r + 1. The remaining bits are written as 0.
 
-Every pixel group makes at most one read and one write, in fixed and different
-slots, so single-port macros suffice, and at most 16 macros are accessed in one
-group and 8 in one cycle. Row 0 reads two columns ahead (column x + 2 during
-the group of column x) and holds three words, so that the words for columns
-x - 1, x and x + 1 are ready when the pixel of column x arrives. Near the end of
-each band's row 0, the reads of columns W and W + 1 are replaced by columns 0
-and 1 of the next band, which are held, so that a band start needs no look-ahead
-of the input and any number of idle groups may follow. Row 3 writes its column
-x once its minima have left the network, eight or more groups before the next
-band's row 3 overwrites it and after the next band's row 0 has read it. The
-first band of a frame reads nothing.
+Each macro column has its own address, enable and write registers and its own
+read and write stages between its four macros and its two tiles. Every pixel
+group makes at most one read and one write, in fixed and different slots, so
+single-port macros suffice, and at most 16 macros are accessed in one group and
+8 in one cycle. The slot of an access is that of the cycle in which the macro
+samples it.
+
+======  ====  ========================================  ==========================================
+access  slot  made for                                  content
+======  ====  ========================================  ==========================================
+read    3     row-0 pixel of column x, in its cycle 3   word x + 2, valid in the next cycle only
+write   1     row-3 pixel of column x, in its cycle 10  ``rf_out`` and the three minima, taken by
+                                                        the write stage at the end of cycle 9
+======  ====  ========================================  ==========================================
+
+Row 0 reads two columns ahead. The read stage takes the word at the end of the
+cycle after the read, which is the edge that samples the row-0 pixel of column
+x + 1 at the input pins when the band runs without a gap. Word c gives its
+up-right part to the pixel of column c - 1, its up part to column c and its
+up-left part to column c + 1. The read stage therefore holds one up-right, two
+up and three up-left parts of every tile (4,032 bits) and shifts them with each
+word that arrives. The three parts that drive ``rf_in`` are stable from that
+edge until the next word arrives, which covers cycle 1 of the pixel. The three
+stored minima are staged in the same way and replace the network's cross-row
+minima in cycle 3 of every slot-0 pixel, so that they reach ``min_in`` in
+cycle 4.
+
+The row-0 pixels of columns W - 2 and W - 1 read columns 0 and 1 for the next
+band instead of W and W + 1. The read stage shifts only when a word arrives and
+holds them for any number of idle groups, so a band start needs no look-ahead
+of the input. The first band of a frame makes no reads for its own row 0, whose
+cross-row paths start there, but reads columns 0 and 1 at its end like every
+band.
+
+The band that starts in group g0 writes column x in group g0 + x + 9, after its
+minima have left the network. The next band, starting in group g1 >= g0 + W,
+reads column x in group g1 + x - 2, or columns 0 and 1 in groups g0 + W - 2 and
+g0 + W - 1, and overwrites it in group g1 + x + 9, after that read. The read
+stage, the staged minima and the write stage are clock-gated, so that they load
+only in the cycle after a read and in cycle 9 of a row-3 pixel.
 
 The SRAMs are clocked 40 to 60 ps before their read and write stage registers,
 from a branch of their own, to meet the macro's 50 ps hold without rows of hold
