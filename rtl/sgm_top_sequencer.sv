@@ -52,18 +52,20 @@ module sgm_top_sequencer
   end
 
   // column counters
+  // A frame start always comes with a line start, so the phase register can
+  // select a counter without waiting for the frame-start decode.
   logic [SLOTS-1:0][COLUMN_BITS-1:0] next_column;
   logic [COLUMN_BITS-1:0] current_column;
-  logic [COLUMN_BITS-1:0] following_column;
 
-  assign current_column = line_start ? '0 : next_column[current_slot];
-  assign following_column = current_column + 1'b1;
+  assign current_column = line_start ? '0 : next_column[phase];
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      next_column <= '0;
-    end else if (accept) begin
-      next_column[current_slot] <= following_column;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_column
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        next_column[s] <= '0;
+      end else if (accept && current_slot == 2'(s)) begin
+        next_column[s] <= line_start ? COLUMN_BITS'(1) : next_column[s] + 1'b1;
+      end
     end
   end
 
@@ -98,6 +100,7 @@ module sgm_top_sequencer
   logic [SLOTS-1:0][PENALTY_BITS-1:0] source_p2;
   logic [SLOTS-1:0][SUM_BITS-1:0] source_threshold;
   logic [SLOTS-1:0][COLUMN_BITS-1:0] source_last;
+  logic [COLUMN_BITS-1:0] penultimate;
 
   assign source_p1[0] = pending_p1;
   assign source_p2[0] = pending_p2;
@@ -143,16 +146,40 @@ module sgm_top_sequencer
     assign slot_p2[s] = p2_q;
     assign slot_threshold[s] = threshold_q;
     assign slot_last[s] = last_q;
+
+    // W - 2 of the frame, for the reads at the end of row 0
+    if (s == 0) begin : g_frame
+      logic [COLUMN_BITS-1:0] penultimate_q;
+
+      always_ff @(posedge settings_clk) begin
+        if (reset) begin
+          penultimate_q <= COLUMN_BITS'(WIDTH_RESET - 2);
+        end else begin
+          penultimate_q <= COLUMN_BITS'(pending_width - 2'd2);
+        end
+      end
+
+      assign penultimate = penultimate_q;
+    end
   end
 
   // settings of the pixel, new ones at its slot's first pixel of a frame
+  logic later_load;
   logic [PENALTY_BITS-1:0] pixel_p1;
   logic [PENALTY_BITS-1:0] pixel_p2;
   logic [SUM_BITS-1:0] pixel_threshold;
 
-  assign pixel_p1 = (|load) ? source_p1[current_slot] : slot_p1[current_slot];
-  assign pixel_p2 = (|load) ? source_p2[current_slot] : slot_p2[current_slot];
-  assign pixel_threshold = (|load) ? source_threshold[current_slot] : slot_threshold[current_slot];
+  assign later_load = |load[SLOTS-1:1];
+  assign pixel_p1 = frame_begin ? pending_p1 : later_load ? slot_p1[0] : slot_p1[phase];
+  assign pixel_p2 = frame_begin ? pending_p2 : later_load ? slot_p2[0] : slot_p2[phase];
+  assign pixel_threshold = frame_begin ? pending_threshold : later_load ? slot_threshold[0] : slot_threshold[phase];
+
+  // last column of each slot, compared before the slot is selected
+  logic [SLOTS-1:0] at_last_column;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_last
+    assign at_last_column[s] = (next_column[s] == slot_last[s]);
+  end
 
   // first band of a frame, row 0
   logic row_zero;
@@ -175,15 +202,17 @@ module sgm_top_sequencer
   // register-file reads, two columns ahead of row 0
   // Columns W - 2 and W - 1 read columns 0 and 1 for the next band instead
   // of W and W + 1.
+  logic [COLUMN_BITS-1:0] row_zero_column;
   logic before_last;
   logic at_last;
   logic read_next;
   logic [COLUMN_BITS-1:0] read_column_next;
 
-  assign before_last = (following_column == slot_last[0]);
-  assign at_last = (current_column == slot_last[0]);
+  assign row_zero_column = line_start ? '0 : next_column[0];
+  assign before_last = ~line_start & (next_column[0] == penultimate);
+  assign at_last = ~line_start & at_last_column[0];
   assign read_next = row_zero & (before_last | at_last | ~band_first);
-  assign read_column_next = (before_last | at_last) ? COLUMN_BITS'(at_last) : following_column + 1'b1;
+  assign read_column_next = (before_last | at_last) ? COLUMN_BITS'(at_last) : row_zero_column + COLUMN_BITS'(2);
 
   // register-file writes, row 3, eight cycles after cycle 1
   logic row_three_cycle;
@@ -229,7 +258,7 @@ module sgm_top_sequencer
     end else begin
       column <= current_column;
       slot <= current_slot;
-      last_column <= (current_column == slot_last[current_slot]);
+      last_column <= ~line_start & at_last_column[phase];
       top_edge <= (current_slot == 2'd0) & band_first;
       p1 <= pixel_p1;
       p2 <= pixel_p2;
