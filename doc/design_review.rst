@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each row is a fault that was shown with a failing
-case, the fix that the plan and the specification took, and the test or run
-that covers it. A second reading of the plan added row R7.
+The plan was reviewed before design work against the requirements alone. Each
+row is a fault that was shown with a failing case, the fix that the plan and
+the specification took, and the test or run that covers it. A second reading
+of the plan added row R7.
 
 .. list-table::
    :header-rows: 1

@@ -74,8 +74,9 @@ access                                                       outcome
 ===========================================================  ==========================================
 read of a listed register                                    completes with no wait state,
                                                              ``apb_pslverr`` = 0
-write to PENALTY, THRESHOLD or WIDTH with a legal value      waits while ``busy`` is set, then completes,
-                                                             updates the register and starts a transfer
+write to PENALTY, THRESHOLD or WIDTH with a legal value      waits while a transfer is under way, then
+                                                             completes, updates the register and starts
+                                                             a transfer
 write to PENALTY with P1 >= P2                               completes at once with ``apb_pslverr`` = 1,
                                                              register unchanged
 write to WIDTH outside 128 to 1,024                          completes at once with ``apb_pslverr`` = 1,

@@ -412,12 +412,12 @@ stages and leaves through the output port registers (cycle 14).
 Clocks, resets, modes and scan
 ------------------------------
 
-=========================  ==========  ===========  ================================
-clock (SDC name)           port        func         shift
-=========================  ==========  ===========  ================================
-``core_clk``               ``clk``     714 ps       10 ns
-``apb_clk``                ``apb_clk`` 10 ns        10 ns
-=========================  ==========  ===========  ================================
+=================  ===============  ===========  ===========
+clock (SDC name)   port             func         shift
+=================  ===============  ===========  ===========
+``core_clk``       ``clk``          714 ps       10 ns
+``apb_clk``        ``apb_clk``      10 ns        10 ns
+=================  ===============  ===========  ===========
 
 ``apb_clk`` is asynchronous to ``core_clk``. Uncertainty is 21 ps for setup and
 8 ps for hold in both modes, and OCV is 5% (10% on the SRAMs). Setup is signed
@@ -428,8 +428,11 @@ Resets
 
 ``rst_n`` (core) and ``apb_rst_n`` (APB) are active low and asynchronous at the
 pin. Each passes a two-flip-flop synchronizer (`sgm_sync`) into its domain and
-is then used synchronously by every flip-flop, pipelined through one register
-for each tile and for the top's core logic. The minimum lengths are:
+is then used synchronously by every flip-flop. The core reset passes one
+pipeline register in the top for each tile and one more inside the tile, and
+one pipeline register for the top's core logic. The input port registers take
+the synchronizer's output directly, so that the first pixel is accepted at the
+third edge after the reset pin rises. The minimum lengths are:
 
 =============  ==================================================  ===============
 reset          minimum low time                                    clears
