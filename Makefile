@@ -80,6 +80,24 @@ $(eval $(call layout_stage,sgm_tile,cts,$(BUILD)/sgm_tile/place/place.odb))
 $(eval $(call layout_stage,sgm_tile,route,$(BUILD)/sgm_tile/cts/cts.odb))
 $(eval $(call layout_stage,sgm_tile,final,$(BUILD)/sgm_tile/route/route.odb))
 
+# GDS of a level's final layout, with MACRO_GDS_<level> for its macros
+define gds_rules
+$(BUILD)/$(1)/final/gds.sha: FORCE | $(BUILD)/$(1)/final/final.odb
+	@$$(call stamp,scripts/def2gds.py $(BUILD)/$(1)/final/$(1).def $$(MACRO_GDS_$(1)),$$(CELL_GDS) $$(KLAYOUT_TECH) $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)))
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.sha
+	@echo "== $(1): GDS"
+	$$(PYTHON) scripts/def2gds.py --tech $$(KLAYOUT_TECH) --top $(1) \
+	  $$(addprefix --lef ,$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1))) \
+	  $$(addprefix --gds ,$$(CELL_GDS) $$(MACRO_GDS_$(1))) \
+	  $(BUILD)/$(1)/final/$(1).def $$@ 2>&1 | tee $(BUILD)/$(1)/final/gds.log
+
+$(TAG_$(1))-gds: $(BUILD)/$(1)/final/$(1).gds
+.PHONY: $(TAG_$(1))-gds
+endef
+
+$(eval $(call gds_rules,sgm_tile))
+
 # Each timing view is written in a session of its own, since a view written
 # with both corners loaded takes the slow clock-to-output at the fast corner.
 $(BUILD)/sgm_tile/views/inputs.sha: FORCE | $(BUILD)/sgm_tile/final/final.odb
@@ -93,7 +111,7 @@ $(TILE_VIEWS) &: $(BUILD)/sgm_tile/views/inputs.sha
 	done
 
 tile-views: $(TILE_VIEWS)
-tile: tile-views tile-final
+tile: tile-views tile-gds
 clean-tile:
 	rm -rf $(BUILD)/sgm_tile
 .PHONY: tile-views tile clean-tile

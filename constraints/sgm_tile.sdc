@@ -44,15 +44,19 @@ set outside [at_mean_arrival core_clk]
 set input_budget [expr {$period - 21 - 85}]
 set output_budget [expr {$period - 21 - 100}]
 
-set inputs [get_ports {rst_n scan_in left[*] column[*] slot[*] last_column top_edge p1[*] p2[*] min_in[*] rf_in[*] right_in[*] west_in[*] east_in[*]}]
+set inputs [get_ports {rst_n scan_in left[*] column[*] slot[*] last_column top_edge p1[*] p2[*] min_in[*] rf_in[*]}]
 set_input_delay {*}$outside -max $input_budget $inputs
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in left[*] column[*] slot[*] last_column top_edge p1[*] p2[*] min_in[*] rf_in[*]}]
+set_input_delay {*}$outside -min 0 $inputs
 
 # right chain and neighbour links
 # The links cross a plain channel from the neighbouring tile's register, whose
-# clock may be up to 60 ps later than this tile's, so the tile pads these
-# inputs for hold itself.
-set_input_delay {*}$outside -min -60 [get_ports {right_in[*] west_in[*] east_in[*]}]
+# clock may run up to 60 ps ahead of this tile's, so the tile pads these
+# inputs for hold itself. The padding takes about 2.4 times as long at SS as
+# the 70 to 80 ps that it adds at FF, so these inputs get 300 ps inside the
+# tile. The link still has time to spare: 100 ps out, the channel, 300 ps in.
+set links [get_ports {right_in[*] west_in[*] east_in[*]}]
+set_input_delay {*}$outside -max [expr {$period - 21 - 300}] $links
+set_input_delay {*}$outside -min -60 $links
 
 # scan enable
 # It reaches every flop of the tile, so it gets half the period inside the

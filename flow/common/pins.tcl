@@ -41,10 +41,12 @@ proc layer_tracks {layer along} {
     return [lmap position $starts { expr {double($position) / $dbu} }]
 }
 
-# Pins go on every n-th track, centred on the edge. A pin centre lies on a
+# Pins go on every n-th track, centred on the edge. A pin on a layer that
+# runs along its edge (M4 on the south edge) is a wide wire, across_depth
+# high and twice as long, so that a via from below lands inside the die. A pin centre lies on a
 # track of the pin's layer across the edge (M4 rows on east and west) or of
 # M5 along it (south and north), where the top's wires come in.
-proc place_edge_pins {edge layer pins keepout length} {
+proc place_edge_pins {edge layer pins keepout length across_depth} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -73,7 +75,7 @@ proc place_edge_pins {edge layer pins keepout length} {
     set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
     if {$edge in {south north}} {
         if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
-            set size [list $length $width]
+            set size [list [expr {max($length, 2 * $across_depth)}] $across_depth]
         } else {
             set size [list $width $length]
         }
@@ -100,7 +102,7 @@ proc place_edge_pins {edge layer pins keepout length} {
     return $placed
 }
 
-proc place_tile_pins {edges interleaved keepout length report} {
+proc place_tile_pins {edges interleaved keepout length across_depth report} {
     set out [open $report w]
     dict for {edge setting} $edges {
         lassign $setting layer names
@@ -110,7 +112,7 @@ proc place_tile_pins {edges interleaved keepout length report} {
             set pins {}
             foreach name $names { lappend pins {*}[port_bits $name] }
         }
-        foreach entry [place_edge_pins $edge $layer $pins $keepout $length] {
+        foreach entry [place_edge_pins $edge $layer $pins $keepout $length $across_depth] {
             puts $out [format "%-6s %-4s %-16s %.3f" $edge $layer {*}$entry]
         }
     }

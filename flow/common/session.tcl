@@ -73,6 +73,16 @@ proc open_stage {stage args} {
     set_dont_use [required_setting DONT_USE]
 }
 
+# Behind the tree the port delays count from the register nearest the mean
+# clock arrival, which the constraints find when they are read. Sign-off
+# reads them on extracted wires, so they are read again whenever the wires
+# are estimated or extracted anew.
+proc follow_tree {} {
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_constraints
+}
+
 proc save_stage {stage {with_def 0}} {
     set dir [stage_dir $stage]
     write_db $dir/$stage.odb.tmp
@@ -102,7 +112,7 @@ proc report_timing_summary {dir name {corner slow}} {
         -fields {slew capacitance fanout} -digits 1 > [file join $dir $name.paths.rpt]
     report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
         -digits 1 > [file join $dir $name.hold.rpt]
-    report_check_types -violators > [file join $dir $name.drv.rpt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $dir $name.drv.rpt]
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     set tns [total_negative_slack -max]

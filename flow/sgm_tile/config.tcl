@@ -16,6 +16,7 @@ set tap_distance 25
 # routing
 set signal_layers M2-M5
 set clock_layers M4-M5
+set routing_adjustment 0.25
 
 # pins
 # Each edge lists its ports in order, west to east or south to north. East
@@ -33,6 +34,8 @@ set pin_edges {
 set pin_interleave {north}
 set pin_corner_keepout 2.0
 set pin_length 0.096
+# M4 takes only the widths of its width table (0.024, 0.12 and up) on tracks
+set pin_across_depth 0.12
 
 # power grid
 set supply_pin_layer M5
@@ -49,10 +52,19 @@ set density_margin 0.08
 set max_density 0.85
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Port paths lose 5% of the tree's latency on each side to the derates, so
+# the tree is kept shallow. A skew bound of 10 ps took it from 150 to 190 ps,
+# which cost the ports more than it gave. The stage checks that the port
+# registers lie within their windows of the mean clock arrival.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
-set port_register_window 10
+set clock_max_skew 20
+set loop_register_window 10
+set port_register_window 30
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # repair
 set hold_margin 5

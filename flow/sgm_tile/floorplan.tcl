@@ -32,7 +32,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # pins
-place_tile_pins $pin_edges $pin_interleave $pin_corner_keepout $pin_length $dir/pins.rpt
+place_tile_pins $pin_edges $pin_interleave $pin_corner_keepout $pin_length $pin_across_depth $dir/pins.rpt
 
 # power grid
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

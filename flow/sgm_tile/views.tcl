@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] .. common session.tcl]
+source [file join [file dirname [info script]] config.tcl]
+
+# One corner a session: with both loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+set corner [required_setting VIEW_CORNER]
+set tag [dict get {slow ss fast ff} $corner]
+set dir [stage_dir views]
+
+read_timing_views [list $corner]
+read_db [stage_db final]
+
+# The clock port's driving cell would go into every arc of the model, so the
+# views are written from a copy of the constraints without the drivers.
+set in [open $::sdc_file]
+set text [read $in]
+close $in
+set out [open $dir/views_$tag.sdc w]
+foreach line [split $text \n] {
+    if {![string match "*set_driving_cell*" $line]} { puts $out $line }
+}
+close $out
+
+set_wire_values
+extract_parasitics -for_timing -ext_model_file [required_setting RCX_RULES]
+set ::clock_tree_built 1
+read_constraints $dir/views_$tag.sdc
+set_propagated_clock [all_clocks]
+
+write_timing_model -corner $corner -library_name ${::level}_$tag $dir/${::level}_$tag.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $dir/$::level.lef
+}
