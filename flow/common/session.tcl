@@ -1,4 +1,4 @@
-# shared procedures of the layout stages
+# procedures of the layout stages
 
 proc env_setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
