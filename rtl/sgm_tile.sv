@@ -134,6 +134,9 @@ module sgm_tile
 
   assign first_disparity = COLUMN_BITS'(tile_index) * COLUMN_BITS'(TILE_DISPARITIES);
 
+  // The strap's timing exception holds only while it never changes.
+  strap_constant: assert property (@(posedge clk) 1 |=> $stable(tile_index));
+
   always_comb begin
     for (int j = 0; j < TILE_DISPARITIES; j++) begin
       border[j] = (first_disparity + COLUMN_BITS'(j)) > column_q;
