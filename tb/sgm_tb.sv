@@ -188,6 +188,8 @@ module sgm_tb;
   int mismatch_new [MAX_FRAMES];
   int first_old [MAX_FRAMES];
   int first_new [MAX_FRAMES];
+  logic [20:0] first_old_got [MAX_FRAMES];
+  logic [20:0] first_new_got [MAX_FRAMES];
 
   // APB side
   bus_state_t bus_state = BUS_IDLE;
@@ -464,6 +466,12 @@ module sgm_tb;
         apb_rise_edge = apb_edge;
         apb_rise_sequence++;
       end
+      if (flags[RESET_CORE])
+        $display("%s: reset %0d: rst_n low after clk edge %0d, high after edge %0d", test, index,
+                 core_fall_edge, core_rise_edge);
+      if (flags[RESET_APB])
+        $display("%s: reset %0d: apb_rst_n low after apb_clk edge %0d, high after edge %0d", test, index,
+                 apb_fall_edge, apb_rise_edge);
       if (flags[RESET_CORE]) wait (core_edge >= core_rise_edge + 4);
       if (flags[RESET_APB]) wait (apb_edge >= apb_rise_edge + 4);
     end
@@ -481,11 +489,17 @@ module sgm_tb;
                        describe(expected[item.index])));
     end else begin
       if (got !== expected[item.index]) begin
-        if (mismatch_old[frame] == 0) first_old[frame] = item.index;
+        if (mismatch_old[frame] == 0) begin
+          first_old[frame] = item.index;
+          first_old_got[frame] = got;
+        end
         mismatch_old[frame]++;
       end
       if (got !== alternative[item.index]) begin
-        if (mismatch_new[frame] == 0) first_new[frame] = item.index;
+        if (mismatch_new[frame] == 0) begin
+          first_new[frame] = item.index;
+          first_new_got[frame] = got;
+        end
         mismatch_new[frame]++;
       end
     end
@@ -501,6 +515,14 @@ module sgm_tb;
       while (pending.size() > 0 && pending[0].may_drop && pending[0].edge_number + LATENCY < edge_number) begin
         void'(pending.pop_front());
         dropped++;
+      end
+      // a result that belongs to the next pixel, due now, means the overdue one was lost
+      if (pending.size() > 1 && pending[0].edge_number + LATENCY < edge_number
+          && pending[1].edge_number + LATENCY == edge_number
+          && got === expected[pending[1].index] && got !== expected[pending[0].index]) begin
+        item = pending.pop_front();
+        fail($sformatf("pixel %0d (line %0d) sampled at edge %0d: no result", item.index, item.line,
+                       item.edge_number));
       end
       if (pending.size() == 0) begin
         fail($sformatf("edge %0d: a result with no pixel due (%s)", edge_number, describe(got)));
@@ -565,6 +587,8 @@ module sgm_tb;
         else
           skipped += valid_before[event_resume[next_core_event]] - valid_before[line_pointer];
         line_pointer = event_resume[next_core_event];
+        $display("%s: line %0d enters at clk edge %0d, %0d after rst_n rose", test, line_pointer, edge_number,
+                 edge_number - core_rise_edge);
         next_core_event++;
         while (next_core_event < event_total && !event_flags[next_core_event][RESET_CORE]) next_core_event++;
       end
@@ -636,9 +660,12 @@ module sgm_tb;
         if (mismatch_old[frame] == 0)
           fail($sformatf("frame %0d matches both settings", frame));
         else
-          fail($sformatf("frame %0d matches neither settings: %0d differ from the old, first pixel %0d (%s), %0d from the new, first pixel %0d (%s)",
-                         frame, mismatch_old[frame], first_old[frame], describe(expected[first_old[frame]]),
-                         mismatch_new[frame], first_new[frame], describe(alternative[first_new[frame]])));
+          fail({$sformatf("frame %0d matches neither settings: %0d results differ from the old, first pixel %0d got %s, expected %s; ",
+                          frame, mismatch_old[frame], first_old[frame], describe(first_old_got[frame]),
+                          describe(expected[first_old[frame]])),
+                $sformatf("%0d differ from the new, first pixel %0d got %s, expected %s",
+                          mismatch_new[frame], first_new[frame], describe(first_new_got[frame]),
+                          describe(alternative[first_new[frame]]))});
       end
     end
     if (pattern.len() > 0) $display("%s: frames with two settings, o old, n new: %s", test, pattern);
@@ -837,6 +864,9 @@ module sgm_tb;
               polling = 1'b0;
               present(word[WRITE], word[43:32], word[31:0]);
               access_setup[next_access] = 1'b1;
+              if (word[AFTER_RESET])
+                $display("%s: APB access %0d starts at apb_clk edge %0d, %0d after apb_rst_n rose", test,
+                         next_access, edge_number, edge_number - apb_rise_edge);
             end
             waits = 0;
             bus_state = BUS_SETUP;
