@@ -1,0 +1,530 @@
+#!/usr/bin/env python3
+"""Writes every testbench case folder under tests/cases/ from the reference model."""
+
+import os
+import shutil
+import sys
+from dataclasses import dataclass
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import stream  # noqa: E402
+from model.sgm_model import compute_frame  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+
+ID = 0x000
+PENALTY = stream.PENALTY
+THRESHOLD = stream.THRESHOLD
+WIDTH = stream.WIDTH
+STATUS = 0x010
+UNMAPPED = 0x014
+
+ID_VALUE = 0x5347_4D01
+RESET = dict(stream.RESET_SETTINGS)
+READY = 0x2
+BUSY = 0x1
+
+# apb.hex bits above the model's fields
+EXPECT_WAIT = 1 << 51
+IGNORE_BUSY = 1 << 52
+IGNORE_READY = 1 << 53
+MAY_ABORT = 1 << 54
+HELD = 1 << 55
+AFTER_RESET = 1 << 56
+
+# reset.hex flags
+CORE = 1
+APB = 2
+AT_LINE = 0 << 4
+AFTER_ACCESS = 1 << 4
+AFTER_SETUP = 2 << 4
+APB_EDGES = 1 << 8
+
+# frames of the race run: idle lines between the aligning read and the frame start
+RACE_DELAYS = range(0, 44)
+
+# core reset offsets, in core cycles after a settings write completes
+CORE_RESET_OFFSETS = (0, 1, 2, 3, 4, 5, 6, 8, 11, 14, 17, 21, 28, 35, 42, 56, 70, 98)
+
+# APB reset offsets, in APB cycles after a settings write completes
+APB_RESET_OFFSETS = (0, 1, 2, 3, 4, 5, 6, 7)
+
+
+@dataclass
+class Access:
+    start: int
+    write: bool
+    address: int
+    data: int
+    pslverr: bool = False
+    wait_busy: bool = False
+    flags: int = 0
+
+    def word(self):
+        base = stream.ApbAccess(self.start, self.write, self.address, self.data & 0xFFFF_FFFF,
+                                self.pslverr, self.wait_busy)
+        return stream.apb_word(base) | self.flags
+
+
+@dataclass
+class Reset:
+    anchor: int
+    offset: int
+    resume: int
+    flags: int
+
+    def word(self):
+        return self.anchor << 96 | self.offset << 64 | self.resume << 32 | self.flags
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.parts = []
+        self.expect = []
+        self.alternative = []
+        self.length = 0
+        self.accesses = []
+        self.resets = []
+        self.syncs = []
+        self.window = None
+
+    # stimulus
+    def idle(self, count):
+        self.parts.append(np.zeros((5, count), dtype=object))
+        self.length += count
+        return self.length - count
+
+    def add(self, built, alternative=None):
+        base = self.length
+        columns = np.array([built.valid, built.frame_start, built.line_start,
+                            built.left, built.right], dtype=object)
+        self.parts.append(columns)
+        self.length += len(built)
+        expected = results(built)
+        self.expect.append(expected)
+        if alternative is None:
+            self.alternative.append(expected)
+        else:
+            same = [np.array_equal(getattr(built, name), getattr(alternative, name))
+                    for name in ("valid", "frame_start", "line_start", "left", "right")]
+            if not all(same):
+                raise ValueError(f"{self.name}: alternative stream differs in its input")
+            self.alternative.append(results(alternative))
+        return base
+
+    def frames(self, frames, gap=0, alternative=None):
+        built = stream.build(frames, gap_groups_between_frames=gap)
+        other = None if alternative is None else stream.build(alternative, gap_groups_between_frames=gap)
+        return self.add(built, other), built
+
+    # APB
+    def access(self, start, write, address, data, pslverr=False, wait_busy=False, flags=0):
+        self.accesses.append(Access(start, write, address, data, pslverr, wait_busy, flags))
+        return len(self.accesses) - 1
+
+    def read(self, start, address, data, **options):
+        return self.access(start, False, address, data, **options)
+
+    def write(self, start, address, data, **options):
+        return self.access(start, True, address, data, **options)
+
+    def poll(self, start):
+        return self.read(start, STATUS, READY, wait_busy=True)
+
+    def settings(self, start, old, new, poll=True):
+        before = stream.register_values(old)
+        changes = [(address, data) for address, data in stream.register_values(new).items()
+                   if before[address] != data]
+        last = None
+        for position, (address, data) in enumerate(changes):
+            last = self.write(start, address, data, wait_busy=position == 0)
+        return self.poll(start) if poll else last
+
+    def reads_after_reset(self, start, first_flags=AFTER_RESET):
+        self.read(start, PENALTY, 0x280A, flags=first_flags)
+        self.read(start, THRESHOLD, 0x1FF)
+        self.read(start, WIDTH, 0x400)
+        self.read(start, ID, ID_VALUE)
+
+    # bench control
+    def barrier(self, line, access):
+        self.syncs.append((line, access, 0))
+
+    def deadline(self, line, access):
+        self.syncs.append((line, access, 1))
+
+    def reset(self, anchor, flags, offset=0, resume=0):
+        self.resets.append(Reset(anchor, offset, resume, flags))
+
+    # output
+    def write_folder(self):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder)
+        columns = np.concatenate(self.parts, axis=1) if self.parts else np.zeros((5, 0), dtype=object)
+        valid, frame_start, line_start, left, right = (columns[n] for n in range(5))
+        stim = [stream.stim_word(int(v), int(f), int(s), int(l), int(r))
+                for v, f, s, l, r in zip(valid, frame_start, line_start, left, right)]
+        expect = np.concatenate(self.expect) if self.expect else np.zeros((0, 5), dtype=np.int64)
+        alternative = np.concatenate(self.alternative) if self.alternative else expect
+        if len(expect) != int(np.sum(valid.astype(np.int64))):
+            raise ValueError(f"{self.name}: expected results do not match the valid lines")
+        has_alternative = not np.array_equal(expect, alternative)
+
+        window_start, window_end = longest_run(valid.astype(np.int64)) if self.window else (0, 0)
+        budget = len(stim) + 600 * (len(self.resets) + len(self.syncs)) + 4000
+        control = [len(self.resets), len(self.syncs), int(has_alternative), budget,
+                   window_start, window_end]
+
+        put(folder, "stim.hex", stim, 25)
+        put(folder, "expect.hex", [expect_word(row) for row in expect], 5)
+        put(folder, "apb.hex", [access.word() for access in self.accesses], 24)
+        put(folder, "count.hex", [len(stim), len(self.accesses), len(expect)], 8)
+        put(folder, "control.hex", control, 8)
+        put(folder, "reset.hex", [reset.word() for reset in self.resets], 32)
+        put(folder, "sync.hex", [line << 64 | access << 32 | kind for line, access, kind in self.syncs], 24)
+        if has_alternative:
+            put(folder, "expect_alt.hex", [expect_word(row) for row in alternative], 5)
+        return len(stim), len(self.accesses), len(expect)
+
+
+def results(built):
+    rows = np.flatnonzero(built.valid)
+    return np.stack([built.frame_start[rows], built.line_start[rows], built.invalid[rows],
+                     built.cost[rows], built.disparity[rows]], axis=1).astype(np.int64)
+
+
+def expect_word(row):
+    frame_start, line_start, invalid, cost, disparity = (int(value) for value in row)
+    return stream.expect_word(stream.Expected(frame_start, line_start, invalid, cost, disparity, 0))
+
+
+def put(folder, name, words, digits):
+    with open(os.path.join(folder, name), "w") as handle:
+        handle.writelines(f"{word:0{digits}x}\n" for word in words)
+
+
+def longest_run(valid):
+    best = (0, 0)
+    start = None
+    for index, value in enumerate(list(valid) + [0]):
+        if value and start is None:
+            start = index
+        elif not value and start is not None:
+            if index - start > best[1] - best[0]:
+                best = (start, index)
+            start = None
+    return best
+
+
+def settings(p1, p2, threshold, width=128):
+    return {"p1": p1, "p2": p2, "threshold": threshold, "width": width}
+
+
+def frame(values, bands=1, kind="scene", seed=1, idle=0):
+    return stream.Frame(values["width"], bands, values["p1"], values["p2"], values["threshold"],
+                        kind=kind, seed=seed, idle=idle)
+
+
+def threshold_at(values, fraction, kind="scene", seed=1, bands=1):
+    """Threshold that leaves about the given fraction of a frame's pixels invalid."""
+    probe = frame(dict(values, threshold=511), bands, kind, seed)
+    costs = compute_frame(probe.left, probe.right, probe.settings).cost
+    return int(np.clip(np.quantile(costs, 1.0 - fraction), 0, 511))
+
+
+def start_case(name, values):
+    """A case whose first frame waits, after line 1, for its settings to reach the core."""
+    case = Case(name)
+    case.idle(2)
+    poll = case.settings(0, RESET, values)
+    if poll is not None:
+        case.barrier(1, poll)
+    return case
+
+
+# scenarios
+
+def workload():
+    values = settings(7, 35, 0)
+    values["threshold"] = threshold_at(values, 0.1, seed=11, bands=4)
+    case = start_case("workload", values)
+    case.frames([frame(values, 4, seed=11), frame(values, 4, seed=12)])
+    case.window = True
+    return case
+
+
+def penalties():
+    sets = [settings(0, 1, 0), settings(62, 63, 511), settings(10, 40, 0),
+            settings(0, 63, 0), settings(1, 2, 511), settings(31, 32, 0)]
+    sets[2]["threshold"] = threshold_at(sets[2], 0.5, seed=21, bands=2)
+    sets[3]["threshold"] = threshold_at(sets[3], 0.3, kind="random", seed=22, bands=2)
+    sets[5]["threshold"] = threshold_at(sets[5], 0.2, seed=26, bands=2)
+    kinds = ["scene", "random", "scene", "random", "scene", "scene"]
+
+    case = start_case("penalties", sets[0])
+    for index, (values, kind) in enumerate(zip(sets, kinds)):
+        if index:
+            line = case.idle(4)
+            case.barrier(line, poll)
+        start, _ = case.frames([frame(values, 2, kind, seed=20 + index)])
+        if index + 1 < len(sets):
+            poll = case.settings(start + 1, values, sets[index + 1])
+    return case
+
+
+def wide():
+    # the frame starts in the first cycle at which the core accepts after the initial reset
+    case = Case("wide")
+    case.frames([frame(RESET, 2, seed=31)])
+    return case
+
+
+def idle():
+    values = settings(10, 40, 511)
+    case = start_case("idle", values)
+    first = [frame(values, 4, seed=41, idle=[1, 5, 0]), frame(values, 2, seed=42, idle=[5])]
+    case.frames(first, gap=1)
+    # a frame start in another slot phase, after every earlier pixel has entered
+    case.idle(11)
+    case.frames([frame(values, 3, seed=43, idle=[0, 1])])
+    return case
+
+
+def frames():
+    sets = [settings(5, 20, 0, 256), settings(12, 50, 0, 128),
+            settings(0, 63, 0, 200), settings(30, 31, 0, 128)]
+    bands = [2, 2, 1, 1]
+    for index, values in enumerate(sets):
+        values["threshold"] = threshold_at(values, 0.3, seed=50 + index, bands=bands[index])
+    case = start_case("frames", sets[0])
+    base, built = case.frames([frame(values, count, seed=50 + index)
+                               for index, (values, count) in enumerate(zip(sets, bands))])
+    starts = [base + start for start in built.frame_starts]
+    for index in range(1, len(sets)):
+        poll = case.settings(starts[index - 1] + 1, sets[index - 1], sets[index])
+        case.deadline(starts[index], poll)
+    return case
+
+
+def apb():
+    case = Case("apb")
+    case.idle(2)
+
+    # reset values and the first transfer
+    case.read(0, ID, ID_VALUE)
+    case.read(0, PENALTY, 0x280A)
+    case.read(0, THRESHOLD, 0x1FF)
+    case.read(0, WIDTH, 0x400)
+    case.read(0, STATUS, READY, wait_busy=True)
+
+    # legal writes, with bits outside the fields set
+    case.write(0, PENALTY, 0xFFFF_C0C0 | 30 << 8 | 5)
+    case.read(0, STATUS, READY | BUSY)
+    case.read(0, PENALTY, 30 << 8 | 5)
+    case.write(0, WIDTH, 0xFFFF_F880, wait_busy=True)
+    case.read(0, WIDTH, 128)
+
+    # illegal values leave the registers alone
+    for p1, p2 in ((30, 30), (40, 30), (0, 0), (63, 62)):
+        case.write(0, PENALTY, p2 << 8 | p1, pslverr=True, wait_busy=True)
+    case.read(0, PENALTY, 30 << 8 | 5)
+    for width in (127, 1025, 0, 2047):
+        case.write(0, WIDTH, width, pslverr=True)
+    case.read(0, WIDTH, 128)
+    case.write(0, ID, 0x1234_5678, pslverr=True)
+    case.write(0, STATUS, 0, pslverr=True)
+    case.read(0, ID, ID_VALUE)
+    case.read(0, STATUS, READY, wait_busy=True)
+
+    # unmapped addresses
+    for address in (UNMAPPED, 0x018, 0x100, 0xFFC):
+        case.read(0, address, 0, pslverr=True)
+        case.write(0, address, 0xFFFF_FFFF, pslverr=True)
+
+    # a second write waits for the first one's transfer
+    case.write(0, THRESHOLD, 100, wait_busy=True)
+    case.write(0, THRESHOLD, 200, flags=EXPECT_WAIT)
+    case.read(0, THRESHOLD, 200)
+    case.write(0, WIDTH, 1024, wait_busy=True)
+    case.write(0, PENALTY, 62 << 8 | 61, flags=EXPECT_WAIT)
+    case.write(0, WIDTH, 128, flags=EXPECT_WAIT)
+    case.write(0, PENALTY, 62 << 8 | 62, pslverr=True)
+    case.read(0, PENALTY, 62 << 8 | 61)
+    poll = case.poll(0)
+
+    values = settings(61, 62, 200)
+    case.barrier(1, poll)
+    case.frames([frame(values, 1, seed=61)])
+
+    # an illegal write just before a frame changes nothing in the core
+    line = case.idle(4)
+    case.write(line, THRESHOLD, 0x0000_0000, wait_busy=True)
+    case.write(line, PENALTY, 10 << 8 | 10, pslverr=True)
+    poll = case.poll(line)
+    case.barrier(line + 1, poll)
+    case.frames([frame(dict(values, threshold=0), 1, seed=62)])
+    return case
+
+
+def race():
+    values = [settings(10, 40, 0), settings(3, 24, 0), settings(20, 60, 0)]
+    for item in values:
+        item["threshold"] = threshold_at(values[0], 0.3, seed=71)
+    case = start_case("race", values[0])
+
+    poll = None
+    for index, delay in enumerate(RACE_DELAYS):
+        old = values[index % 3]
+        new = values[(index + 1) % 3]
+        line = case.idle(2 + delay)
+        # an aligning read holds the stream at the line after it, so that the
+        # settings write always starts two APB cycles before its transfer begins
+        align = case.read(line, ID, ID_VALUE)
+        if poll is not None:
+            case.barrier(line, poll)
+        case.barrier(line + 1, align)
+        case.write(line + 1, PENALTY, new["p2"] << 8 | new["p1"])
+        poll = case.poll(line + 1)
+        start, built = case.frames([frame(old, 1, seed=71)], alternative=[frame(new, 1, seed=71)])
+        differ_in_every_row(case, built, old, new)
+    return case
+
+
+def differ_in_every_row(case, built, old, new):
+    first = compute_frame(built.frames[0].left, built.frames[0].right, old)
+    second = compute_frame(built.frames[0].left, built.frames[0].right, new)
+    for row in range(stream.SLOTS):
+        same = all(np.array_equal(a[row], b[row]) for a, b in zip(first, second))
+        if same:
+            raise ValueError(f"{case.name}: row {row} gives the same results under both settings")
+
+
+def reset_core():
+    values = settings(6, 28, 0)
+    values["threshold"] = threshold_at(values, 0.2, seed=81, bands=2)
+    late_threshold = threshold_at(values, 0.5, seed=83)
+    case = start_case("reset_core", values)
+
+    # a core reset in mid-frame, then a frame in the first accepted cycle
+    start, built = case.frames([frame(values, 2, seed=81)])
+    anchor = start + 500
+    resume = start + len(built)
+    case.reset(anchor, CORE | AT_LINE, resume=resume)
+    case.read(anchor + 45, STATUS, 0, flags=IGNORE_BUSY)
+    case.write(anchor + 46, THRESHOLD, late_threshold)
+    first, built = case.frames([frame(RESET, 1, seed=82)])
+    assert first == resume
+
+    # the APB side sends every register again after the core reset
+    poll = case.poll(first + 10)
+    case.read(first + 10, THRESHOLD, late_threshold)
+    current = dict(values, threshold=late_threshold)
+    line = case.idle(4)
+    case.barrier(line, poll)
+    case.frames([frame(current, 1, seed=83)])
+
+    # core resets at every step of a settings transfer
+    for index, offset in enumerate(CORE_RESET_OFFSETS):
+        start, built = case.frames([frame(current, 1, seed=84 + index % 4)])
+        p1 = 2 + index * 3 % 40
+        following = dict(current, p1=p1, p2=p1 + 5 + index % 17)
+        write = case.write(start + 20, PENALTY, following["p2"] << 8 | following["p1"], wait_busy=True)
+        end = start + len(built)
+        # every third reset resumes inside the frame, whose pixels must then be dropped
+        resume = start + 420 if index % 3 == 1 else end
+        case.reset(write, CORE | AFTER_ACCESS, offset=offset, resume=resume)
+        line = case.idle(4)
+        assert line == end
+        poll = case.poll(resume)
+        case.barrier(end + 1, poll)
+        case.frames([frame(following, 1, seed=90 + index % 5)])
+        current = following
+    return case
+
+
+def reset_apb():
+    values = settings(9, 33, 0)
+    values["threshold"] = threshold_at(values, 0.25, seed=101, bands=2)
+    case = start_case("reset_apb", values)
+    current = values
+
+    points = [("after", offset) for offset in APB_RESET_OFFSETS] + [("waiting", 1), ("waiting", 5), ("last", 3)]
+    for index, (kind, offset) in enumerate(points):
+        start, built = case.frames([frame(current, 2, seed=101 + index % 3)])
+        issue = start + 30
+        p1 = 4 + index * 5 % 30
+        write = case.write(issue, PENALTY, (p1 + 9) << 8 | p1, wait_busy=True)
+        if kind == "waiting":
+            # the reset catches a second write that waits for the first transfer
+            second = case.write(issue, THRESHOLD, 77, flags=EXPECT_WAIT | MAY_ABORT)
+            case.reset(second, APB | AFTER_SETUP | APB_EDGES, offset=offset)
+            case.read(issue, ID, ID_VALUE, flags=HELD)
+            case.reads_after_reset(issue, first_flags=0)
+        else:
+            case.reset(write, APB | AFTER_ACCESS | APB_EDGES, offset=offset)
+            case.reads_after_reset(issue)
+        case.read(issue, STATUS, READY, flags=IGNORE_BUSY)
+
+        line = case.idle(4)
+        if kind == "last":
+            poll = case.poll(issue)
+            case.barrier(line, poll)
+            case.frames([frame(RESET, 1, seed=109)])
+            break
+        following = dict(current, p1=p1 + 1, p2=p1 + 20)
+        poll = case.settings(issue, RESET, following)
+        case.barrier(line, poll)
+        current = following
+    return case
+
+
+def reset_both():
+    values = settings(12, 45, 0)
+    values["threshold"] = threshold_at(values, 0.2, seed=121, bands=2)
+    case = start_case("reset_both", values)
+
+    start, built = case.frames([frame(values, 2, seed=121)])
+    anchor = start + 400
+    resume = start + len(built)
+    case.reset(anchor, CORE | APB | AT_LINE, resume=resume)
+
+    # the first APB access and the first frame both come in the first accepted cycle
+    issue = anchor + 20
+    case.read(issue, STATUS, BUSY, flags=AFTER_RESET | IGNORE_READY)
+    case.reads_after_reset(issue, first_flags=0)
+    first, built = case.frames([frame(RESET, 1, seed=122)])
+    assert first == resume
+
+    following = settings(25, 50, 0)
+    following["threshold"] = threshold_at(following, 0.4, seed=123)
+    poll = case.settings(first + 1, RESET, following)
+    line = case.idle(4)
+    case.barrier(line, poll)
+    case.frames([frame(following, 1, seed=123)])
+    return case
+
+
+SCENARIOS = [workload, penalties, wide, idle, frames, apb, race, reset_core, reset_apb, reset_both]
+
+
+def main():
+    if os.path.isdir(CASES):
+        for entry in os.listdir(CASES):
+            path = os.path.join(CASES, entry)
+            if os.path.isdir(path):
+                shutil.rmtree(path)
+    os.makedirs(CASES, exist_ok=True)
+    for scenario in SCENARIOS:
+        case = scenario()
+        lines, accesses, pixels = case.write_folder()
+        print(f"{case.name:12s} {lines:7d} lines {accesses:5d} accesses {pixels:7d} pixels "
+              f"{len(case.resets):3d} resets")
+
+
+if __name__ == "__main__":
+    main()
