@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+class Failures:
+    def __init__(self):
+        self.lines = []
+        self.checked = 0
+
+    def check(self, ok, text):
+        self.checked += 1
+        if not ok:
+            self.lines.append(text)
+
+
+def read_config(path, names):
+    lines = ["source {" + str(path) + "}"]
+    for name in names:
+        lines.append("if {[info exists NAME]} {puts \"NAME [string map [list \\n { }] $NAME]\"} else {puts NAME}".replace("NAME", name))
+    result = subprocess.run(["tclsh"], input="\n".join(lines) + "\n", capture_output=True, text=True, check=True)
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(" ")
+        values[name] = value.strip()
+    missing = [name for name in names if not values.get(name)]
+    if missing:
+        raise SystemExit(f"check_floorplan: {path} lacks {', '.join(missing)}")
+    return values
+
+
+def tcl_dict(text):
+    script = "foreach {k v} {" + text + "} {puts \"$k\\t[lindex $v 0]\\t[join [lindex $v 1] { }]\"}\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    edges = {}
+    for line in result.stdout.splitlines():
+        edge, layer, ports = line.split("\t")
+        edges[edge] = (layer, ports.split())
+    return edges
+
+
+def lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and len(words) >= 2 and words[0] == "CLASS":
+                classes[macro] = " ".join(words[1:]).rstrip(" ;")
+            elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                macro = None
+    return sizes, classes
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((int(x) / units, int(y) / units, int(count_x), int(step_x) / units))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if not match:
+                continue
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+            location = None
+            if place:
+                location = (place.group(1), int(place.group(2)) / units, int(place.group(3)) / units, place.group(4))
+            components[match.group(1)] = (match.group(2), location)
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)\s+\+ NET", entry)
+            if not match or "+ SPECIAL" in entry:
+                continue
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+            if not layer or not place:
+                pins[match.group(1)] = None
+                continue
+            pins[match.group(1)] = (layer.group(1), int(place.group(2)) / units, int(place.group(3)) / units)
+    return die, rows, components, pins
+
+
+def pin_edge(die, x, y, tolerance=0.5):
+    x0, y0, x1, y1 = die
+    if abs(x - x0) <= tolerance:
+        return "west"
+    if abs(x - x1) <= tolerance:
+        return "east"
+    if abs(y - y0) <= tolerance:
+        return "south"
+    if abs(y - y1) <= tolerance:
+        return "north"
+    return "inside"
+
+
+def port_base(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def check_pins(fail, die, pins, edges):
+    expected = {}
+    for edge, (layer, ports) in edges.items():
+        for port in ports:
+            expected[port] = (edge, layer)
+    for name, pin in sorted(pins.items()):
+        base = port_base(name)
+        if base not in expected:
+            fail.check(False, f"pin {name}: no edge is planned for it")
+            continue
+        if pin is None:
+            fail.check(False, f"pin {name}: not placed")
+            continue
+        edge, layer = expected[base]
+        placed_edge = pin_edge(die, pin[1], pin[2])
+        fail.check(placed_edge == edge, f"pin {name}: on the {placed_edge} edge, planned {edge}")
+        fail.check(pin[0] == layer, f"pin {name}: on {pin[0]}, planned {layer}")
+    planned_ports = {port for _, ports in edges.values() for port in ports}
+    placed_ports = {port_base(name) for name in pins}
+    for port in sorted(planned_ports - placed_ports):
+        fail.check(False, f"port {port}: planned on an edge but has no pin")
+
+
+def check_tile(args, fail):
+    config = read_config(args.config, ["core_utilization", "signal_layers", "pin_edges"])
+    sizes, classes = lef_sizes(args.lef)
+    die, rows, components, pins = read_def(args.def_file)
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+
+    # square outline
+    fail.check(abs(width - height) <= 0.01 * width, f"outline {width:.3f} x {height:.3f} um is not square within 1%")
+
+    # starting utilization from the synthesized netlist
+    fail.check(abs(float(config["core_utilization"]) - 0.62) < 1e-6, f"core_utilization is {config['core_utilization']}, planned 0.62")
+    core_x0 = min(row[0] for row in rows)
+    core_x1 = max(row[0] + row[2] * row[3] for row in rows)
+    core_y0 = min(row[1] for row in rows)
+    core_y1 = max(row[1] for row in rows) + 0.27
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    synth_area = 0.0
+    unknown = set()
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", Path(args.netlist).read_text(), re.M):
+        cell = match.group(1)
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        if cell in sizes:
+            synth_area += sizes[cell][0] * sizes[cell][1]
+        else:
+            unknown.add(cell)
+    fail.check(not unknown, f"netlist cells without a LEF size: {', '.join(sorted(unknown)[:5])}")
+    utilization = synth_area / core_area
+    fail.check(0.60 <= utilization <= 0.64, f"starting utilization {utilization:.3f} (synthesized {synth_area:.1f} um2 over core {core_area:.1f} um2), planned 0.62")
+
+    # pins by edge, with matching offsets on the west and east edges
+    edges = tcl_dict(config["pin_edges"])
+    check_pins(fail, die, pins, edges)
+    pairs = [("right_out", "right_in"), ("east_out", "west_in"), ("east_in", "west_out")]
+    for east, west in pairs:
+        for name, pin in pins.items():
+            if port_base(name) != east or pin is None:
+                continue
+            other = pins.get(west + name[len(east):])
+            fail.check(other is not None and abs(other[2] - pin[2]) < 0.001,
+                       f"pin {name} at y {pin[2]:.3f} does not face {west}{name[len(east):]}")
+
+    # routing layers
+    top = config["signal_layers"].split("-")[-1]
+    fail.check(LAYER_ORDER.index(top) <= LAYER_ORDER.index(args.top_layer), f"signal layers reach {top}, above {args.top_layer}")
+
+    # scan flip-flops
+    plain = [name for name, (master, _) in components.items() if re.match(r"DFF", master)]
+    scan = [name for name, (master, _) in components.items() if re.match(r"SDF", master)]
+    fail.check(not plain, f"{len(plain)} flip-flops are not scan flip-flops, e.g. {plain[:3]}")
+    fail.check(scan, "no scan flip-flop found")
+    return {"die_um": f"{width:.3f} x {height:.3f}", "utilization": f"{utilization:.3f}", "scan_flops": len(scan), "pins": len(pins)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hold a placed level to its floorplan and scan targets")
+    parser.add_argument("--level", required=True, choices=["sgm_tile", "sgm_top"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--top-layer", required=True)
+    args = parser.parse_args()
+
+    fail = Failures()
+    if args.level == "sgm_tile":
+        figures = check_tile(args, fail)
+    else:
+        figures = check_top(args, fail)
+    for line in fail.lines[:40]:
+        print(f"FAIL {line}")
+    if len(fail.lines) > 40:
+        print(f"FAIL ... and {len(fail.lines) - 40} more")
+    summary = ", ".join(f"{key} {value}" for key, value in figures.items())
+    if fail.lines:
+        print(f"floorplan {args.level}: FAIL, {len(fail.lines)} of {fail.checked} checks failed ({summary})")
+        sys.exit(1)
+    print(f"floorplan {args.level}: PASS, {fail.checked} checks ({summary})")
+
+
+def check_top(args, fail):
+    raise SystemExit("check_floorplan: the top's checks are not written yet")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,36 @@
+include = "signoff/sgm_top.limits.toml"
+design = "designs/sgm_top.json"
+patience = 4
+
+[files]
+synth = "build/sgm_top/synth/synth.v"
+def = "build/sgm_top/final/sgm_top.def"
+gds = "build/sgm_top/final/sgm_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sgm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sgm_top.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "sgm_tile"
+lef = "build/sgm_tile/views/sgm_tile.lef"
+gds = "build/sgm_tile/final/sgm_tile.gds"
+lib = { slow = "build/sgm_tile/views/sgm_tile_ss.lib", fast = "build/sgm_tile/views/sgm_tile_ff.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+reason = "both resets are asynchronous at the pin and pass a two-flop synchronizer into their own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
