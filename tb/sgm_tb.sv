@@ -385,14 +385,16 @@ module sgm_tb;
     return longint'($realtime * 1000.0);
   endfunction
 
-  function automatic bit near_edge(longint at);
+  function automatic bit near_grid(longint at, longint first, longint period);
     longint distance;
-    distance = (at - clk_first_rise) % (period_ps / 2 > 0 ? period_ps / 2 : 1);
-    if (distance < 0) distance += period_ps / 2;
-    if (distance < GUARD || period_ps / 2 - distance < GUARD) return 1'b1;
-    distance = (at - APB_FIRST_RISE) % (APB_PERIOD / 2);
-    if (distance < 0) distance += APB_PERIOD / 2;
-    return distance < GUARD || APB_PERIOD / 2 - distance < GUARD;
+    distance = (at - first) % period;
+    if (distance < 0) distance += period;
+    return distance < GUARD || period - distance < GUARD;
+  endfunction
+
+  function automatic bit near_edge(longint at);
+    return near_grid(at, clk_first_rise, period_ps) || near_grid(at, period_ps, period_ps)
+        || near_grid(at, APB_FIRST_RISE, APB_PERIOD) || near_grid(at, APB_FIRST_RISE + APB_PERIOD / 2, APB_PERIOD);
   endfunction
 
   initial begin : reset_sequencer
