@@ -71,10 +71,11 @@ set_input_delay {*}$apb_reference -max $apb_scan_in [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_reference -max $apb_scan_out [get_ports {scan_out[16]}]
 
-# scan_en is timed in the core domain, and the crossing bound below covers
-# its paths to the APB flip-flops
+# scan_en comes from the test controller's register at the clock edge and
+# reaches every flip-flop and tile of both domains, so it takes no share of
+# the period. The crossing bound below covers its paths to the APB side.
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
-set_input_delay {*}$core_reference -max $core_scan_in [get_ports scan_en]
+set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
 
 # resets and crossings
 set crossing_bound $core_period

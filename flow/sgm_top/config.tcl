@@ -22,10 +22,6 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-
 # pins
 # Stream pins span half this length of the west and east edges around the
 # centre strip, APB pins and the south pins this length around the middle.
@@ -51,3 +47,14 @@ set supply_pin_layer M9
 
 # placement
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
+set setup_margin 0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Capacity is cut on every signal layer as the platform does, so that the
+# estimate leaves room for the detailed router.
+set layer_adjustment 0.25
+set congestion_layers {M2 M3 M4 M5 M6 M7}

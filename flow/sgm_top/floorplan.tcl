@@ -196,6 +196,32 @@ foreach box $keep_outs {
     create_blockage -region $box
 }
 
+# regions of the floorplan, for the congestion summary
+set sram_top_south [expr {$south_sram_y + $sram_height}]
+set regions [list \
+    sram_south [list 0 0 $die_width $sram_top_south] \
+    stage_south [list 0 $sram_top_south $die_width [lindex $south_tiles 1]] \
+    tiles_south $south_tiles \
+    centre [list 0 [lindex $south_tiles 3] $die_width [lindex $north_tiles 1]] \
+    tiles_north $north_tiles \
+    stage_north [list 0 [lindex $north_tiles 3] $die_width $north_sram_y] \
+    sram_north [list 0 $north_sram_y $die_width $die_height]]
+set channels 0
+foreach box $sram_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach other $sram_boxes {
+        lassign $other u0 v0 u1 v1
+        if {$v0 == $y0 && $u0 - $x1 > 1.0 && $u0 - $x1 < 2 * $pin_channel} {
+            lappend regions pin_channel_[incr channels] [list $x1 $y0 $u0 $y1]
+        }
+    }
+}
+set out [open $dir/regions.rpt w]
+foreach {name box} $regions {
+    puts $out [format "%-16s %9.3f %9.3f %9.3f %9.3f" $name {*}$box]
+}
+close $out
+
 # Rows under a keep-out are removed rather than left to the placer, so that
 # the pin channels and the tile channels get no taps or rails.
 proc remove_rows {box} {

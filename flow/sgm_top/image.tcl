@@ -10,7 +10,7 @@ proc draw {picture} {
     gui::fit
     gui::set_display_controls * visible false
     foreach group {Layers/* Nets/* Instances/* {Shape Types/*} Misc/Instances/Names \
-            Misc/Instances/Blockages {Misc/Scale bar}} {
+            Misc/Instances/Blockages {Misc/Scale bar} {Misc/Detailed view}} {
         gui::set_display_controls $group visible true
     }
     save_image -resolution $resolution [file rootname $picture]_grid.png

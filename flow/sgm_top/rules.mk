@@ -27,6 +27,7 @@ $(BUILD)/sgm_top/%: export MACRO_LEFS = $(MACRO_LEFS_sgm_top)
 
 $(eval $(call layout_stage,sgm_top,setup,$(BUILD)/sgm_top/synth/synth.v,$(TOP_TILE_FILES)))
 $(eval $(call layout_stage,sgm_top,floorplan,$(BUILD)/sgm_top/setup/setup.odb))
+$(eval $(call layout_stage,sgm_top,place,$(BUILD)/sgm_top/floorplan/floorplan.odb))
 
 # pictures without the power grid, which hides the macros and cells
 define top_picture
@@ -36,9 +37,19 @@ $(BUILD)/sgm_top/$(1)/$(1)_cells.png: $(BUILD)/sgm_top/$(1)/$(1).odb flow/sgm_to
 
 top-$(1): $(BUILD)/sgm_top/$(1)/$(1)_cells.png
 endef
-$(foreach stage,floorplan,$(eval $(call top_picture,$(stage))))
+$(foreach stage,floorplan place,$(eval $(call top_picture,$(stage))))
 
-top: top-floorplan
+# congestion map of the placed design, by layer and by region
+TOP_CONGESTION_LAYERS := All M2 M3 M4 M5 M6 M7
+$(BUILD)/sgm_top/place/congestion.rpt: $(BUILD)/sgm_top/place/place.odb flow/sgm_top/congestion.tcl scripts/top_congestion.py
+	QT_QPA_PLATFORM=offscreen $(call layout_env,sgm_top) IMAGE_DEF=$(@D)/place.def IMAGE_PNG=$(@D)/congestion.png \
+	openroad -threads $(PNR_THREADS) -no_splash -exit flow/sgm_top/congestion.tcl > $(@D)/congestion.log 2>&1
+	$(PYTHON) scripts/top_congestion.py $(BUILD)/sgm_top/floorplan/regions.rpt \
+	  $(foreach layer,$(TOP_CONGESTION_LAYERS),$(@D)/congestion_$(layer).csv) --out $@
+
+top-place: $(BUILD)/sgm_top/place/congestion.rpt
+
+top: top-place
 clean-top:
 	rm -rf $(BUILD)/sgm_top/synth $(BUILD)/sgm_top/setup $(BUILD)/sgm_top/floorplan \
 	  $(BUILD)/sgm_top/place $(BUILD)/sgm_top/cts $(BUILD)/sgm_top/route
