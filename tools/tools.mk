@@ -25,3 +25,5 @@ HOOK_DIR := tools/hooks
 
 # versions, hashed into every stamp
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
+
+include tools/equiv.mk
