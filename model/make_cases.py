@@ -259,12 +259,14 @@ def workload():
 
 
 def penalties():
+    # random descriptors make every disparity compete for the win, and small
+    # penalties put most path costs on the P2 branch
     sets = [settings(0, 1, 0), settings(62, 63, 511), settings(10, 40, 0),
-            settings(0, 63, 0), settings(1, 2, 511), settings(31, 32, 0)]
-    sets[2]["threshold"] = threshold_at(sets[2], 0.5, seed=21, bands=2)
-    sets[3]["threshold"] = threshold_at(sets[3], 0.3, kind="random", seed=22, bands=2)
-    sets[5]["threshold"] = threshold_at(sets[5], 0.2, seed=26, bands=2)
-    kinds = ["scene", "random", "scene", "random", "scene", "scene"]
+            settings(0, 63, 0), settings(1, 2, 511), settings(31, 32, 0),
+            settings(0, 2, 511), settings(1, 3, 0), settings(1, 14, 0)]
+    kinds = ["scene", "random", "scene", "random", "scene", "scene", "random", "random", "random"]
+    for index, fraction in ((2, 0.5), (3, 0.3), (5, 0.2), (7, 0.4), (8, 0.3)):
+        sets[index]["threshold"] = threshold_at(sets[index], fraction, kinds[index], seed=20 + index, bands=2)
 
     case = start_case("penalties", sets[0])
     for index, (values, kind) in enumerate(zip(sets, kinds)):
@@ -455,6 +457,8 @@ def reset_apb():
 
     points = [("after", offset) for offset in APB_RESET_OFFSETS] + [("waiting", 1), ("waiting", 5), ("last", 3)]
     for index, (kind, offset) in enumerate(points):
+        if index == 4:
+            current = frame_in_apb_reset(case, current)
         start, built = case.frames([frame(current, 2, seed=101 + index % 3)])
         issue = start + 30
         p1 = 4 + index * 5 % 30
@@ -481,6 +485,27 @@ def reset_apb():
         case.barrier(line, poll)
         current = following
     return case
+
+
+def frame_in_apb_reset(case, current):
+    """A frame that starts in the middle of an APB reset keeps the core's settings.
+
+    No transfer is under way when the reset falls, so the core holds the set of
+    the last transfer, while the APB registers already hold their reset values.
+    """
+    line = case.idle(2)
+    align = case.read(line, ID, ID_VALUE)
+    case.barrier(line + 1, align)
+    case.reset(align, APB | AFTER_ACCESS | APB_EDGES, offset=0)
+    # about 50 ns after the fall, well inside the 80 ns of the reset
+    case.idle(70)
+    case.reads_after_reset(line + 1)
+    case.frames([frame(current, 1, seed=110)])
+    following = dict(current, p1=current["p1"] + 2)
+    poll = case.settings(line + 1, RESET, following)
+    barrier = case.idle(4)
+    case.barrier(barrier, poll)
+    return following
 
 
 def reset_both():
