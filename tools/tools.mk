@@ -27,3 +27,4 @@ HOOK_DIR := tools/hooks
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
 
 include tools/equiv.mk
+include tools/bench.mk
