@@ -1,7 +1,7 @@
 # the testbench's runs in the simulator: four states from X, and two states
 # from a random start of the design's flops
 
-SIM_DIR := $(BUILD)/sim
+SIM_DIR = $(BUILD)/sim
 SIM_SEEDS := 1 2
 
 sim:
