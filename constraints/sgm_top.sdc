@@ -71,16 +71,10 @@ set_input_delay {*}$apb_reference -max $apb_scan_in [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_reference -max $apb_scan_out [get_ports {scan_out[16]}]
 
-# scan_en comes from the test controller's register at the clock edge and
-# reaches every flip-flop and tile of both domains, so it takes no share of
-# the period. The crossing bound below covers its paths to the APB side.
-set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
-set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
-
-# resets and crossings
+# resets, scan enable and crossings
+# These ports get no clocked input delay. A bound from the pin holds the wire
+# to each first register without counting the clock latency of any reference.
 set crossing_bound $core_period
-set_input_delay {*}$core_reference 0 [get_ports rst_n]
-set_input_delay {*}$apb_reference 0 [get_ports apb_rst_n]
 
 # rst_n is asynchronous at the pin and only feeds the first stage of its
 # two-flop synchronizer, so its wire is bounded to one core period
@@ -92,6 +86,13 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports apb_rst_n] $crossing_bound
 # no clock edge of the board's reset can be held against
 set_false_path -hold -from [get_ports apb_rst_n]
+
+# scan_en is held static in func and changes between shift and capture with
+# the clocks stopped, so its fan-out to the flip-flops and tiles of both
+# domains is bounded to one core period
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] $crossing_bound
+# scan_en changes with the clocks stopped, so no clock edge holds against it
+set_false_path -hold -from [get_ports scan_en]
 
 # core_clk and apb_clk are asynchronous. Both handshake lines pass sgm_sync
 # and the settings stay stable while req or ack is high, so a crossing is

@@ -58,3 +58,19 @@ set clock_layers M4-M7
 # estimate leaves room for the detailed router.
 set layer_adjustment 0.25
 set congestion_layers {M2 M3 M4 M5 M6 M7}
+
+# clock tree
+# The tree is built in M5 wire. The SRAMs are clocked ahead of their read and
+# write stage registers, so that their 50 ps hold is met at FF, where it binds.
+# The builder realizes the lead target (ps) in full at SS and to about 60% at
+# FF, and the lead at FF is held to the specification's 40 to 60 ps.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set sram_lead_target 85
+set sram_lead {40 60}
+set tile_clock_limit 40
+
+# repair
+set hold_margin 0

@@ -106,8 +106,10 @@ dict for {index inst} $tiles {
 # SRAMs: four banks over each tile pair, pin edges facing across a pin channel
 set slot_x [list 0 [expr {$sram_step + $channel_step}] [expr {2 * $sram_step + $channel_step}] \
     [expr {3 * $sram_step + 2 * $channel_step}]]
-set north_orientation {MY R0 MY R0}
-set south_orientation {R180 MX R180 MX}
+# Clock and control pins lie at the macro's upper end in R0, so both rows turn
+# that end to their stage strip, where the SRAM clock branches stand.
+set north_orientation {R180 MX R180 MX}
+set south_orientation {MY R0 MY R0}
 set srams 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue

@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] .. common session.tcl]
+source [file join [file dirname [info script]] .. common clock.tcl]
+source [file join [file dirname [info script]] config.tcl]
+
+open_stage place $clock_wire_layer
+set dir [stage_dir cts]
+set block [ord::get_db_block]
+
+# clock tree
+# The SRAMs' clock pins get a negative latency, which the builder turns into
+# skew: it clocks them that much ahead of the registers, on macro branches of
+# their own, and then removes the latency.
+set srams [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set inst
+}]
+set_clock_latency [expr {-$sram_lead_target}] [lmap inst $srams { get_pins [$inst getName]/clk }]
+run_hook pre_cts
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -latency_as_skew
+set_propagated_clock [all_clocks]
+
+# clock arrivals of SRAMs against their column's registers, and of abutting tiles
+proc mean_arrival {pins corner} {
+    set values {}
+    foreach pin $pins {
+        set window [clock_arrival $pin core_clk $corner]
+        if {[llength $window]} { lappend values [expr {([lindex $window 0] + [lindex $window 1]) / 2}] }
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc report_clock_arrival {file} {
+    global srams sram_column_pattern
+    set registers {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[regexp $sram_column_pattern [get_full_name [$pin instance]] -> column]} {
+            dict lappend registers $column $pin
+        }
+    }
+    set macros {}
+    foreach inst $srams {
+        regexp $sram_column_pattern [$inst getName] -> column
+        dict lappend macros $column [get_pins [$inst getName]/clk]
+    }
+    set out [open $file w]
+    set found {}
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        foreach column [lsort -integer [dict keys $macros]] {
+            set lead [expr {[mean_arrival [dict get $registers $column] $corner]
+                - [mean_arrival [dict get $macros $column] $corner]}]
+            dict lappend found $corner $lead
+            puts $out [format "%-6s column %d: SRAMs clocked %.1f ps before their stage registers" $corner $column $lead]
+        }
+        for {set tile 0} {$tile < 15} {incr tile} {
+            set next [expr {$tile + 1}]
+            set difference [expr {[mean_arrival [get_pins u_tile_$next/clk] $corner]
+                - [mean_arrival [get_pins u_tile_$tile/clk] $corner]}]
+            dict lappend found tiles [expr {abs($difference)}]
+            puts $out [format "%-6s tiles %2d and %2d: clock pins %+.1f ps apart" $corner $tile $next $difference]
+        }
+    }
+    close $out
+    return $found
+}
+
+# Port delays now follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_arrival $dir/clock_arrival_tree.rpt
+
+# repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_summary $dir cts
+report_utilization $dir cts
+report_clock_skew -digits 1 > $dir/skew.rpt
+report_clock_latency -digits 1 > $dir/latency.rpt
+run_hook cts
+save_stage cts 1
+
+# checks of the tree
+set found [report_clock_arrival $dir/clock_arrival.rpt]
+lassign [report_port_register_arrival core_clk $dir/port_registers.rpt] port_offset
+set slow [dict get $found slow]
+set fast [dict get $found fast]
+set tiles [tcl::mathfunc::max {*}[dict get $found tiles]]
+puts [format "cts: SRAM lead %.1f to %.1f ps at SS, %.1f to %.1f ps at FF; abutting tiles within %.1f ps; port registers within %.1f ps of the mean" \
+    [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] \
+    $tiles $port_offset]
+lassign $sram_lead low high
+if {[tcl::mathfunc::min {*}$fast] < $low || [tcl::mathfunc::max {*}$fast] > $high} {
+    error "SRAM lead at FF outside $low to $high ps"
+}
+if {$tiles > $tile_clock_limit} {
+    error "abutting tiles' clock pins more than $tile_clock_limit ps apart"
+}
