@@ -122,3 +122,25 @@ all: $(foreach level,$(LEVELS),$(TAG_$(level)))
 
 FORCE:
 .PHONY: all FORCE
+
+# continuous integration
+# The flow runs at full size as far as each level goes, and each level's last
+# stage is held to its gates; a miss fails unless signoff/pending lists it.
+CI_DIR = $(BUILD)/ci
+CI_STAGE_sgm_tile := final
+CI_STAGE_sgm_top := cts
+CI_ROUTE_sgm_tile := $(BUILD)/sgm_tile/route/drc.rpt
+CI_ROUTE_sgm_top :=
+
+define ci_gate
+ci-gate-$(1): $(TAG_$(1))-$(CI_STAGE_$(1))
+	@mkdir -p $(CI_DIR)/$(1)
+	@$$(call layout_env,$(1)) GATE_STAGE=$(CI_STAGE_$(1)) GATE_REPORT=$(CI_DIR)/$(1)/gate.rpt \
+	  $$(call run_pnr,scripts/flow_gate.tcl) > $(CI_DIR)/$(1)/gate.log 2>&1 \
+	  || { tail -20 $(CI_DIR)/$(1)/gate.log; exit 1; }
+	@$(PYTHON) scripts/check_flow.py --level $(1) --stage $(CI_STAGE_$(1)) --report $(CI_DIR)/$(1)/gate.rpt \
+	  --log $(CI_DIR)/$(1)/gate.log --check-setup $(CI_DIR)/$(1)/check_setup.rpt \
+	  $(if $(CI_ROUTE_$(1)),--drc $(CI_ROUTE_$(1)))
+.PHONY: ci-gate-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_gate,$(level))))
