@@ -144,3 +144,12 @@ ci-gate-$(1): $(TAG_$(1))-$(CI_STAGE_$(1))
 .PHONY: ci-gate-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_gate,$(level))))
+
+ci-floorplan: tile-place top-place
+	$(PYTHON) scripts/check_floorplan.py --level sgm_tile --def $(BUILD)/sgm_tile/place/place.def \
+	  --config flow/sgm_tile/config.tcl --netlist $(BUILD)/sgm_tile/synth/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --limits signoff/sgm_tile.limits.toml
+	$(PYTHON) scripts/check_floorplan.py --level sgm_top --def $(BUILD)/sgm_top/place/place.def \
+	  --config flow/sgm_top/config.tcl --netlist $(BUILD)/sgm_top/synth/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_sgm_top) --limits signoff/sgm_top.limits.toml
+.PHONY: ci-floorplan

@@ -3,6 +3,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -200,8 +201,10 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--top-layer", required=True)
+    parser.add_argument("--limits", required=True, help="the level's limits, for the top routing layer")
     args = parser.parse_args()
+    with open(args.limits, "rb") as handle:
+        args.top_layer = tomllib.load(handle)["routing"]["top_layer"]
 
     fail = Failures()
     if args.level == "sgm_tile":
@@ -220,7 +223,118 @@ def main():
 
 
 def check_top(args, fail):
-    raise SystemExit("check_floorplan: the top's checks are not written yet")
+    config = read_config(args.config, ["aspect_ratio", "tile_pattern", "sram_master", "pin_channel", "macro_halo", "signal_layers", "site"])
+    sizes, classes = lef_sizes(args.lef)
+    die, rows, components, pins = read_def(args.def_file)
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+
+    # outline, long west to east
+    fail.check(abs(width / height - float(config["aspect_ratio"])) <= 0.02, f"outline {width:.3f} x {height:.3f} um is {width / height:.3f} to 1, planned 1.8")
+
+    # macros fixed inside the die, on the site and row grid
+    site_width = sizes.get(config["site"], (0.054, 0.27))[0]
+    core_x0 = min(row[0] for row in rows)
+    core_y0 = min(row[1] for row in rows)
+    macros = {name: entry for name, entry in components.items() if classes.get(entry[0], "").startswith("BLOCK")}
+    for name, (master, location) in macros.items():
+        if location is None:
+            fail.check(False, f"macro {name}: not placed")
+            continue
+        status, x, y, orient = location
+        mw, mh = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            mw, mh = mh, mw
+        fail.check(status == "FIXED", f"macro {name}: {status}, not FIXED")
+        fail.check(die[0] <= x and x + mw <= die[2] and die[1] <= y and y + mh <= die[3], f"macro {name}: outside the die")
+        fail.check(abs(round((x - core_x0) / site_width) * site_width - (x - core_x0)) < 0.0015, f"macro {name}: x {x:.3f} off the site grid")
+        fail.check(abs(round((y - core_y0) / 0.27) * 0.27 - (y - core_y0)) < 0.0015, f"macro {name}: y {y:.3f} off the row grid")
+
+    # tiles: 2 by 8 serpentine, north row R0 west to east, south row R180 east to west
+    tiles = {}
+    for name, (master, location) in macros.items():
+        match = re.search(config["tile_pattern"], name)
+        if match and location:
+            tiles[int(match.group(1))] = location
+    fail.check(sorted(tiles) == list(range(16)), f"tiles found: {sorted(tiles)}, planned 0 to 15")
+    if sorted(tiles) == list(range(16)):
+        tile_width = sizes["sgm_tile"][0]
+        north_y = tiles[0][2]
+        south_y = tiles[15][2]
+        fail.check(north_y > south_y, "tile 0 is not in the north row")
+        for index in range(8):
+            fail.check(tiles[index][3] == "N" and abs(tiles[index][2] - north_y) < 0.001, f"tile {index}: {tiles[index][3]} at y {tiles[index][2]:.3f}, planned R0 in the north row")
+            fail.check(tiles[15 - index][3] == "S" and abs(tiles[15 - index][2] - south_y) < 0.001, f"tile {15 - index}: {tiles[15 - index][3]} at y {tiles[15 - index][2]:.3f}, planned R180 in the south row")
+        for index in range(7):
+            for west, east in ((index, index + 1), (15 - index, 14 - index)):
+                channel = tiles[east][1] - tiles[west][1] - tile_width
+                fail.check(0 <= channel <= 10.0, f"channel between tiles {west} and {east} is {channel:.3f} um, at most 10")
+        fail.check(abs(tiles[7][1] - tiles[8][1]) < 0.5, "tile 8 does not sit under tile 7")
+
+    # SRAM rows with pin edges facing across pin channels
+    srams = [(name, location) for name, (master, location) in macros.items() if master == config["sram_master"] and location]
+    fail.check(len(srams) == 32, f"{len(srams)} SRAMs placed, planned 32")
+    sram_width = sizes[config["sram_master"]][0]
+    for row_name, members in (("north", [s for s in srams if s[1][2] > die[3] / 2]), ("south", [s for s in srams if s[1][2] <= die[3] / 2])):
+        fail.check(len(members) == 16, f"SRAM row {row_name} has {len(members)} macros, planned 16")
+        members.sort(key=lambda item: item[1][1])
+        for (left_name, left), (right_name, right) in zip(members, members[1:]):
+            gap = right[1] - left[1] - sram_width
+            left_pins_east = left[3] in ("S", "FN")
+            right_pins_west = right[3] in ("N", "FS")
+            if left_pins_east or right_pins_west:
+                fail.check(left_pins_east and right_pins_west, f"SRAM {left_name} ({left[3]}) and {right_name} ({right[3]}): a pin edge faces a macro that does not face it")
+                fail.check(gap >= float(config["pin_channel"]) - 0.001, f"pin channel between {left_name} and {right_name} is {gap:.3f} um, planned {config['pin_channel']}")
+            else:
+                fail.check(gap >= -0.001, f"SRAMs {left_name} and {right_name} overlap")
+
+    # keep-outs around macros
+    halo = float(config["macro_halo"])
+    boxes = []
+    for name, (master, location) in macros.items():
+        mw, mh = sizes[master]
+        boxes.append((location[1] - halo, location[2] - halo, location[1] + mw + halo, location[2] + mh + halo, name))
+    inside = []
+    for name, (master, location) in components.items():
+        if name in macros or location is None or master not in sizes:
+            continue
+        cx = location[1] + sizes[master][0] / 2
+        cy = location[2] + sizes[master][1] / 2
+        for box in boxes:
+            if box[0] < cx < box[2] and box[1] < cy < box[3]:
+                inside.append((name, box[4]))
+                break
+    fail.check(not inside, f"{len(inside)} cells inside a macro keep-out, e.g. {inside[:3]}")
+
+    # pins by edge
+    planned = {"west": ["in_valid", "in_frame_start", "in_line_start", "in_left", "in_right"],
+               "east": ["out_valid", "out_frame_start", "out_line_start", "out_disparity", "out_cost", "out_invalid"],
+               "north": ["apb_clk", "apb_rst_n", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata", "apb_prdata", "apb_pready", "apb_pslverr"],
+               "south": ["clk", "rst_n", "scan_en", "scan_in", "scan_out"]}
+    expected = {port: edge for edge, ports in planned.items() for port in ports}
+    for name, pin in sorted(pins.items()):
+        base = port_base(name)
+        if base not in expected:
+            fail.check(False, f"pin {name}: no edge is planned for it")
+            continue
+        if pin is None:
+            fail.check(False, f"pin {name}: not placed")
+            continue
+        placed_edge = pin_edge(die, pin[1], pin[2])
+        fail.check(placed_edge == expected[base], f"pin {name}: on the {placed_edge} edge, planned {expected[base]}")
+    for port in sorted(set(expected) - {port_base(name) for name in pins}):
+        fail.check(False, f"port {port}: planned on an edge but has no pin")
+
+    # routing layers
+    top = config["signal_layers"].split("-")[-1]
+    fail.check(LAYER_ORDER.index(top) <= LAYER_ORDER.index(args.top_layer), f"signal layers reach {top}, above {args.top_layer}")
+
+    # scan flip-flops
+    plain = [name for name, (master, _) in components.items() if re.match(r"DFF", master)]
+    scan = [name for name, (master, _) in components.items() if re.match(r"SDF", master)]
+    fail.check(not plain, f"{len(plain)} flip-flops are not scan flip-flops, e.g. {plain[:3]}")
+    fail.check(scan, "no scan flip-flop found")
+    return {"die_um": f"{width:.3f} x {height:.3f}", "ratio": f"{width / height:.3f}", "tiles": len(tiles), "srams": len(srams), "scan_flops": len(scan), "pins": len(pins)}
 
 
 if __name__ == "__main__":
