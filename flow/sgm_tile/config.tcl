@@ -48,8 +48,13 @@ set m3_strap {width 0.018 spacing 0.054 pitch 5.4 offset 2.7}
 set m5_strap {width 0.12 spacing 0.072 pitch 5.376 offset 0.312}
 
 # placement
+set port_buffer BUFx2_ASAP7_75t_L
 set density_margin 0.08
 set max_density 0.85
+
+# scan
+# The chain runs in bands of four rows, so that each stitch stays short.
+set scan_band_height 2.16
 
 # clock tree
 # Port paths lose 5% of the tree's latency on each side to the derates, so

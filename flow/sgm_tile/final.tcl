@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common clock.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] config.tcl]
 
 open_stage route $clock_wire_layer
@@ -18,6 +19,7 @@ report_timing_summary $dir final
 report_utilization $dir final
 lassign [report_port_register_arrival core_clk $dir/port_registers.rpt {min_*}] loop_offset port_offset
 puts [format "final: loop port registers within %.1f ps of the mean, all port registers within %.1f ps" $loop_offset $port_offset]
+check_scan_chain scan_in scan_out $dir/scan_check.rpt
 run_hook final
 
 save_stage final 1

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common session.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] config.tcl]
 
 open_stage floorplan
@@ -7,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # port buffers
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # density from the cells after the scan swap
 set core [$block getCoreArea]
@@ -23,6 +24,10 @@ puts [format "place: utilization %.3f, target density %.3f" $utilization $densit
 # global placement
 run_hook pre_place
 global_placement -timing_driven -routability_driven -density $density
+
+# scan chain
+stitch_scan_chain scan_in scan_out $port_buffer $scan_band_height $dir/scan_chain.rpt
+check_scan_chain scan_in scan_out $dir/scan_check.rpt
 
 # repair
 estimate_parasitics -placement
