@@ -57,12 +57,19 @@ set max_density 0.85
 set scan_band_height 2.16
 
 # clock tree
-# Port paths lose 5% of the tree's latency on each side to the derates, so
-# the tree is kept shallow. A skew bound of 10 ps took it from 150 to 190 ps,
-# which cost the ports more than it gave. The stage checks that the port
-# registers lie within their windows of the mean clock arrival.
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# The trunk is built by hand: a root, eight taps of equal register count
+# and a driver for the clock gates, all in SLVT, with the tree builder adding
+# one level of leaves under each tap and gate. The builder's own tree came to
+# 145 to 165 ps in four levels, and port paths lose 5% of the tree's latency
+# on each side to the derates. The root stands between the clock pin and the
+# middle of the registers: nearer the pin the south taps clock early, nearer
+# the middle the pin's wire slows the port's driver.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_tap_buffer BUFx24_ASAP7_75t_SL
+set clock_gate_driver BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_tap_splits 3
+set clock_root_height 19.0
 set clock_wire_layer M5
 set clock_max_skew 20
 set loop_register_window 10

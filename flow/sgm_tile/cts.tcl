@@ -5,9 +5,105 @@ source [file join [file dirname [info script]] config.tcl]
 open_stage place $clock_wire_layer
 set dir [stage_dir cts]
 
-# clock tree
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# {item x y} lists split in halves of equal count, across x and y in turn
+proc split_sinks {items levels axis} {
+    if {$levels == 0} { return [list $items] }
+    set sorted [lsort -integer -index [expr {$axis eq "x" ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    set next [expr {$axis eq "x" ? "y" : "x"}]
+    incr levels -1
+    return [concat [split_sinks [lrange $sorted 0 $half-1] $levels $next] [split_sinks [lrange $sorted $half end] $levels $next]]
+}
+
+proc centroid {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    return [list [expr {int($x / [llength $items])}] [expr {int($y / [llength $items])}]]
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc clock_buffer {name master location input output} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+proc sink_entry {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock sinks
+set clock_net [[$block findBTerm clk] getNet]
+set registers {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+        lappend registers [sink_entry $iterm]
+    } else {
+        lappend gates $iterm
+    }
+}
+
+# trunk
 run_hook pre_cts
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set groups [split_sinks $registers $clock_tap_splits y]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_location [list [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + int($clock_root_height * $dbu)}]]
+set trunk [clock_net clk_trunk]
+clock_buffer clk_root $clock_root_buffer $root_location $clock_net $trunk
+set tap_nets {}
+foreach group $groups {
+    set tap [llength $tap_nets]
+    set net [clock_net clk_tap_${tap}_out]
+    clock_buffer clk_tap_$tap $clock_tap_buffer [centroid $group] $trunk $net
+    foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend tap_nets [$net getName]
+}
+
+# clock gates
+# The gates take the clock from a driver of their own beside the root, which
+# is earlier than the taps by about the time that a gate adds, so that the
+# gated registers stay near the mean clock arrival. Each gate stands in the
+# middle of its registers.
+set gate_trunk [clock_net clk_gate_trunk]
+clock_buffer clk_gate_root $clock_gate_driver [list [expr {[lindex $root_location 0] + 2 * $dbu}] [lindex $root_location 1]] $clock_net $gate_trunk
+set gated_nets {}
+foreach iterm $gates {
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} { lappend loads [sink_entry $load] }
+    }
+    $gate setLocation {*}[centroid $loads]
+    $iterm disconnect
+    $iterm connect $gate_trunk
+    lappend gated_nets [$gated getName]
+}
+detailed_placement
+
+# leaves
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] -buf_list $clock_buffers -max_skew $clock_max_skew
 
 estimate_parasitics -placement
 follow_tree
