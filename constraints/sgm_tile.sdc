@@ -39,14 +39,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # port budgets from the loop budget
-# Outputs leave 100 ps from the clock pin to the tile's pin, and inputs get
-# 85 ps from the pin to the capturing register's setup.
-set input_budget [expr {$period - 21 - 85}]
-set output_budget [expr {$period - 21 - 100}]
+# Outputs leave 110 ps from the clock pin to the tile's pin, and inputs get
+# 95 ps from the pin to the capturing register's setup.
+set input_budget [expr {$period - 21 - 95}]
+set output_budget [expr {$period - 21 - 110}]
 
+# The top launches the south and north inputs from its own flops, all
+# SDFHx1_ASAP7_75t_L after the scan swap. Their minimum input delay is that
+# cell's fastest clock to QN in the FF Liberty, 26.79 ps (falling QN, 5 ps
+# clock slew, 0.72 fF), rounded down.
 set inputs [get_ports {rst_n scan_in left[*] column[*] slot[*] last_column top_edge p1[*] p2[*] min_in[*] rf_in[*]}]
 set_input_delay {*}$outside -max $input_budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 26.7 $inputs
 
 # right chain and neighbour links
 # The links cross a plain channel from the neighbouring tile's register, whose
@@ -72,5 +76,11 @@ set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports {tile_
 set_false_path -hold -from [get_ports {tile_index[*]}]
 
 # outputs
-set_output_delay {*}$outside -max $output_budget [all_outputs]
+set outputs [get_ports {right_out[*] west_out[*] east_out[*] min_out[*] rf_out[*] win_sum[*] win_index[*] win_none}]
+set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan output
+# The chain's last flop drives it, and it matters only while shifting, so it
+# gets half the period like the scan enable.
+set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports scan_out]

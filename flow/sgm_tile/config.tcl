@@ -49,6 +49,8 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.376 offset 0.312}
 
 # placement
 set port_buffer BUFx2_ASAP7_75t_L
+set port_inverter INVx3_ASAP7_75t_SL
+set port_register SDFHx4_ASAP7_75t_L
 set density_margin 0.08
 set max_density 0.85
 

@@ -8,7 +8,58 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # port buffers
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# Most outputs leave from an inverter of their own behind a register's QN,
+# which serves as the port's buffer. That inverter and the register are sized
+# here and the inverter is kept, because repair before the clock tree sees
+# the ports' paths short and makes it smaller, and repair picks no scan flop.
+# An output whose driver also feeds logic gets a buffer.
+buffer_ports -inputs -buffer_cell $port_buffer
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set inverter_master [[ord::get_db] findMaster $port_inverter]
+set register_master [[ord::get_db] findMaster $port_register]
+set buffered 0
+set sized 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq "NULL"} continue
+    set driver_name [[$driver getMaster] getName]
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isOutputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+                [$pin getInst] swapMaster $register_master
+            }
+        }
+    }
+    if {$loads == 0 && [string match INV* $driver_name]} {
+        $driver swapMaster $inverter_master
+        $driver setDoNotTouch 1
+        incr sized
+        continue
+    }
+    if {$loads == 0 && [string match BUF* $driver_name]} continue
+    # the port keeps its net, and the driver and its other loads move to a new one
+    set source_net [odb::dbNet_create $block output_source_$buffered]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $source_net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master output_buffer_$buffered]
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    incr buffered
+}
+puts "place: $sized outputs driven by their own inverter, $buffered buffered"
 
 # density from the cells after the scan swap
 set core [$block getCoreArea]
