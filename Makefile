@@ -153,3 +153,31 @@ ci-floorplan: tile-place top-place
 	  --config flow/sgm_top/config.tcl --netlist $(BUILD)/sgm_top/synth/synth.v \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_sgm_top) --limits signoff/sgm_top.limits.toml
 .PHONY: ci-floorplan
+
+SIGNOFF := signoff
+SIGNOFF_CORES := 12
+
+ci-model:
+	$(PYTHON) -m pytest model -q
+
+# the testbench, coverage and mutants judged by the sign-off command
+ci-bench:
+	$(SIGNOFF) run signoff/sgm_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_sgm_tile
+	$(SIGNOFF) run signoff/sgm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_sgm_top
+
+# constraints and taps of each placed level
+ci-early: tile-place top-place
+	$(SIGNOFF) run signoff/sgm_tile.toml --early $(BUILD)/sgm_tile/place/place.def --out $(BUILD)/signoff/ci_early_sgm_tile
+	$(SIGNOFF) run signoff/sgm_top.toml --early $(BUILD)/sgm_top/place/place.def --out $(BUILD)/signoff/ci_early_sgm_top
+
+CI_STEPS := ci-model ci-bench sim ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan equiv
+
+# Every step runs, even after a failure, so that one landing shows every miss.
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "== ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+.PHONY: ci ci-model ci-bench ci-early
