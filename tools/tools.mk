@@ -28,3 +28,4 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1
 
 include tools/equiv.mk
 include tools/bench.mk
+include tools/netlist_sim.mk
