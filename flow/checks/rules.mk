@@ -1,0 +1,50 @@
+# netlist simulations: latency, control outputs from X, scan shift
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
+# a run keeps about two cores busy, so two at a time stay within four
+CHECK_JOBS := 2
+
+# the specification's latency in clk cycles
+SPEC_LATENCY := 14
+
+TOP_SYNTH := $(BUILD)/sgm_top/synth/synth.v
+TILE_SYNTH := $(BUILD)/sgm_tile/synth/synth.v
+TOP_FINAL := $(BUILD)/sgm_top/final/sgm_top.v
+TILE_FINAL := $(BUILD)/sgm_tile/final/sgm_tile.v
+
+# chain reports of the stitcher, and chains per level
+SCAN_CHAINS_sgm_tile := $(BUILD)/sgm_tile/final/scan_check.rpt
+SCAN_CHAINS_sgm_top := $(BUILD)/sgm_top/final/scan_check.rpt
+SCAN_COUNT_sgm_tile := 1
+SCAN_COUNT_sgm_top := 17
+SCAN_NETLIST_sgm_tile := $(TILE_FINAL)
+SCAN_NETLIST_sgm_top := $(TOP_FINAL) $(TILE_FINAL)
+
+netlist_sim = $(PYTHON) scripts/netlist_sim.py --sim '$(NETLIST_SIM)' --cells $(CHECK_CELLS) \
+	--jobs $(CHECK_JOBS) --out $(1)
+
+# The checks read the netlists that exist and build none, because a
+# synthesis or layout started from here would cut across the flow's own runs.
+$(CHECK_CELLS): scripts/netlist_sim.py
+	$(PYTHON) scripts/netlist_sim.py cells $@ $(SS_LIBS)
+
+latency: $(CHECK_CELLS)
+	$(call netlist_sim,$(CHECK_DIR)) latency --expect $(SPEC_LATENCY) \
+	  --netlist synth $(TOP_SYNTH) $(TILE_SYNTH) \
+	  --if-present synth+tile-final $(TOP_SYNTH) $(TILE_FINAL) \
+	  --if-present final $(TOP_FINAL) $(TILE_FINAL)
+
+xcheck: $(CHECK_CELLS)
+	$(call netlist_sim,$(CHECK_DIR)) xcheck \
+	  --netlist synth $(TOP_SYNTH) $(TILE_SYNTH) \
+	  --if-present synth+tile-final $(TOP_SYNTH) $(TILE_FINAL)
+
+tile-scan top-scan: %-scan: $(CHECK_CELLS)
+	$(call netlist_sim,$(CHECK_DIR)) scan --level sgm_$* --chain-count $(SCAN_COUNT_sgm_$*) \
+	  --chains $(SCAN_CHAINS_sgm_$*) --netlist $(SCAN_NETLIST_sgm_$*)
+
+scan: tile-scan top-scan
+netlist-checks: latency xcheck scan
+.PHONY: latency xcheck tile-scan top-scan scan netlist-checks
+
