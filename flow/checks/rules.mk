@@ -48,3 +48,28 @@ scan: tile-scan top-scan
 netlist-checks: latency xcheck scan
 .PHONY: latency xcheck tile-scan top-scan scan netlist-checks
 
+# each check once on a netlist copy with a known fault, where it must fail
+FAULT_DIR := $(CHECK_DIR)/faults
+
+latency-fault: $(CHECK_CELLS)
+	$(PYTHON) scripts/netlist_fault.py output-register $(TOP_SYNTH) $(FAULT_DIR)/output_register/sgm_top.v
+	! $(call netlist_sim,$(FAULT_DIR)) latency --expect $(SPEC_LATENCY) --runs workload frames \
+	  --netlist output-register $(FAULT_DIR)/output_register/sgm_top.v $(TILE_SYNTH)
+	grep -Eq '^output-register +workload +15 .*FAIL' $(FAULT_DIR)/latency.txt
+	@echo "latency check failed on the extra output register, as it must"
+
+xcheck-fault: $(CHECK_CELLS)
+	$(PYTHON) scripts/netlist_fault.py drop-reset $(TOP_SYNTH) $(FAULT_DIR)/drop_reset/sgm_top.v
+	! $(call netlist_sim,$(FAULT_DIR)) xcheck --netlist drop-reset $(FAULT_DIR)/drop_reset/sgm_top.v $(TILE_SYNTH)
+	grep -q 'X on out_valid' $(FAULT_DIR)/xcheck/drop-reset/xcheck.log
+	@echo "X check failed on the register without reset, as it must"
+
+scan-fault: $(CHECK_CELLS)
+	$(PYTHON) scripts/netlist_fault.py swap-scan-inputs $(TILE_FINAL) $(FAULT_DIR)/swap_scan/sgm_tile.v
+	! $(call netlist_sim,$(FAULT_DIR)) scan --level sgm_tile --chain-count 1 \
+	  --chains $(SCAN_CHAINS_sgm_tile) --netlist $(FAULT_DIR)/swap_scan/sgm_tile.v
+	grep -q 'SCAN FAIL' $(FAULT_DIR)/scan/sgm_tile/scan.log
+	@echo "scan shift failed on the swapped scan inputs, as it must"
+
+check-faults: latency-fault xcheck-fault scan-fault
+.PHONY: latency-fault xcheck-fault scan-fault check-faults
