@@ -170,7 +170,7 @@ ci-early: tile-place top-place
 	$(SIGNOFF) run signoff/sgm_tile.toml --early $(BUILD)/sgm_tile/place/place.def --out $(BUILD)/signoff/ci_early_sgm_tile
 	$(SIGNOFF) run signoff/sgm_top.toml --early $(BUILD)/sgm_top/place/place.def --out $(BUILD)/signoff/ci_early_sgm_top
 
-CI_STEPS := ci-model ci-bench sim ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan equiv
+CI_STEPS := ci-model ci-bench sim ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan equiv latency xcheck scan
 
 # Every step runs, even after a failure, so that one landing shows every miss.
 ci:
