@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements alone. Each
 row is a fault that was shown with a failing case, the fix that the plan and
 the specification took, and the test or run that covers it. A second reading
-of the plan added row R7.
+of the plan added row R7, and the tile's first routed layout added row R8.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +98,22 @@ of the plan added row R7.
      - Testbench run ``race``: the settings write swept over 40 consecutive
        cycles across the window, every frame matching exactly the old or the
        new settings.
+   * - R8
+     - After the clock tree, on extracted wires at SS, every group of tile
+       ports missed its share while every internal path met: setup -23.9 ps
+       (TNS -6,719 ps) and hold at FF -10.7 ps. An output needed about 104 ps
+       of its 100 ps (clock to QN 64 ps, inverter 13 ps, port buffer 27 ps)
+       before the tree, whose 150 to 165 ps in four levels cost 15 to 26 ps
+       through the derates, and the gated ``rf_*`` registers sat 23 ps after
+       the mean arrival. Inputs with a minimum input delay of 0 missed hold at
+       FF, and padding them took about 24 ps of setup at SS from the 85 ps
+       share.
+     - high
+     - A hand-built trunk with one level of leaves (mean arrival 116 ps at SS,
+       port registers within 6 ps of it), output registers in SDFHx4 with
+       their own inverter as the port buffer, shares of 110 ps out and 95 ps
+       in, and a minimum input delay of 26.7 ps on the inputs that the top's
+       flip-flops drive.
+     - Routed tile timing at SS and FF in the tile closure run record, and the
+       tile's whole sign-off run there; the loop from flat timing at RTL
+       freeze.

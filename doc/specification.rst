@@ -214,20 +214,41 @@ Loop budget
 ~~~~~~~~~~~
 
 The budget splits the 714 ps period of each stage. Uncertainty (21 ps) and the
-late derate are charged to every stage. The tile's port shares come from the SS
-Liberty of a scan flip-flop (clock to QN 68 ps), a port buffer (25 to 35 ps) and
-the synchronous reset gate, with 5% derate:
+derates are charged to every stage. Stages 1 and 4 lie inside the tile from
+register to register. Stages 2 and 3 cross the tile's edge: the tile's output
+share is the start of stage 2 and its input share the end of stage 3, and the
+top has what remains of each.
 
-=================================  =========  ========================================
-segment                            budget     note
-=================================  =========  ========================================
-tile output (clock pin to pin)     100 ps     stage 1 ends at the tile's pin
-tile input (pin to setup)          85 ps      stage 4 starts at the tile's pin
-stages 2 and 3 in the top          640 ps     both stages, logic and wire, with the
-                                              centre register's own clock to Q and setup
-tile stage 1 (L to min_out)        593 ps     714 - 21 - 100
-tile stage 4 (min_in to L)         608 ps     714 - 21 - 85
-=================================  =========  ========================================
+=====================================  =========  =====================================
+segment                                budget     note
+=====================================  =========  =====================================
+tile output (clock pin to pin)         110 ps     start of stage 2
+tile input (pin to setup)              95 ps      end of stage 3
+tile stage 1 (L to ``min_out``)        693 ps     714 - 21
+tile stage 4 (``min_in`` to L)         693 ps     714 - 21
+stage 2 in the top (``min_out``        583 ps     714 - 21 - 110, wire and first flat
+pins to centre register)                          4-way minimum, with the centre
+                                                  register's setup
+stage 3 in the top (centre register    598 ps     714 - 21 - 95, last flat 4-way
+to ``min_in`` pins)                               minimum and broadcast, with the
+                                                  centre register's clock to Q
+=====================================  =========  =====================================
+
+The tile's shares were set from its routed layout on extracted wires at SS, as
+the tile closure run record gives them. An output leaves from an SDFHx4
+register through the inverter that drives the pin (about 90 ps with derate),
+and the clock tree adds 10 to 15 ps through the derates and the register's
+offset from the mean arrival. An input passes the input buffer and the
+synchronous reset gate to the register's setup (about 60 ps), and the clock
+paths add about 25 ps, because the launch is counted late from the register
+at the mean arrival and the capture early. The routed tile met the output
+share with 2 ps to spare and the input share with 8 ps.
+
+Inputs that the top drives from its own flip-flops (every south and north
+input but ``clk``, ``scan_en`` and ``tile_index``) have a minimum input delay
+of 26.7 ps, the fastest clock to QN of an SDFHx1 at FF, so that the tile pads
+none of them for hold. The neighbour links keep a minimum input delay of
+-60 ps and a share of 300 ps, as the floorplan section describes.
 
 The tile's loop port registers sit within 10 ps of the tile's mean clock
 arrival. The budget is final at RTL freeze, and the routed slack of each segment
