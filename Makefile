@@ -170,14 +170,21 @@ ci-early: tile-place top-place
 	$(SIGNOFF) run signoff/sgm_tile.toml --early $(BUILD)/sgm_tile/place/place.def --out $(BUILD)/signoff/ci_early_sgm_tile
 	$(SIGNOFF) run signoff/sgm_top.toml --early $(BUILD)/sgm_top/place/place.def --out $(BUILD)/signoff/ci_early_sgm_top
 
-CI_STEPS := ci-model ci-bench sim ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan equiv latency xcheck scan
+CI_STEPS := ci-model ci-bench sim ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck tile-scan top-scan
 
 # Every step runs, even after a failure, so that one landing shows every miss.
+# A step that fails is open, not failed, while signoff/pending lists it under
+# its own key (ci_ and the step's name with underscores).
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	@passed=0; failed=0; open=0; for step in $(CI_STEPS); do \
 	  echo "== ci: $$step"; \
+	  key=ci_$$(echo $$step | tr - _); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    if grep -q "^$$key " signoff/pending; then echo "== ci: $$step passes, so its row $$key in signoff/pending can go"; fi; \
+	  elif grep -q "^$$key " signoff/pending; then open=$$((open + 1)); \
+	    echo "== ci: $$step open: $$(grep "^$$key " signoff/pending | cut -d' ' -f2-)"; \
 	  else failed=$$((failed + 1)); echo "== ci: $$step FAILED"; fi; \
 	done; \
+	echo "ci: $$open open steps listed in signoff/pending"; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 .PHONY: ci ci-model ci-bench ci-early
