@@ -57,7 +57,7 @@ set_input_delay {*}$outside -min 26.7 $inputs
 # clock may run up to 60 ps ahead of this tile's, so the tile pads these
 # inputs for hold itself. The padding takes about 2.4 times as long at SS as
 # the 70 to 80 ps that it adds at FF, so these inputs get 300 ps inside the
-# tile. The link still has time to spare: 100 ps out, the channel, 300 ps in.
+# tile. The link still has time to spare: 110 ps out, the channel, 300 ps in.
 set links [get_ports {right_in[*] west_in[*] east_in[*]}]
 set_input_delay {*}$outside -max [expr {$period - 21 - 300}] $links
 set_input_delay {*}$outside -min -60 $links
