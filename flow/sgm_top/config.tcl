@@ -9,12 +9,15 @@ set sram_column_pattern {column\D{0,3}(\d+)}
 # floorplan
 # The die is sized from the tile and the SRAM as the specification derives it,
 # at 1.8 to 1. Strips and channels are in um; every macro is then moved to the
-# nearest site and row at which its pins fall on tracks.
+# nearest site and row at which its pins fall on tracks. SRAMs that stand back
+# to back keep a gap of sram_gap, since their obstructions cover M1 to M4 to
+# the edge and would break the spacing rules if they touched.
 set aspect_ratio 1.8
 set tile_channel 8.0
 set centre_strip 30.0
 set stage_strip 12.0
 set pin_channel 8.0
+set sram_gap 0.1
 set edge_margin 4.0
 set core_margin 1.08
 set macro_halo 1.08

@@ -27,7 +27,7 @@ set site_width [microns [$row_site getWidth]]
 set row_height [microns [$row_site getHeight]]
 
 # SRAM and tile steps in whole sites, so that every macro lands on the placement grid
-set sram_step [expr {ceil($sram_width / $site_width) * $site_width}]
+set sram_step [expr {ceil(($sram_width + $sram_gap) / $site_width) * $site_width}]
 set channel_step [snap $pin_channel $site_width]
 set group_width [expr {4 * $sram_step + 2 * $channel_step}]
 set sram_row_width [expr {4 * $group_width}]

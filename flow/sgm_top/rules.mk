@@ -29,6 +29,7 @@ $(eval $(call layout_stage,sgm_top,setup,$(BUILD)/sgm_top/synth/synth.v,$(TOP_TI
 $(eval $(call layout_stage,sgm_top,floorplan,$(BUILD)/sgm_top/setup/setup.odb))
 $(eval $(call layout_stage,sgm_top,place,$(BUILD)/sgm_top/floorplan/floorplan.odb))
 $(eval $(call layout_stage,sgm_top,cts,$(BUILD)/sgm_top/place/place.odb))
+$(eval $(call layout_stage,sgm_top,route,$(BUILD)/sgm_top/cts/cts.odb))
 
 # pictures without the power grid, which hides the macros and cells
 define top_picture
@@ -38,7 +39,7 @@ $(BUILD)/sgm_top/$(1)/$(1)_cells.png: $(BUILD)/sgm_top/$(1)/$(1).odb flow/sgm_to
 
 top-$(1): $(BUILD)/sgm_top/$(1)/$(1)_cells.png
 endef
-$(foreach stage,floorplan place cts,$(eval $(call top_picture,$(stage))))
+$(foreach stage,floorplan place cts route,$(eval $(call top_picture,$(stage))))
 
 # congestion map of the placed design, by layer and by region
 TOP_CONGESTION_LAYERS := All M2 M3 M4 M5 M6 M7
@@ -50,7 +51,7 @@ $(BUILD)/sgm_top/place/congestion.rpt: $(BUILD)/sgm_top/place/place.odb flow/sgm
 
 top-place: $(BUILD)/sgm_top/place/congestion.rpt
 
-top: top-cts
+top: top-route
 clean-top:
 	rm -rf $(BUILD)/sgm_top/synth $(BUILD)/sgm_top/setup $(BUILD)/sgm_top/floorplan \
 	  $(BUILD)/sgm_top/place $(BUILD)/sgm_top/cts $(BUILD)/sgm_top/route
