@@ -75,7 +75,8 @@
   "spec": "doc/specification.rst",
   "model": "model/sgm_model.py",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "sgm_tile"
   ],
   "platform": "asap7",
   "flow": {
