@@ -138,7 +138,7 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x0 y0 x1 y1
-    lappend boxes [list $x0 $y0 $x1 $y1]
+    dict lappend boxes [[$inst getMaster] getName] [list $x0 $y0 $x1 $y1]
     puts $out [format "%-60s %-5s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] $x0 $y0 $x1 $y1]
     set sites [expr {($x0 - $core_margin) / $site_width}]
     set rows [expr {($y0 - $core_margin) / $row_height}]
@@ -165,8 +165,8 @@ proc gaps {boxes} {
     }
     lsort -real [dict keys $found]
 }
-set tile_boxes [lmap box $boxes { if {[lindex $box 3] - [lindex $box 1] < 80} { set box } else continue }]
-set sram_boxes [lmap box $boxes { if {[lindex $box 3] - [lindex $box 1] >= 80} { set box } else continue }]
+set tile_boxes [dict get $boxes sgm_tile]
+set sram_boxes [dict get $boxes $sram_master]
 puts $out "tile channels: [gaps $tile_boxes] um"
 puts $out "SRAM gaps: [gaps $sram_boxes] um"
 close $out
