@@ -70,7 +70,7 @@ endef
 LEVELS += sgm_tile
 TAG_sgm_tile := tile
 RTL_sgm_tile := rtl/sgm_pkg.sv rtl/sgm_clock_gate.sv $(sort $(wildcard rtl/sgm_tile_*.sv)) rtl/sgm_tile.sv
-TILE_VIEWS := $(addprefix $(BUILD)/sgm_tile/views/sgm_tile,.lef _ss.lib _ff.lib)
+TILE_VIEWS := $(addprefix $(BUILD)/sgm_tile/views/sgm_tile,.lef _ss.lib _ff.lib _tt.lib)
 
 $(eval $(call synth_rules,sgm_tile))
 $(eval $(call layout_stage,sgm_tile,setup,$(BUILD)/sgm_tile/synth/synth.v))
@@ -105,7 +105,7 @@ $(BUILD)/sgm_tile/views/inputs.sha: FORCE | $(BUILD)/sgm_tile/final/final.odb
 
 $(TILE_VIEWS) &: $(BUILD)/sgm_tile/views/inputs.sha
 	@echo "== sgm_tile: views"
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(call layout_env,sgm_tile) VIEW_CORNER=$$corner $(call run_pnr,flow/sgm_tile/views.tcl) 2>&1 \
 	    | tee $(@D)/views_$$corner.log || exit 1; \
 	done

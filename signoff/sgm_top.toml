@@ -22,7 +22,7 @@ name = "fakeram7_256x256"
 name = "sgm_tile"
 lef = "build/sgm_tile/views/sgm_tile.lef"
 gds = "build/sgm_tile/final/sgm_tile.gds"
-lib = { slow = "build/sgm_tile/views/sgm_tile_ss.lib", fast = "build/sgm_tile/views/sgm_tile_ff.lib" }
+lib = { slow = "build/sgm_tile/views/sgm_tile_ss.lib", typical = "build/sgm_tile/views/sgm_tile_tt.lib", fast = "build/sgm_tile/views/sgm_tile_ff.lib" }
 
 [[crossing]]
 scheme = "reset"

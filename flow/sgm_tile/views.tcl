@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] config.tcl]
 # One corner a session: with both loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
 set corner [required_setting VIEW_CORNER]
-set tag [dict get {slow ss fast ff} $corner]
+set tag [dict get {slow ss fast ff typical tt} $corner]
 set dir [stage_dir views]
 
 read_timing_views [list $corner]
