@@ -34,3 +34,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# shift mode keeps the functional port budgets at its 10 ns clocks
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.285]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "apb_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.285]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
