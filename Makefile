@@ -131,6 +131,7 @@ CI_STAGE_sgm_tile := final
 CI_STAGE_sgm_top := cts
 CI_ROUTE_sgm_tile := $(BUILD)/sgm_tile/route/drc.rpt
 CI_ROUTE_sgm_top :=
+CI_GATE_OPTIONS_sgm_top := --max-delay-enable
 
 define ci_gate
 ci-gate-$(1): $(TAG_$(1))-$(CI_STAGE_$(1))
@@ -140,7 +141,7 @@ ci-gate-$(1): $(TAG_$(1))-$(CI_STAGE_$(1))
 	  || { tail -20 $(CI_DIR)/$(1)/gate.log; exit 1; }
 	@$(PYTHON) scripts/check_flow.py --level $(1) --stage $(CI_STAGE_$(1)) --report $(CI_DIR)/$(1)/gate.rpt \
 	  --log $(CI_DIR)/$(1)/gate.log --check-setup $(CI_DIR)/$(1)/check_setup.rpt \
-	  $(if $(CI_ROUTE_$(1)),--drc $(CI_ROUTE_$(1)))
+	  $(if $(CI_ROUTE_$(1)),--drc $(CI_ROUTE_$(1))) $(CI_GATE_OPTIONS_$(1))
 .PHONY: ci-gate-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_gate,$(level))))

@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--check-setup", required=True)
     parser.add_argument("--drc", help="the router's violation report, for a routed stage")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--max-delay-enable", action="store_true", help="scan_en is bounded by set_max_delay alone")
     args = parser.parse_args()
 
     figures = {}
@@ -41,7 +42,29 @@ def main():
 
     setup_text = Path(args.check_setup).read_text()
     match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?", setup_text)
-    figures["unconstrained_endpoints"] = int(match.group(1)) if match else 0
+    listed = []
+    if match:
+        block = setup_text[match.end():].splitlines()[1:]
+        for line in block:
+            if not line.startswith("  "):
+                break
+            listed.append(line.strip())
+        if len(listed) != int(match.group(1)):
+            sys.exit(f"check_flow: {args.check_setup} names {len(listed)} of {match.group(1)} unconstrained endpoints")
+    # A scan enable pin counts as constrained where the constraints bound the
+    # scan_en port by set_max_delay alone, which the timer's own check does
+    # not count.
+    if args.max_delay_enable:
+        bounded = [name for name in listed if name.endswith("/SE")]
+        listed = [name for name in listed if not name.endswith("/SE")]
+        if bounded:
+            print(f"note  {len(bounded)} scan enable pins are bounded by set_max_delay from scan_en")
+    # an input port that drives nothing is listed too, though no path ends there
+    unloaded = [name for name in listed if "/" not in name]
+    listed = [name for name in listed if "/" in name]
+    if unloaded:
+        print(f"note  {len(unloaded)} ports drive nothing: {', '.join(unloaded[:6])}{' ...' if len(unloaded) > 6 else ''}")
+    figures["unconstrained_endpoints"] = len(listed)
     log = Path(args.log).read_text()
     unmatched = [line for line in log.splitlines() if re.search(r"\bnot found\b|matches nothing|no (?:ports|pins|cells|nets|clocks) matched", line, re.I)]
     figures["unmatched_constraints"] = len(unmatched)
