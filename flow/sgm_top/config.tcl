@@ -71,7 +71,13 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
-set sram_lead_target 85
+set sram_lead_target 92
+# The tree balances the tiles' inner registers with the top's, while the
+# write stage sits on its gate's branch and lands late: hold from rf_out into
+# it failed by up to 19 ps at global route and took some 6,900 buffers. The
+# write stage is clocked this many ps ahead instead.
+set write_stage_pattern *write_data*
+set write_stage_lead 25
 set sram_lead {40 60}
 set tile_clock_limit 40
 

@@ -7,14 +7,19 @@ set dir [stage_dir cts]
 set block [ord::get_db_block]
 
 # clock tree
-# The SRAMs' clock pins get a negative latency, which the builder turns into
-# skew: it clocks them that much ahead of the registers, on macro branches of
-# their own, and then removes the latency.
+# The SRAMs' clock pins, and the write stage's, get a negative latency, which
+# the builder turns into skew: it clocks them that much ahead of the other
+# registers, the SRAMs on macro branches of their own, and then removes it.
 set srams [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set inst
 }]
 set_clock_latency [expr {-$sram_lead_target}] [lmap inst $srams { get_pins [$inst getName]/clk }]
+set write_stage [lmap pin [all_registers -clock core_clk -clock_pins] {
+    if {![string match $write_stage_pattern [get_full_name $pin]]} continue
+    set pin
+}]
+set_clock_latency [expr {-$write_stage_lead}] $write_stage
 run_hook pre_cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -latency_as_skew
