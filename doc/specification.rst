@@ -544,7 +544,7 @@ With a tile in R0, its pins are:
 edge     layer   pins
 =======  ======  =================================================================
 north    M5      ``rf_in``, ``rf_out``
-south    M4      ``min_in``, ``min_out``, ``win_*``, ``left``, control,
+south    M5      ``min_in``, ``min_out``, ``win_*``, ``left``, control,
                  ``tile_index``, ``clk``, ``rst_n``, ``scan_*``
 west     M4      ``right_in``, ``west_in``, ``west_out``
 east     M4      ``right_out``, ``east_in``, ``east_out``

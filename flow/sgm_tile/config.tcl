@@ -24,7 +24,7 @@ set routing_adjustment 0.25
 # west_in of tile k + 1, right_out faces right_in and west_out faces east_in
 # of tile k - 1.
 set pin_edges {
-    south {M4 {left column slot last_column top_edge p1 p2 tile_index
+    south {M5 {left column slot last_column top_edge p1 p2 tile_index
                rst_n scan_en clk scan_in scan_out
                min_in min_out win_sum win_index win_none}}
     north {M5 {rf_in rf_out}}
