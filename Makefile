@@ -128,9 +128,9 @@ FORCE:
 # stage is held to its gates; a miss fails unless signoff/pending lists it.
 CI_DIR = $(BUILD)/ci
 CI_STAGE_sgm_tile := final
-CI_STAGE_sgm_top := cts
+CI_STAGE_sgm_top := route
 CI_ROUTE_sgm_tile := $(BUILD)/sgm_tile/route/drc.rpt
-CI_ROUTE_sgm_top :=
+CI_ROUTE_sgm_top := $(BUILD)/sgm_top/route/drc.rpt
 CI_GATE_OPTIONS_sgm_top := --max-delay-enable
 
 define ci_gate
