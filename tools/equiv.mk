@@ -5,7 +5,7 @@ EQUIV_BUDGET_S := 600
 
 # last layout stage of each level
 EQUIV_STAGE_sgm_tile := final
-EQUIV_STAGE_sgm_top := route
+EQUIV_STAGE_sgm_top := final
 
 EQUIV_CLOCKS_sgm_tile := clk
 EQUIV_CLOCKS_sgm_top := clk apb_clk
