@@ -152,3 +152,10 @@ proc report_utilization {dir name} {
     close $out
     puts -nonewline $text
 }
+
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}

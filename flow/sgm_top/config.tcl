@@ -53,6 +53,15 @@ set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0
 
+# scan
+# The tile's own chain, as its final stage reports it (TILE_SCAN_REPORT),
+# counts into each of the first 16 chains.
+set core_clock_port clk
+set apb_clock_port apb_clk
+set scan_chains 17
+set sync_first_stage {sync\.stage_1}
+set sync_second_stage {sync.stage_2}
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -80,6 +89,9 @@ set write_stage_pattern *write_data*
 set write_stage_lead 25
 set sram_lead {40 60}
 set tile_clock_limit 40
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # repair
 set hold_margin 0
