@@ -83,13 +83,13 @@ $(eval $(call layout_stage,sgm_tile,final,$(BUILD)/sgm_tile/route/route.odb))
 # GDS of a level's final layout, with MACRO_GDS_<level> for its macros
 define gds_rules
 $(BUILD)/$(1)/final/gds.sha: FORCE | $(BUILD)/$(1)/final/final.odb
-	@$$(call stamp,scripts/def2gds.py $(BUILD)/$(1)/final/$(1).def $$(MACRO_GDS_$(1)),$$(CELL_GDS) $$(KLAYOUT_TECH) $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)))
+	@$$(call stamp,scripts/def2gds.py $(BUILD)/$(1)/final/$(1).def $$(MACRO_GDS_$(1)),$$(GDS_EMPTY_$(1)) $$(CELL_GDS) $$(KLAYOUT_TECH) $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.sha
 	@echo "== $(1): GDS"
 	$$(PYTHON) scripts/def2gds.py --tech $$(KLAYOUT_TECH) --top $(1) \
 	  $$(addprefix --lef ,$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1))) \
-	  $$(addprefix --gds ,$$(CELL_GDS) $$(MACRO_GDS_$(1))) \
+	  $$(addprefix --gds ,$$(CELL_GDS) $$(MACRO_GDS_$(1))) $$(addprefix --allow-empty ,$$(GDS_EMPTY_$(1))) \
 	  $(BUILD)/$(1)/final/$(1).def $$@ 2>&1 | tee $(BUILD)/$(1)/final/gds.log
 
 $(TAG_$(1))-gds: $(BUILD)/$(1)/final/$(1).gds
@@ -110,11 +110,17 @@ $(TILE_VIEWS) &: $(BUILD)/sgm_tile/views/inputs.sha
 	    | tee $(@D)/views_$$corner.log || exit 1; \
 	done
 
+# parasitics of the final tile, which the flat timing of the top reads
+$(BUILD)/sgm_tile/final/sgm_tile.spef: $(BUILD)/sgm_tile/final/final.odb flow/sgm_tile/spef.tcl
+	@echo "== sgm_tile: parasitics"
+	@$(call layout_env,sgm_tile) $(call run_pnr,flow/sgm_tile/spef.tcl) > $(@D)/spef.log 2>&1 || { tail -20 $(@D)/spef.log; exit 1; }
+
 tile-views: $(TILE_VIEWS)
-tile: tile-views tile-gds
+tile-spef: $(BUILD)/sgm_tile/final/sgm_tile.spef
+tile: tile-views tile-gds tile-spef
 clean-tile:
 	rm -rf $(BUILD)/sgm_tile
-.PHONY: tile-views tile clean-tile
+.PHONY: tile-views tile-spef tile clean-tile
 
 -include $(sort $(wildcard flow/*/rules.mk))
 
@@ -128,10 +134,9 @@ FORCE:
 # stage is held to its gates; a miss fails unless signoff/pending lists it.
 CI_DIR = $(BUILD)/ci
 CI_STAGE_sgm_tile := final
-CI_STAGE_sgm_top := route
+CI_STAGE_sgm_top := final
 CI_ROUTE_sgm_tile := $(BUILD)/sgm_tile/route/drc.rpt
 CI_ROUTE_sgm_top := $(BUILD)/sgm_top/route/drc.rpt
-CI_GATE_OPTIONS_sgm_top := --max-delay-enable
 
 define ci_gate
 ci-gate-$(1): $(TAG_$(1))-$(CI_STAGE_$(1))
@@ -141,7 +146,7 @@ ci-gate-$(1): $(TAG_$(1))-$(CI_STAGE_$(1))
 	  || { tail -20 $(CI_DIR)/$(1)/gate.log; exit 1; }
 	@$(PYTHON) scripts/check_flow.py --level $(1) --stage $(CI_STAGE_$(1)) --report $(CI_DIR)/$(1)/gate.rpt \
 	  --log $(CI_DIR)/$(1)/gate.log --check-setup $(CI_DIR)/$(1)/check_setup.rpt \
-	  $(if $(CI_ROUTE_$(1)),--drc $(CI_ROUTE_$(1))) $(CI_GATE_OPTIONS_$(1))
+	  --bounded $(CI_DIR)/$(1)/bounded.rpt $(if $(CI_ROUTE_$(1)),--drc $(CI_ROUTE_$(1)))
 .PHONY: ci-gate-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_gate,$(level))))

@@ -22,14 +22,25 @@ $(addprefix $(TOP_STANDIN)/sgm_tile,.lef _ss.lib _ff.lib) &: scripts/top_standin
 $(eval $(call synth_rules,sgm_top))
 $(BUILD)/sgm_top/synth/inputs.sha: $(TOP_TILE_FILES)
 
-# the stage pictures read the macros' abstracts from the environment
+# the stage pictures read the macros' abstracts from the environment, and
+# the top's chains count the tile's own chain from its report
+TILE_CHAIN_REPORT := $(BUILD)/sgm_tile/final/scan_check.rpt
 $(BUILD)/sgm_top/%: export MACRO_LEFS = $(MACRO_LEFS_sgm_top)
+$(BUILD)/sgm_top/%: export TILE_SCAN_REPORT = $(TILE_CHAIN_REPORT)
 
 $(eval $(call layout_stage,sgm_top,setup,$(BUILD)/sgm_top/synth/synth.v,$(TOP_TILE_FILES)))
 $(eval $(call layout_stage,sgm_top,floorplan,$(BUILD)/sgm_top/setup/setup.odb))
-$(eval $(call layout_stage,sgm_top,place,$(BUILD)/sgm_top/floorplan/floorplan.odb))
+$(eval $(call layout_stage,sgm_top,place,$(BUILD)/sgm_top/floorplan/floorplan.odb,$(TILE_CHAIN_REPORT)))
 $(eval $(call layout_stage,sgm_top,cts,$(BUILD)/sgm_top/place/place.odb))
 $(eval $(call layout_stage,sgm_top,route,$(BUILD)/sgm_top/cts/cts.odb))
+$(eval $(call layout_stage,sgm_top,final,$(BUILD)/sgm_top/route/route.odb,$(TILE_CHAIN_REPORT)))
+
+# GDS: the tile's own layout goes in; the kit's SRAM model has none, and
+# its cells stay empty
+MACRO_GDS_sgm_top := $(BUILD)/sgm_tile/final/sgm_tile.gds
+GDS_EMPTY_sgm_top := $(SRAM_NAME)
+$(eval $(call gds_rules,sgm_top))
+$(BUILD)/sgm_top/final/gds.sha: $(MACRO_GDS_sgm_top)
 
 # pictures without the power grid, which hides the macros and cells
 define top_picture
@@ -51,8 +62,8 @@ $(BUILD)/sgm_top/place/congestion.rpt: $(BUILD)/sgm_top/place/place.odb flow/sgm
 
 top-place: $(BUILD)/sgm_top/place/congestion.rpt
 
-top: top-route
+top: top-gds
 clean-top:
 	rm -rf $(BUILD)/sgm_top/synth $(BUILD)/sgm_top/setup $(BUILD)/sgm_top/floorplan \
-	  $(BUILD)/sgm_top/place $(BUILD)/sgm_top/cts $(BUILD)/sgm_top/route
+	  $(BUILD)/sgm_top/place $(BUILD)/sgm_top/cts $(BUILD)/sgm_top/route $(BUILD)/sgm_top/final
 .PHONY: top clean-top
