@@ -25,7 +25,8 @@ def main():
     parser.add_argument("--check-setup", required=True)
     parser.add_argument("--drc", help="the router's violation report, for a routed stage")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--max-delay-enable", action="store_true", help="scan_en is bounded by set_max_delay alone")
+    parser.add_argument("--bounded", required=True,
+                        help="endpoints that the gate session found bounded by a set_max_delay alone")
     args = parser.parse_args()
 
     figures = {}
@@ -51,14 +52,15 @@ def main():
             listed.append(line.strip())
         if len(listed) != int(match.group(1)):
             sys.exit(f"check_flow: {args.check_setup} names {len(listed)} of {match.group(1)} unconstrained endpoints")
-    # A scan enable pin counts as constrained where the constraints bound the
-    # scan_en port by set_max_delay alone, which the timer's own check does
-    # not count.
-    if args.max_delay_enable:
-        bounded = [name for name in listed if name.endswith("/SE")]
-        listed = [name for name in listed if not name.endswith("/SE")]
-        if bounded:
-            print(f"note  {len(bounded)} scan enable pins are bounded by set_max_delay from scan_en")
+    # An endpoint that only a set_max_delay from an unclocked port reaches
+    # (reset, scan enable) counts as constrained where the gate session timed
+    # a path of finite slack to it, which the timer's own check does not count.
+    bounded_names = set(Path(args.bounded).read_text().split())
+    bounded = [name for name in listed if name in bounded_names]
+    listed = [name for name in listed if name not in bounded_names]
+    if bounded:
+        enables = sum(name.endswith("/SE") for name in bounded)
+        print(f"note  {len(bounded)} endpoints are bounded by set_max_delay alone ({enables} scan enable pins)")
     # an input port that drives nothing is listed too, though no path ends there
     unloaded = [name for name in listed if "/" not in name]
     listed = [name for name in listed if "/" in name]

@@ -20,7 +20,23 @@ if {$stage ni {setup floorplan place}} {
 }
 
 # endpoints and clocks
-check_setup -verbose > [file join [file dirname $out] check_setup.rpt]
+set setup_report [file join [file dirname $out] check_setup.rpt]
+check_setup -verbose > $setup_report
+
+# The timer's own check lists an endpoint that only a set_max_delay from an
+# unclocked port bounds (resets, scan enable) as unconstrained. Those with a
+# path of finite slack are written out, so that the gate can tell them apart.
+set bounded {}
+foreach line [split [read_file $setup_report] \n] {
+    if {![regexp {^  (\S+/\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+    if {[llength $paths] && [[lindex $paths 0] slack] < 1e6} { lappend bounded $name }
+}
+set file [open [file join [file dirname $out] bounded.rpt] w]
+foreach name $bounded { puts $file $name }
+close $file
 
 # slack, setup at SS and hold at both corners
 gate setup_slack_ps [format %.1f [worst_slack -max -corner slow]]
