@@ -1,4 +1,4 @@
-include = "signoff/sgm_top.limits.toml"
+include = ["signoff/sgm_top.limits.toml", "signoff/sgm_top.bumps.toml"]
 design = "designs/sgm_top.json"
 patience = 4
 
