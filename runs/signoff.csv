@@ -4,16 +4,16 @@ sgm_tile,bench_latency_cycles,14
 sgm_tile,bench_pixels_per_cycle,1
 sgm_tile,bench_window_end_ns,3373.29
 sgm_tile,bench_window_start_ns,466.599
-sgm_tile,cell_area_um2,2185.69
+sgm_tile,cell_area_um2,2185.95
 sgm_tile,core_area_um2,2892.67
 sgm_tile,die_area_um2,3129.68
 sgm_tile,excepted_endpoints,24
 sgm_tile,exceptions,3
-sgm_tile,hold_slack_ns,0.005716
+sgm_tile,hold_slack_ns,0.004992
 sgm_tile,max_delays_ns,21.428
 sgm_tile,period_ns,0.714
-sgm_tile,power_mw,14.7353
-sgm_tile,setup_slack_ns,0.002376
+sgm_tile,power_mw,14.7376
+sgm_tile,setup_slack_ns,0.001389
 sgm_tile,synth_cells,10932
 sgm_tile,timed_endpoints,16275
-sgm_tile,wire_length_um,55683.5
+sgm_tile,wire_length_um,56058.3
