@@ -38,7 +38,8 @@ latency: $(CHECK_CELLS)
 xcheck: $(CHECK_CELLS)
 	$(call netlist_sim,$(CHECK_DIR)) xcheck \
 	  --netlist synth $(TOP_SYNTH) $(TILE_SYNTH) \
-	  --if-present synth+tile-final $(TOP_SYNTH) $(TILE_FINAL)
+	  --if-present synth+tile-final $(TOP_SYNTH) $(TILE_FINAL) \
+	  --if-present final $(TOP_FINAL) $(TILE_FINAL)
 
 tile-scan top-scan: %-scan: $(CHECK_CELLS)
 	$(call netlist_sim,$(CHECK_DIR)) scan --level sgm_$* --chain-count $(SCAN_COUNT_sgm_$*) \
@@ -73,3 +74,28 @@ scan-fault: $(CHECK_CELLS)
 
 check-faults: latency-fault xcheck-fault scan-fault
 .PHONY: latency-fault xcheck-fault scan-fault check-faults
+
+# flat timing: the top's routed netlist with the 16 tiles' linked under it,
+# one session per mode and corner
+FLAT_DIR := $(CHECK_DIR)/flat
+TOP_SPEF := $(BUILD)/sgm_top/final/sgm_top.spef
+TILE_SPEF := $(BUILD)/sgm_tile/final/sgm_tile.spef
+
+flat_timing = $(PYTHON) scripts/flat_timing.py check --timer '$(call run_pnr,scripts/flat_timing.tcl)' \
+	--top-netlist $(TOP_FINAL) --tile-netlist $(TILE_FINAL) --tile-spef $(TILE_SPEF) \
+	--sdc constraints/sgm_top.sdc --sram-lib $(SRAM_LIB)
+
+flat-timing:
+	$(flat_timing) --out $(FLAT_DIR) --top-spef $(TOP_SPEF)
+
+# The net from tile 7 to tile 8 across the centre gets 100 times its ground
+# capacitance, so setup must fail on it in func at SS. Only that session runs,
+# and the sessions left out fail the check too, so the grep asks for the setup line.
+flat-timing-fault:
+	$(PYTHON) scripts/flat_timing.py scale-net --instance u_tile_8 --pin 'west_in[0]' --factor 100 \
+	  $(TOP_SPEF) $(FLAT_DIR)/fault/sgm_top.spef
+	! $(flat_timing) --out $(FLAT_DIR)/fault --top-spef $(FLAT_DIR)/fault/sgm_top.spef --sessions func:slow
+	grep -Eq '^  func slow setup WNS -[0-9.]+ ps, u_tile_7/.* to u_tile_8/' $(FLAT_DIR)/fault/flat_timing.rpt
+	@echo "flat timing failed on the loaded boundary net, as it must"
+
+.PHONY: flat-timing flat-timing-fault
