@@ -176,21 +176,65 @@ ci-early: tile-place top-place
 	$(SIGNOFF) run signoff/sgm_tile.toml --early $(BUILD)/sgm_tile/place/place.def --out $(BUILD)/signoff/ci_early_sgm_tile
 	$(SIGNOFF) run signoff/sgm_top.toml --early $(BUILD)/sgm_top/place/place.def --out $(BUILD)/signoff/ci_early_sgm_top
 
-CI_STEPS := ci-model ci-bench sim ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck tile-scan top-scan
+CI_STEPS := ci-model ci-bench sim ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck tile-scan top-scan vt-share tile-spef flat-timing
 
-# Every step runs, even after a failure, so that one landing shows every miss.
+# $(call run_steps,NAME,STEPS)
+# Every step runs, even after a failure, so that one run shows every miss.
 # A step that fails is open, not failed, while signoff/pending lists it under
-# its own key (ci_ and the step's name with underscores).
-ci:
-	@passed=0; failed=0; open=0; for step in $(CI_STEPS); do \
-	  echo "== ci: $$step"; \
-	  key=ci_$$(echo $$step | tr - _); \
+# its own key (NAME_ and the step's name with underscores).
+define run_steps
+	@passed=0; failed=0; open=0; failures=""; for step in $(2); do \
+	  echo "== $(1): $$step"; \
+	  key=$(1)_$$(echo $$step | tr - _); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    if grep -q "^$$key " signoff/pending; then echo "== ci: $$step passes, so its row $$key in signoff/pending can go"; fi; \
+	    if grep -q "^$$key " signoff/pending; then echo "== $(1): $$step passes, so its row $$key in signoff/pending can go"; fi; \
 	  elif grep -q "^$$key " signoff/pending; then open=$$((open + 1)); \
-	    echo "== ci: $$step open: $$(grep "^$$key " signoff/pending | cut -d' ' -f2-)"; \
-	  else failed=$$((failed + 1)); echo "== ci: $$step FAILED"; fi; \
+	    echo "== $(1): $$step open: $$(grep "^$$key " signoff/pending | cut -d' ' -f2-)"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $(1): $$step FAILED"; fi; \
 	done; \
-	echo "ci: $$open open steps listed in signoff/pending"; \
-	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "$(1): $$open open steps listed in signoff/pending"; \
+	echo "$(1): $$passed passed, $$failed failed$${failures:+:$$failures}"; test $$failed -eq 0
+endef
+
+ci:
+	$(call run_steps,ci,$(CI_STEPS))
 .PHONY: ci ci-model ci-bench ci-early
+
+# sign-off
+# Every level is built to GDS, the sign-off command runs on each in full, and
+# the project's own checks follow: flat timing, netlist simulations, scan,
+# equivalence, the SLVT share, the floorplan and the IR drop of both levels.
+SIGNOFF_DIR := $(BUILD)/signoff
+
+signoff-sgm_tile: tile
+	$(SIGNOFF) run signoff/sgm_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/sgm_tile
+
+signoff-sgm_top: top tile
+	$(SIGNOFF) run signoff/sgm_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/sgm_top
+
+vt-share:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/vt_share.py $(BUILD)/sgm_top/final/sgm_top.v --block sgm_tile=$(BUILD)/sgm_tile/final/sgm_tile.v \
+	  --report $(BUILD)/checks/vt_share.rpt
+
+# the same count on a tile netlist whose LVT cells are all made SLVT
+vt-share-fault:
+	@mkdir -p $(BUILD)/checks/faults
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/sgm_tile/final/sgm_tile.v > $(BUILD)/checks/faults/sgm_tile_slvt.v
+	! $(PYTHON) scripts/vt_share.py $(BUILD)/sgm_top/final/sgm_top.v \
+	  --block sgm_tile=$(BUILD)/checks/faults/sgm_tile_slvt.v > $(BUILD)/checks/faults/vt_share.txt
+	grep -q 'whole design: SLVT share .*: fail' $(BUILD)/checks/faults/vt_share.txt
+	@echo "SLVT share failed on the tile made SLVT, as it must"
+
+ir-sum:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_DIR)/sgm_tile/report.json $(SIGNOFF_DIR)/sgm_top/report.json \
+	  --out $(BUILD)/checks/ir_sum.rpt
+
+SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing latency xcheck tile-scan top-scan \
+	tile-equiv top-equiv vt-share ci-floorplan ci-gate-sgm_tile ci-gate-sgm_top check-faults vt-share-fault \
+	flat-timing-fault
+
+signoff:
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+.PHONY: signoff signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum
