@@ -29,6 +29,16 @@ scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 reason = "both resets are asynchronous at the pin and pass a two-flop synchronizer into their own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_settings.acknowledge", "u_settings.ready"]
+reason = "the settings handshake and the core's ready flag each pass a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.p1", "u_apb.p2", "u_apb.width", "u_apb.threshold"]
+reason = "the APB copies of the settings stay stable while request is high, and the core loads them only on its synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -88,6 +88,8 @@ set sram_lead_target 92
 set write_stage_pattern *write_data*
 set write_stage_lead 25
 set sram_lead {40 60}
+# the stage registers of each SRAM column, against which its lead is measured
+set stage_register_pattern {^u_register_file\.g_column\\?\[(\d+)\\?\]\.}
 set tile_clock_limit 40
 
 # fill

@@ -36,10 +36,10 @@ proc mean_arrival {pins corner} {
 }
 
 proc report_clock_arrival {file} {
-    global srams sram_column_pattern
+    global srams sram_column_pattern stage_register_pattern
     set registers {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
-        if {[regexp $sram_column_pattern [get_full_name [$pin instance]] -> column]} {
+        if {[regexp $stage_register_pattern [get_full_name [$pin instance]] -> column]} {
             dict lappend registers $column $pin
         }
     }

@@ -50,7 +50,7 @@ $(BUILD)/sgm_top/$(1)/$(1)_cells.png: $(BUILD)/sgm_top/$(1)/$(1).odb flow/sgm_to
 
 top-$(1): $(BUILD)/sgm_top/$(1)/$(1)_cells.png
 endef
-$(foreach stage,floorplan place cts route,$(eval $(call top_picture,$(stage))))
+$(foreach stage,floorplan place cts route final,$(eval $(call top_picture,$(stage))))
 
 # congestion map of the placed design, by layer and by region
 TOP_CONGESTION_LAYERS := All M2 M3 M4 M5 M6 M7
@@ -62,7 +62,7 @@ $(BUILD)/sgm_top/place/congestion.rpt: $(BUILD)/sgm_top/place/place.odb flow/sgm
 
 top-place: $(BUILD)/sgm_top/place/congestion.rpt
 
-top: top-gds
+top: top-final top-gds
 clean-top:
 	rm -rf $(BUILD)/sgm_top/synth $(BUILD)/sgm_top/setup $(BUILD)/sgm_top/floorplan \
 	  $(BUILD)/sgm_top/place $(BUILD)/sgm_top/cts $(BUILD)/sgm_top/route $(BUILD)/sgm_top/final
