@@ -205,12 +205,14 @@ ci:
 # the project's own checks follow: flat timing, netlist simulations, scan,
 # equivalence, the SLVT share, the floorplan and the IR drop of both levels.
 SIGNOFF_DIR := $(BUILD)/signoff
+# --record writes the runs' figures to runs/signoff.csv, which later runs compare
+SIGNOFF_FLAGS ?=
 
 signoff-sgm_tile: tile
-	$(SIGNOFF) run signoff/sgm_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/sgm_tile
+	$(SIGNOFF) run signoff/sgm_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sgm_tile
 
 signoff-sgm_top: top tile
-	$(SIGNOFF) run signoff/sgm_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/sgm_top
+	$(SIGNOFF) run signoff/sgm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sgm_top
 
 vt-share:
 	@mkdir -p $(BUILD)/checks
