@@ -41,10 +41,10 @@ set rail_width 0.018
 set rail_pitch 0.54
 set straps {
     M5 {width 0.12 pitch 5.4 offset 1.35}
-    M6 {width 0.288 pitch 10.8 offset 2.7}
+    M6 {width 0.576 pitch 5.4 offset 1.35}
     M7 {width 0.544 pitch 10.8 offset 2.7}
-    M8 {width 1.6 pitch 10.0 offset 2.5}
-    M9 {width 1.6 pitch 10.0 offset 2.5}
+    M8 {width 1.6 pitch 5.4 offset 1.35}
+    M9 {width 1.6 pitch 5.4 offset 1.35}
 }
 set supply_pin_layer M9
 
