@@ -233,10 +233,22 @@ ir-sum:
 	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_DIR)/sgm_tile/report.json $(SIGNOFF_DIR)/sgm_top/report.json \
 	  --out $(BUILD)/checks/ir_sum.rpt
 
+# short excerpts of both runs' reports, committed under runs/signoff
+signoff-excerpts:
+	@mkdir -p runs/signoff
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_tile/report.json -o runs/signoff/sgm_tile.txt
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_top/report.json -o runs/signoff/sgm_top.txt
+	{ echo "# written by scripts/flat_timing.py (make flat-timing); copied by make signoff-excerpts"; \
+	  cat $(BUILD)/checks/flat/flat_timing.rpt; } > runs/signoff/flat_timing.txt
+	{ echo "# written by scripts/ir_sum.py (make ir-sum); copied by make signoff-excerpts"; \
+	  cat $(BUILD)/checks/ir_sum.rpt; } > runs/signoff/ir_sum.txt
+	{ echo "# written by scripts/vt_share.py (make vt-share); copied by make signoff-excerpts"; \
+	  cat $(BUILD)/checks/vt_share.rpt; } > runs/signoff/vt_share.txt
+
 SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing latency xcheck tile-scan top-scan \
 	tile-equiv top-equiv vt-share ci-floorplan ci-gate-sgm_tile ci-gate-sgm_top check-faults vt-share-fault \
 	flat-timing-fault
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
-.PHONY: signoff signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum
+.PHONY: signoff signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum signoff-excerpts

@@ -219,20 +219,28 @@ register to register. Stages 2 and 3 cross the tile's edge: the tile's output
 share is the start of stage 2 and its input share the end of stage 3, and the
 top has what remains of each.
 
-=====================================  =========  =====================================
-segment                                budget     note
-=====================================  =========  =====================================
-tile output (clock pin to pin)         110 ps     start of stage 2
-tile input (pin to setup)              95 ps      end of stage 3
-tile stage 1 (L to ``min_out``)        693 ps     714 - 21
-tile stage 4 (``min_in`` to L)         693 ps     714 - 21
-stage 2 in the top (``min_out``        583 ps     714 - 21 - 110, wire and first flat
-pins to centre register)                          4-way minimum, with the centre
-                                                  register's setup
-stage 3 in the top (centre register    598 ps     714 - 21 - 95, last flat 4-way
-to ``min_in`` pins)                               minimum and broadcast, with the
-                                                  centre register's clock to Q
-=====================================  =========  =====================================
+=====================================  ======  ==========  =====================================
+segment                                budget  flat slack  note
+=====================================  ======  ==========  =====================================
+tile output (clock pin to pin)         110 ps  see below   start of stage 2
+tile input (pin to setup)              95 ps   see below   end of stage 3
+tile stage 1 (L to ``min_out``)        693 ps  +32.5 ps    714 - 21
+tile stage 4 (``min_in`` to L)         693 ps  +22.3 ps    714 - 21
+stage 2 in the top (``min_out``        583 ps  +76.9 ps    714 - 21 - 110, wire and first flat
+pins to centre register)                                   4-way minimum, with the centre
+                                                           register's setup
+stage 3 in the top (centre register    598 ps  +101.2 ps   714 - 21 - 95, last flat 4-way
+to ``min_in`` pins)                                        minimum and broadcast, with the
+                                                           centre register's clock to Q
+=====================================  ======  ==========  =====================================
+
+The flat slack is the worst over the 16 tiles at SS in ``func``, from flat
+timing of the routed top with all 16 routed tiles and their parasitics
+(``make flat-timing`` on the layout of commit 5c8a20c). Flat timing cannot split a path at a tile's pin, so
+the shares are measured to the cell that drives ``min_out`` and from the cell
+that ``min_in`` feeds, against the tile's mean clock arrival. Measured so, the
+output share takes 97.8 to 115.4 ps and the input share 78.4 to 86.9 ps. The
+tile's own sign-off meets both shares against its SDC.
 
 The tile's shares were set from its routed layout on extracted wires at SS, as
 the tile closure run record gives them. An output leaves from an SDFHx4
@@ -251,8 +259,8 @@ none of them for hold. The neighbour links keep a minimum input delay of
 -60 ps and a share of 300 ps, as the floorplan section describes.
 
 The tile's loop port registers sit within 10 ps of the tile's mean clock
-arrival. The budget is final at RTL freeze, and the routed slack of each segment
-is reported from flat timing of the whole design.
+arrival. The budget, the latency of 14 cycles and both outlines are fixed at
+RTL freeze.
 
 Tile
 ----
@@ -556,15 +564,14 @@ delay of -60 ps, so that the tile pads them itself, and the top's clock tree
 feeds each tile row from one spine and keeps abutting tiles' clock pins within
 40 ps.
 
-First sizes, to be set from the first synthesis: the tile is about 63 um
-square at 62% utilization (about 2,400 um2 of cells), plain channels between
-tiles are at most 10 um, and the tile pitch is about 71 um. The macro is
-33.25 um by 84 um with its pins on one 84 um edge. Four macros over each tile
-pair stand with their pin edges facing in pairs across an 8 um pin channel, so
-a group is 4 x 33.25 + 2 x 8 = 149 um and an SRAM row about 600 um. The read
-and write stages are about 12 um high and the centre strip about 30 um. The
-die comes to about 640 um by 356 um (2 x 84 + 2 x 12 + 2 x 63 + 30 = 348 um of
-rows), 1.8 to 1. Top-level signals cross tiles on M6 and M7 and cross SRAMs on
+The tile is 55.728 um by 56.160 um, sized for 62% utilization of its
+synthesized cells after the scan swap (61.8% at the start, 75.6% routed with
+the tree, repair and hold buffers). Plain channels between tiles are 8.208 um
+and the tile pitch is 63.936 um. The macro is 33.25 um by 84 um with its pins
+on one 84 um edge. Four macros over each tile pair stand with their pin edges
+facing in pairs across an 8.114 um pin channel. The read and write stages are
+about 12 um high and the centre strip about 30 um. The die is 616.464 um by 342.360 um,
+1.80 to 1. Top-level signals cross tiles on M6 and M7 and cross SRAMs on
 M5 to M7, since the macro blocks M1 to M4. The register-file bus stays inside
 each tile pair's column and does not cross the centre strip, which keeps the
 centre's tracks for the loop.

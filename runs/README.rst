@@ -3,7 +3,8 @@ Runs
 
 Layout runs that decided something, with the flow's own figures on extracted
 wires where the stage is routed. Records: tile sizing in ``sizing.rst``, the
-tile's timing closure in ``tile_closure.rst``.
+tile's timing closure in ``tile_closure.rst``, the first full pass (top scan,
+final stages, flat timing and both sign-off runs) in ``first_pass.rst``.
 
 ==========================  ===========  ========  =========  ========  =========  ======  ==============
 run (commit)                stage        WNS (ps)  TNS (ps)   hold      overflow   DRC     cell area um2
@@ -20,11 +21,16 @@ top, tile south pins on M4  routed       +58.3     0.0        +4.1      0       
 (6cbb24b)
 top, tile south pins on M5  routed       +74.9     0.0        +0.2      0          0       144,521.9
 (6d896e3)
+top, 17 scan chains         routed       +29.8     0.0        +1.7      0          0       144,694.9
+stitched (501516a)
+top, dense M6 and M8/M9     routed       +57.1     0.0        +8.2      0          0       144,754.5
+grid (5c8a20c)
 ==========================  ===========  ========  =========  ========  =========  ======  ==============
 
 The top's 2,578 router violations sat where the tile's south M4 pins met the
 tile abstract's M3 to M5 obstructions, since a pin on a layer that runs along
 its edge can only be reached by a via inside the tile. Moving the south pins to
 M5, which crosses the edge, let the top route with none. The tile's whole
-sign-off passed before that move and failed in drc and lvs after it, which
-has not been examined yet.
+sign-off then failed in drc and lvs because its GDS dated from before the
+move; rebuilt, it passed (``first_pass.rst``). The last row is the layout
+that passed the whole sign-off at both levels.
