@@ -117,3 +117,26 @@ of the plan added row R7, and the tile's first routed layout added row R8.
      - Routed tile timing at SS and FF in the tile closure run record, and the
        tile's whole sign-off run there; the loop from flat timing at RTL
        freeze.
+
+Status at the first full pass
+-----------------------------
+
+Flat timing and both sign-off runs on the layout of commit 5c8a20c give these
+results for the rows that named them.
+
+====  ========================================================================
+id    result
+====  ========================================================================
+R3    Every loop segment has positive flat slack at SS: tile stage 1
+      +32.5 ps, stage 2 +76.9 ps, stage 3 +101.2 ps, tile stage 4 +22.3 ps.
+R4    The first whole run of the top read 3.13% on VDD and 4.84% on VSS with
+      M8/M9 straps every 10 um and M6 every 10.8 um. With the mesh every
+      5.4 um and M6 twice as dense and wide over the tiles, the top reads
+      2.29% and 2.34%, and with the tile's 0.34% and 0.39% the sums are
+      2.63% and 2.73%.
+R5    All 15 links are timed (the 14 abutting pairs and tiles 7 and 8 across
+      the centre). The worst hold is +76.1 ps at FF and +186.6 ps at SS, and
+      the tiles' clocks differ by 11.8 ps at most.
+R6    The SRAMs lead their column's registers by 44.3 to 56.9 ps at FF.
+R8    The tile signs off with setup +1.4 ps and hold +5.0 ps.
+====  ========================================================================
