@@ -36,7 +36,7 @@ without the power grid.
 | loop segments (flat, SS) | budget per segment | tile stage 1 +32.5 ps, stage 2 +76.9 ps, stage 3 +101.2 ps, tile stage 4 +22.3 ps |
 | latency | at most 22 cycles, constant | 14 cycles for every pixel of all ten runs, on RTL and on the synthesized, mixed and final netlists (40 of 40 runs) |
 | throughput | 1.4 Gpixel/s | 1.000 pixel per cycle, 1.4006 Gpixel/s (sign-off goal) |
-| skew across tiles and top | 120 ps | 109.3 ps SS, 67.6 ps FF (flat, all 57,590 core registers) |
+| skew across tiles and top | 120 ps | 109.3 ps SS, 67.6 ps FF (flat, spread of the 57,590 core registers' arrivals; the SRAMs' intended lead and clock gates left out) |
 | abutting tiles' clocks | 40 ps | 11.8 ps at most (flat); hold across the 15 tile links at least +76.1 ps at FF, +186.6 ps at SS |
 | SRAM clock lead | 40 to 60 ps at FF | 44.3 to 56.9 ps (flat) |
 | SLVT share | at most 25% | tile 10.5%, top's own cells 12.8%, whole design 10.9% |
