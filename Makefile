@@ -244,6 +244,10 @@ signoff-excerpts:
 	  cat $(BUILD)/checks/ir_sum.rpt; } > runs/signoff/ir_sum.txt
 	{ echo "# written by scripts/vt_share.py (make vt-share); copied by make signoff-excerpts"; \
 	  cat $(BUILD)/checks/vt_share.rpt; } > runs/signoff/vt_share.txt
+	for pair in latency:latency xcheck:xcheck scan_sgm_tile:tile-scan scan_sgm_top:top-scan; do \
+	  { echo "# written by scripts/netlist_sim.py (make $${pair#*:}); copied by make signoff-excerpts"; \
+	    grep -v '^simulator:' $(BUILD)/checks/$${pair%:*}.txt; } > runs/signoff/$${pair%:*}.txt || exit 1; \
+	done
 
 SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing latency xcheck tile-scan top-scan \
 	tile-equiv top-equiv vt-share ci-floorplan ci-gate-sgm_tile ci-gate-sgm_top check-faults vt-share-fault \
