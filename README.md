@@ -23,10 +23,9 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from one `make signoff` run on the layout of commit 5c8a20c, with
-the sign-off reports'
-excerpts in `runs/signoff/`, the flat timing report of the same run, and the
-flow's own reports. The picture is the routed top of that layout, drawn
+Figures are from one `make signoff` run on the layout of commit 5c8a20c, whose
+report excerpts are in `runs/signoff/` (sign-off at both levels, flat timing,
+latency, scan, SLVT share and IR drop), and from the flow's own reports. The picture is the routed top of that layout, drawn
 without the power grid.
 
 | target | limit | measured |
@@ -51,7 +50,7 @@ without the power grid.
 
 Open and unchecked:
 
-- The placed count is 14% under the mission's 275,000. The size follows from
+- The placed count is 14% under the specification's 275,000. The size follows from
   six disparities a tile, which the 32 SRAMs fix (`runs/sizing.rst`), so it is
   reported, not padded.
 - Flat timing measures the tile's output share as 97.8 to 115.4 ps against its
@@ -76,8 +75,7 @@ integration runs, and `.ci/run` installs what it needs and calls it.
 tile and then the top, and then the project's own checks (flat timing,
 latency, X and scan simulations, equivalence, SLVT share, floorplan, flow
 gates, the IR drop of both levels and each check on a bad input), and names
-the steps that failed. The flow
-needs the installed sign-off command `signoff` and the tools named in
+the steps that failed. The flow needs the installed sign-off command `signoff` and the tools named in
 `tools/README.rst`, which also says which tool runs each step.
 
 | folder | contents |
