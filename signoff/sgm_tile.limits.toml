@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline fixed at RTL freeze: square, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3100.0
+max = 3130.0

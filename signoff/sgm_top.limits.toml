@@ -65,3 +65,9 @@ max = 0
 figure = "throughput_gpixel_per_s"
 value = "bench_pixels_per_cycle / period_clk_ns"
 min = 1.4
+
+# outline fixed at RTL freeze: 1.8:1, long west to east
+[[goal]]
+figure = "die_area_um2"
+min = 210000.0
+max = 211100.0
