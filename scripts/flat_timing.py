@@ -17,14 +17,14 @@ SRAMS = 32
 # limits in ps
 SKEW_LIMIT = 120.0
 SRAM_LEAD = (40.0, 60.0)
-SEGMENT_BUDGET = {"1": 693, "2": 583, "3": 598, "4": 693}
-SEGMENT_NAMES = {
-    "1": "tile stage 1 (L to min_out)",
-    "2": "stage 2 in the top (min_out to centre)",
-    "3": "stage 3 in the top (centre to min_in)",
-    "4": "tile stage 4 (min_in to L)",
-}
-SHARE_BUDGET = {"output": 110.0, "input": 95.0}
+SEGMENTS = [
+    ("1", "tile stage 1 (L to min_out registers)", 693),
+    ("output", "tile output share (clock pin to min_out pin)", 110),
+    ("2", "top stage 2 (min_out pins to centre registers)", 583),
+    ("3", "top stage 3 (centre registers to min_in pins)", 598),
+    ("input", "tile input share (min_in pin to setup)", 95),
+    ("4", "tile stage 4 (min_q to L registers)", 693),
+]
 
 NUMBER = r"(-?\d+\.\d+)"
 NAME = r"(\S+)"
@@ -39,8 +39,9 @@ LINES = {
     "sram": re.compile(rf"^sram {NAME} column (\d+) lead {NUMBER}$"),
     "boundary": re.compile(
         rf"^boundary (\d+) (\d+) hold {NUMBER} clock_pins {NUMBER} register_means {NUMBER} from {NAME} to {NAME}$"),
-    "segment": re.compile(rf"^segment ([1-4]) tile (\d+) slack {NUMBER}$"),
-    "share": re.compile(rf"^share (output|input) tile (\d+) used {NUMBER}$"),
+    "segment": re.compile(rf"^segment ([1-4]|output|input) tile (\d+) slack {NUMBER} (?:from {NAME} to {NAME}|pin {NAME})$"),
+    "clock_context": re.compile(rf"^context tile (\d+) clock slew {NUMBER} entry {NUMBER} inside {NUMBER}$"),
+    "port_context": re.compile(rf"^context tile (\d+) port {NAME} (load|slew) {NUMBER}$"),
     "end": re.compile(r"^end$"),
 }
 
@@ -75,7 +76,7 @@ def run_session(args, mode, corner, folder):
 
 
 def parse_report(path, mode, corner):
-    found = {"sram": {}, "boundary": {}, "segment": {}, "share": {}}
+    found = {"sram": {}, "boundary": {}, "segment": {}, "clock_context": {}, "port_context": {}}
     lines = path.read_text().splitlines()
     for number, text in enumerate(lines, 1):
         for kind, pattern in LINES.items():
@@ -86,7 +87,7 @@ def parse_report(path, mode, corner):
             raise CheckError(f"{path}:{number}: unparsed line: {text}")
         values = match.groups()
         # the timer gives a huge slack where no path is constrained
-        if any(abs(float(value)) > 1e6 for value in values if re.fullmatch(NUMBER, value)):
+        if any(abs(float(value)) > 1e6 for value in values if value and re.fullmatch(NUMBER, value)):
             raise CheckError(f"{path}:{number}: no timed path behind: {text}")
         if kind == "header":
             if values != (corner, mode):
@@ -105,9 +106,12 @@ def parse_report(path, mode, corner):
         elif kind == "boundary":
             found[kind][int(values[0])] = (int(values[1]), *map(float, values[2:5]), values[5], values[6])
         elif kind == "segment":
-            found[kind][(values[0], int(values[1]))] = float(values[2])
-        elif kind == "share":
-            found[kind][(values[0], int(values[1]))] = float(values[2])
+            where = values[5] if values[5] else f"{values[3]} to {values[4]}"
+            found[kind][(values[0], int(values[1]))] = (float(values[2]), where)
+        elif kind == "clock_context":
+            found[kind][int(values[0])] = tuple(map(float, values[1:]))
+        elif kind == "port_context":
+            found[kind][(int(values[0]), values[1])] = (values[2], float(values[3]))
         else:
             found[kind] = True
 
@@ -117,10 +121,14 @@ def parse_report(path, mode, corner):
     missing = [kind for kind in expected if kind not in found]
     if missing:
         raise CheckError(f"{path}: no {', '.join(missing)}")
-    counts = {"sram": SRAMS, "boundary": TILES - 1}
+    counts = {"sram": SRAMS, "boundary": TILES - 1, "clock_context": TILES}
     if (mode, corner) == ("func", "slow"):
-        counts.update(segment=4 * TILES, share=2 * TILES)
-    for kind in ("sram", "boundary", "segment", "share"):
+        counts.update(segment=len(SEGMENTS) * TILES)
+    groups = {group for _, group in found["port_context"]}
+    if len(found["port_context"]) != TILES * len(groups):
+        raise CheckError(f"{path}: port context for {len(found['port_context'])} tile ports, "
+                         f"not {TILES} tiles of {len(groups)} groups")
+    for kind in ("sram", "boundary", "segment", "clock_context"):
         if len(found[kind]) != counts.get(kind, 0):
             raise CheckError(f"{path}: {len(found[kind])} {kind} lines, not {counts.get(kind, 0)}")
     return found
@@ -191,27 +199,60 @@ def judge(results, errors, seconds, args):
     if ("func", "slow") in results:
         found = results[("func", "slow")]
         rows = []
-        for segment, name in SEGMENT_NAMES.items():
-            slack, tile = min((found["segment"][(segment, tile)], tile) for tile in range(TILES))
-            rows.append([name, SEGMENT_BUDGET[segment], f"{slack:.1f}", tile, verdict(slack >= 0)])
+        for tile in range(TILES):
+            rows.append([tile] + [f"{found['segment'][(segment, tile)][0]:.1f}" for segment, _, _ in SEGMENTS])
+        worst = []
+        for segment, name, budget in SEGMENTS:
+            slack, tile = min((found["segment"][(segment, tile)][0], tile) for tile in range(TILES))
+            worst.append(f"{slack:.1f}")
             if slack < 0:
-                failures.append(f"loop {name}: slack {slack:.1f} ps in u_tile_{tile}")
-        text += table("Loop segments, func at SS: worst flat setup slack over the 16 tiles (ps)",
-                      ["segment", "budget", "slack", "tile", "result"], rows)
+                where = found["segment"][(segment, tile)][1]
+                failures.append(f"loop {name}: slack {slack:.1f} ps in u_tile_{tile} ({where})")
+        rows.append(["worst"] + worst)
+        rows.append(["result"] + [verdict(min(found["segment"][(segment, tile)][0] for tile in range(TILES)) >= 0)
+                                  for segment, _, _ in SEGMENTS])
+        head = ["tile"] + [f"{segment} ({budget})" for segment, _, budget in SEGMENTS]
+        text += table("Loop budget, func at SS: routed slack of each segment against its budget (ps), per tile",
+                      head, rows)
+        text += "".join(f"  {segment:<7} {name}, budget {budget} ps\n" for segment, name, budget in SEGMENTS)
+        text += ("\nStages 1 and 4 are register to register inside the tile. Stages 2 and 3 are split at the\n"
+                 "tile's min_out and min_in pins. A tile is referred to its clock pin's arrival plus its mean\n"
+                 "insertion delay, late where it launches (min_out) and early where it captures (min_in), so\n"
+                 "that the top's tree and its derates stay with the top. The output share must reach the pin\n"
+                 "110 ps after the reference, and stage 2 has from there to the pin's required time. Stage 3\n"
+                 "must deliver min_in 598 ps after the reference, and the input share has from there to the\n"
+                 "pin's required time less the path's clock reconvergence credit. A pin's two slacks add up\n"
+                 "to its path slack. The timer puts a hierarchical pin at its net's driver, so the wire from\n"
+                 "the driver onwards counts in the receiving part.\n\n")
         rows = []
-        for share, budget in SHARE_BUDGET.items():
-            used, tile = max((found["share"][(share, tile)], tile) for tile in range(TILES))
-            least = min(found["share"][(share, tile)] for tile in range(TILES))
-            rows.append([f"tile {share}", f"{budget:.0f}", f"{least:.1f}", f"{used:.1f}", tile,
-                         "within" if used <= budget else f"over by {used - budget:.1f}"])
-        text += table("Tile shares, func at SS: time used at the loop pins (ps); reported, not judged",
-                      ["share", "budget", "least", "most", "tile", "against budget"], rows)
-        text += ("The output share runs from the tile's clock, at the mean arrival of its registers, to the\n"
-                 "cell that drives min_out; the input share from the cell on min_in to the register's setup,\n"
-                 "with the capture clock's early arrival short of the mean. Both leave out the top's clock tree,\n"
-                 "uncertainty and the tile's wire between pin and cell, which flat timing cannot split off.\n\n")
+        for segment, name, budget in SEGMENTS:
+            slack, tile = min((found["segment"][(segment, tile)][0], tile) for tile in range(TILES))
+            rows.append([segment, f"{slack:.1f}", tile, found["segment"][(segment, tile)][1]])
+        text += table("Worst place of each segment", ["segment", "slack", "tile", "pin or path"], rows)
     else:
-        text += "Loop segments and tile shares: not timed, since the func session at SS did not run.\n\n"
+        text += "Loop segments: not timed, since the func session at SS did not run.\n\n"
+
+    # context of the tiles
+    for (mode, corner), found in results.items():
+        if mode != "func":
+            continue
+        rows = []
+        for tile in range(TILES):
+            slew, entry, inside = found["clock_context"][tile]
+            rows.append([tile, f"{slew:.1f}", f"{entry:.1f}", f"{inside:.1f}"])
+        text += table(f"Clock at each tile's clock pin, func at {CORNER_NAMES[corner]} (ps): transition, "
+                      "arrival midway between early and late, and mean insertion inside the tile",
+                      ["tile", "transition", "arrival", "inside"], rows)
+        rows = []
+        for group in sorted({group for _, group in found["port_context"]}):
+            values = [(found["port_context"][(tile, group)], tile) for tile in range(TILES)]
+            kind = values[0][0][0]
+            high, tile = max((value[1], tile) for value, tile in values)
+            low = min(value[1] for value, _ in values)
+            rows.append([group, "load (fF)" if kind == "load" else "transition (ps)", f"{low:.1f}", f"{high:.1f}", tile])
+        text += table(f"What the top presents at the tiles' ports, func at {CORNER_NAMES[corner]}: the largest total "
+                      "load on a group's drivers, or the slowest transition at its inputs, least and most over the tiles",
+                      ["port group", "figure", "least", "most", "tile of most"], rows)
 
     # boundaries
     rows = []

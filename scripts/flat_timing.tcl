@@ -119,21 +119,25 @@ set low [tcl::mathfunc::min {*}$values]
 set high [tcl::mathfunc::max {*}$values]
 line skew registers [llength $values] earliest [ps $low] latest [ps $high] spread [ps [expr {$high - $low}]]
 
-# tile clock entry and mean register arrival
-# The timer has no arrival at a hierarchical pin, so the tile's clock pin is
-# read at the cells that it drives.
-for {set tile 0} {$tile < $tiles} {incr tile} {
-    set early {}
-    set late {}
-    foreach pin [get_pins -of_objects [get_nets u_tile_$tile/clk] -filter "direction == input"] {
-        lassign [clock_window $pin] pin_early pin_late
-        lappend early $pin_early
-        lappend late $pin_late
+# tile clock pin and mean register arrival
+# A hierarchical pin takes the arrival of the cell that drives its net.
+proc pin_time {pin kind} {
+    set values {}
+    foreach edge {rise fall} {
+        set value [get_property $pin ${kind}_$edge]
+        if {$value eq "" || abs($value) > 1e6} { error "no $kind at [get_full_name $pin]" }
+        lappend values $value
     }
-    if {![llength $early]} { error "no cells on the clock pin of u_tile_$tile" }
-    set entry_early($tile) [mean $early]
-    set entry_late($tile) [mean $late]
+    return $values
+}
+
+for {set tile 0} {$tile < $tiles} {incr tile} {
+    set pin [get_pins u_tile_$tile/clk]
+    if {[llength $pin] != 1} { error "no clock pin on u_tile_$tile" }
+    set entry_early($tile) [get_property $pin arrival_min_rise]
+    set entry_late($tile) [get_property $pin arrival_max_rise]
     set clock_entry($tile) [expr {($entry_early($tile) + $entry_late($tile)) / 2}]
+    set clock_slew($tile) [get_property $pin slew_max_rise]
     set tile_mean($tile) [mean [dict values [dict filter $arrival key u_tile_$tile/*]]]
 }
 
@@ -180,59 +184,104 @@ for {set west 0} {$west < $tiles - 1} {incr west} {
         register_means [ps [expr {$tile_mean($east) - $tile_mean($west)}]] {*}[ends_of $worst]
 }
 
-# loop segments and tile shares, at SS in func
+# loop segments, at SS in func
 # Stage 1 runs from the L registers (g_path[p].u_path.path_costs) to the
-# min_out port registers (g_path[p].u_path.minimum), stage 2 from those to
-# the top's centre registers (u_minimum.centre), stage 3 from the centre
-# registers to the min_in port registers (min_q), and stage 4 from min_q to
-# the L registers. Each runs from the clock pins to the D pins of those
-# registers, so that scan paths into SI stay out.
+# min_out port registers (g_path[p].u_path.minimum), stage 4 from the min_in
+# port registers (min_q) to the L registers, each from clock pin to D pin so
+# that scan paths into SI stay out. Stages 2 and 3 are split at the tile's
+# pins. The tile's own constraints count its ports from the mean arrival of
+# its registers behind an ideal clock pin, so here a tile is referred to the
+# arrival at its clock pin plus its mean insertion delay: the late arrival
+# where the tile launches (min_out), the early one where it captures
+# (min_in). The top's tree and its derates stay with the top. The output
+# share must reach min_out 110 ps after the reference, and stage 2 has from
+# there to the pin's required time. Stage 3 must deliver min_in 598 ps after
+# the reference, and the input share has from there to the pin's required
+# time, less the path's clock reconvergence credit, which the top's tree
+# earns. The two slacks of a pin add up to its path slack.
+proc reconvergence {pin} {
+    with_output_to_variable text { report_checks -through $pin -path_delay max -format full -digits 3 }
+    if {![regexp {data required time} $text]} { error "no setup path through [get_full_name $pin]" }
+    if {[regexp {([-0-9.]+)\s+[-0-9.]+\s+clock reconvergence pessimism} $text -> credit]} { return $credit }
+    return 0.0
+}
+
 if {$corner eq "slow" && $mode eq "func"} {
     for {set tile 0} {$tile < $tiles} {incr tile} {
         set costs u_tile_$tile/g_path*.u_path.path_costs*
         set minimum u_tile_$tile/g_path*.u_path.minimum*
         set inputs u_tile_$tile/min_q*
-        foreach {segment from to} [list 1 $costs $minimum 2 $minimum u_minimum.centre* 3 u_minimum.centre* $inputs 4 $inputs $costs] {
+        foreach {segment from to} [list 1 $costs $minimum 4 $inputs $costs] {
             set end [worst_end -path_delay max -from [some_pins $from/CLK] -to [some_pins $to/D]]
-            line segment $segment tile $tile slack [ps [get_property $end slack]]
+            line segment $segment tile $tile slack [ps [get_property $end slack]] {*}[ends_of $end]
         }
 
-        # The shares are timed as in the tile's own constraints, from an ideal
-        # clock at its clock pin and against the mean arrival of its
-        # registers, so the top's tree and its derates stay out. The timer
-        # has no arrival at a hierarchical pin, so the output share ends at
-        # the cell that drives a min_out pin and the input share starts at
-        # the cell that a min_in pin drives, each without the tile's short
-        # wire between pin and cell. The input share runs to the register's
-        # setup and adds the capture clock's early arrival short of the mean.
-        # Uncertainty stays out of both.
-        set inner_mean [expr {$tile_mean($tile) - $clock_entry($tile)}]
-        set used {}
-        foreach net [get_nets u_tile_$tile/min_out*] {
-            foreach pin [get_pins -of_objects $net -filter "direction == output"] {
-                lappend used [expr {[get_property $pin arrival_max] - $entry_late($tile) - $inner_mean}]
-            }
-        }
-        if {[llength $used] != 28} { error "[llength $used] min_out drivers found in u_tile_$tile, not 28" }
-        line share output tile $tile used [ps [tcl::mathfunc::max {*}$used]]
-
-        set used {}
-        foreach end [find_timing_paths -path_delay max -through [some_pins u_tile_$tile/min_in*] \
-                -to [some_pins u_tile_$tile/min_q*/D] -group_path_count 1000 -endpoint_path_count 1] {
-            set entry ""
-            foreach point [get_property $end points] {
-                if {[string match u_tile_$tile/* [get_full_name [get_property $point pin]]]} {
-                    set entry [get_property $point arrival]
-                    break
+        set inside [expr {$tile_mean($tile) - $clock_entry($tile)}]
+        foreach {port reference budget tile_segment top_segment} [list \
+                min_out [expr {$entry_late($tile) + $inside}] 110 output 2 \
+                min_in [expr {$entry_early($tile) + $inside}] 598 input 3] {
+            set pins [some_pins u_tile_$tile/$port*]
+            if {[llength $pins] != 28} { error "[llength $pins] $port pins on u_tile_$tile, not 28" }
+            set due [expr {$reference + $budget}]
+            set worst_tile {}
+            set worst_top {}
+            foreach pin $pins {
+                set arrival [tcl::mathfunc::max {*}[pin_time $pin arrival_max]]
+                set required [tcl::mathfunc::min {*}[pin_time $pin required_max]]
+                if {$port eq "min_out"} {
+                    set tile_slack [expr {$due - $arrival}]
+                    set top_slack [expr {$required - $due}]
+                } else {
+                    set credit [reconvergence $pin]
+                    set top_slack [expr {$due - $arrival + $credit}]
+                    set tile_slack [expr {$required - $credit - $due}]
                 }
+                set name [get_full_name $pin]
+                if {$worst_tile eq "" || $tile_slack < [lindex $worst_tile 0]} { set worst_tile [list $tile_slack $name] }
+                if {$worst_top eq "" || $top_slack < [lindex $worst_top 0]} { set worst_top [list $top_slack $name] }
             }
-            if {$entry eq ""} { error "no cell of u_tile_$tile on a path into [get_full_name [$end pin]]" }
-            set capture [get_full_name [[$end pin] instance]]
-            lappend used [expr {[get_property $end arrival] - $entry + [sta::time_sta_ui [$end margin]]
-                + $inner_mean - ([dict get $early_arrival $capture] - $entry_early($tile))}]
+            line segment $tile_segment tile $tile slack [ps [lindex $worst_tile 0]] pin [lindex $worst_tile 1]
+            line segment $top_segment tile $tile slack [ps [lindex $worst_top 0]] pin [lindex $worst_top 1]
         }
-        if {[llength $used] != 28} { error "[llength $used] min_in paths found in u_tile_$tile, not 28" }
-        line share input tile $tile used [ps [tcl::mathfunc::max {*}$used]]
+    }
+}
+
+# what the top presents at each tile
+# For every port group of a tile: the largest total load on the drivers of
+# its outputs, and the slowest transition at its inputs, at this corner. The
+# tile's constraints take their loads from these figures.
+proc net_load {net} {
+    with_output_to_variable text { report_net -digits 3 [get_full_name $net] }
+    if {![regexp {Total capacitance: (?:[-0-9.]+-)?([-0-9.]+)} $text -> load]} {
+        error "no total capacitance for [get_full_name $net]"
+    }
+    return $load
+}
+
+set groups {}
+foreach pin [get_pins u_tile_0/*] {
+    set name [regsub {\[\d+\]$} [get_property $pin name] ""]
+    if {$name ni {clk tile_index} && $name ni $groups} { lappend groups $name }
+}
+for {set tile 0} {$tile < $tiles} {incr tile} {
+    line context tile $tile clock slew [ps $clock_slew($tile)] entry [ps $clock_entry($tile)] \
+        inside [ps [expr {$tile_mean($tile) - $clock_entry($tile)}]]
+    foreach group $groups {
+        set worst ""
+        foreach pin [get_pins u_tile_$tile/$group*] {
+            if {[regsub {\[\d+\]$} [get_property $pin name] ""] ne $group} continue
+            if {[get_property $pin direction] eq "output"} {
+                set net [get_nets -quiet -of_objects $pin]
+                if {![llength $net]} continue
+                set value [net_load $net]
+                set kind load
+            } else {
+                set value [get_property $pin slew_max]
+                set kind slew
+            }
+            if {$worst eq "" || $value > $worst} { set worst $value }
+        }
+        line context tile $tile port $group $kind [ps $worst]
     }
 }
 
