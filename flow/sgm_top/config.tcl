@@ -51,6 +51,7 @@ set supply_pin_layer M9
 # placement
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_L
+set loop_pin_buffers {u_tile_*/min_in* BUFx2_ASAP7_75t_L u_tile_*/min_out* BUFx4_ASAP7_75t_R}
 set setup_margin 0
 
 # scan
