@@ -255,4 +255,10 @@ SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing latency
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
-.PHONY: signoff signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum signoff-excerpts
+
+# The record check compares each run with runs/signoff.csv. After a change
+# that moves the figures, this renews the file, which is committed with the
+# run's record.
+signoff-record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
+.PHONY: signoff signoff-record signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum signoff-excerpts

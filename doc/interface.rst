@@ -15,7 +15,7 @@ port                     dir    width  edge      description
 ``rst_n``                in     1      south     core reset, active low, asynchronous at the pin
 ``scan_en``              in     1      south     scan shift enable
 ``scan_in``              in     17     south     scan chain inputs
-``scan_out``             out    17     south     scan chain outputs (0 until stitched)
+``scan_out``             out    17     south     scan chain outputs, one per chain          
 ``in_valid``             in     1      west      pixel present in this cycle
 ``in_frame_start``       in     1      west      row 0, column 0 of a frame's first band
 ``in_line_start``        in     1      west      column 0 of a row
@@ -127,7 +127,7 @@ port               dir    width  edge   description
 ``rst_n``          in     1      south  synchronous reset from the top, active low
 ``scan_en``        in     1      south  scan shift enable
 ``scan_in``        in     1      south  scan chain input
-``scan_out``       out    1      south  scan chain output (0 until stitched)
+``scan_out``       out    1      south  scan chain output, the chain's last flop     
 ``tile_index``     in     4      south  strap, tile number k
 ``left``           in     48     south  left descriptor (phase 0)
 ``column``         in     10     south  column x of the pixel (phase 0)
