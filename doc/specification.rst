@@ -219,28 +219,37 @@ register to register. Stages 2 and 3 cross the tile's edge: the tile's output
 share is the start of stage 2 and its input share the end of stage 3, and the
 top has what remains of each.
 
-=====================================  ======  ==========  =====================================
-segment                                budget  flat slack  note
-=====================================  ======  ==========  =====================================
-tile output (clock pin to pin)         110 ps  see below   start of stage 2
-tile input (pin to setup)              95 ps   see below   end of stage 3
-tile stage 1 (L to ``min_out``)        693 ps  +32.5 ps    714 - 21
-tile stage 4 (``min_in`` to L)         693 ps  +22.3 ps    714 - 21
-stage 2 in the top (``min_out``        583 ps  +76.9 ps    714 - 21 - 110, wire and first flat
-pins to centre register)                                   4-way minimum, with the centre
-                                                           register's setup
-stage 3 in the top (centre register    598 ps  +101.2 ps   714 - 21 - 95, last flat 4-way
-to ``min_in`` pins)                                        minimum and broadcast, with the
-                                                           centre register's clock to Q
-=====================================  ======  ==========  =====================================
+============================================  ======  ============  ================
+segment                                       budget  routed slack  note
+============================================  ======  ============  ================
+tile stage 1 (L to ``min_out`` registers)     693 ps  +32.5 ps      714 - 21
+tile output share (clock pin to ``min_out``)  110 ps  +18.3 ps      start of stage 2
+top stage 2 (``min_out`` to centre register)  583 ps  +71.1 ps      714 - 21 - 110
+top stage 3 (centre register to ``min_in``)   598 ps  +62.4 ps      714 - 21 - 95
+tile input share (``min_in`` to setup)        95 ps   +20.3 ps      end of stage 3
+tile stage 4 (``min_q`` to L registers)       693 ps  +22.3 ps      714 - 21
+============================================  ======  ============  ================
 
-The flat slack is the worst over the 16 tiles at SS in ``func``, from flat
-timing of the routed top with all 16 routed tiles and their parasitics
-(``make flat-timing`` on the layout of commit 5c8a20c). Flat timing cannot split a path at a tile's pin, so
-the shares are measured to the cell that drives ``min_out`` and from the cell
-that ``min_in`` feeds, against the tile's mean clock arrival. Measured so, the
-output share takes 97.8 to 115.4 ps and the input share 78.4 to 86.9 ps. The
-tile's own sign-off meets both shares against its SDC.
+The routed slack is the worst over the 16 tiles at SS in ``func``, from flat
+timing of the routed top with all 16 routed tiles and their parasitics (``make
+flat-timing`` on the layout of commit 4eaf30c, which judges every segment in every tile and lists each tile's
+figures). Stages 1 and 4 are timed from register to register. Stages 2 and 3
+are split at the tile's pins, whose arrival and required times the timer gives
+on the hierarchically linked netlist. A tile is referred to the arrival at its
+clock pin plus its mean insertion delay, late where it launches and early where
+it captures, so the top's clock tree and its derates are charged to stages 2
+and 3, as the tile's own constraints assume. The two slacks at a pin add up to
+the slack of the path through it.
+
+The top keeps its side of the contract with a buffer beside every ``min_in``
+and ``min_out`` pin of every tile (a BUFx2 driving ``min_in``, a BUFx4 loading
+``min_out``), whose pin nets repair leaves alone. The tile is then loaded with
+4.1 to 4.3 fF (4 fF assumed) and driven with a transition of 14.9 to 16.9 ps at
+SS. Without them the routed top put up to 26 fF on ``min_out`` and up to
+117 ps of transition on ``min_in``, the output share missed its budget by
+5.4 ps and the input share kept only 8.1 ps. The tile cannot take a measured transition in its constraints,
+because sign-off asks for a driving cell on every input and a driving cell
+hides ``set_input_transition``.
 
 The tile's shares were set from its routed layout on extracted wires at SS, as
 the tile closure run record gives them. An output leaves from an SDFHx4

@@ -4,7 +4,8 @@ Runs
 Layout runs that decided something, with the flow's own figures on extracted
 wires where the stage is routed. Records: tile sizing in ``sizing.rst``, the
 tile's timing closure in ``tile_closure.rst``, the first full pass (top scan,
-final stages, flat timing and both sign-off runs) in ``first_pass.rst``.
+final stages, flat timing and both sign-off runs) in ``first_pass.rst``, the loop
+budget judged at the tile pins and the top's loop pin buffers in ``loop_budget.rst``.
 
 ==========================  ===========  ========  =========  ========  =========  ======  ==============
 run (commit)                stage        WNS (ps)  TNS (ps)   hold      overflow   DRC     cell area um2
@@ -25,6 +26,8 @@ top, 17 scan chains         routed       +29.8     0.0        +1.7      0       
 stitched (501516a)
 top, dense M6 and M8/M9     routed       +57.1     0.0        +8.2      0          0       144,754.5
 grid (5c8a20c)
+top, loop pin buffers       routed       +71.7     0.0        +10.2     0          0       144,731.3
+(4eaf30c)
 ==========================  ===========  ========  =========  ========  =========  ======  ==============
 
 The top's 2,578 router violations sat where the tile's south M4 pins met the
