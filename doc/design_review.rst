@@ -122,13 +122,19 @@ Status at the first full pass
 -----------------------------
 
 Flat timing and both sign-off runs on the layout of commit 5c8a20c give these
-results for the rows that named them.
+results for the rows that named them, and row R3 has the flat timing of the
+layout of commit 4eaf30c.
 
 ====  ========================================================================
 id    result
 ====  ========================================================================
-R3    Every loop segment has positive flat slack at SS: tile stage 1
-      +32.5 ps, stage 2 +76.9 ps, stage 3 +101.2 ps, tile stage 4 +22.3 ps.
+R3    Every loop segment meets its budget in all 16 tiles at SS, with stages
+      2 and 3 split at the tile's pins: tile stage 1 +32.5 ps, output share
+      +18.3 ps, stage 2 +71.1 ps, stage 3 +62.4 ps, input share +20.3 ps,
+      tile stage 4 +22.3 ps. The split first showed the output share 5.4 ps
+      over its budget, because the top left up to 26 fF on ``min_out`` and
+      117 ps of transition at ``min_in``. A buffer beside each of those pins
+      at the top mended it (the loop budget run record).
 R4    The first whole run of the top read 3.13% on VDD and 4.84% on VSS with
       M8/M9 straps every 10 um and M6 every 10.8 um. With the mesh every
       5.4 um and M6 twice as dense and wide over the tiles, the top reads
