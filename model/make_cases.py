@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import stream  # noqa: E402
-from model.sgm_model import compute_frame  # noqa: E402
+from model.sgm_model import compute_frame, path_costs  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -268,15 +268,42 @@ def penalties():
     for index, fraction in ((2, 0.5), (3, 0.3), (5, 0.2), (7, 0.4), (8, 0.3)):
         sets[index]["threshold"] = threshold_at(sets[index], fraction, kinds[index], seed=20 + index, bands=2)
 
+    # last, a frame in which a candidate past the border has the lowest sum
+    sets.append(settings(10, 40, 511))
+    kinds.append("border")
+
     case = start_case("penalties", sets[0])
     for index, (values, kind) in enumerate(zip(sets, kinds)):
         if index:
             line = case.idle(4)
             case.barrier(line, poll)
-        start, _ = case.frames([frame(values, 2, kind, seed=20 + index)])
+        if kind == "border":
+            start, _ = case.frames([border_frame(values, seed=20 + index)])
+        else:
+            start, _ = case.frames([frame(values, 2, kind, seed=20 + index)])
         if index + 1 < len(sets):
             poll = case.settings(start + 1, values, sets[index + 1])
     return case
+
+
+def border_frame(values, seed):
+    """Random descriptors, with columns 0 and 1 set so that at column 0 of every
+    row but the first, disparity 1, past the border, has the lowest sum.
+
+    Every cost of column 0 is 48, and column 1 matches only at disparity 1, so
+    in the row below the up-right path charges disparity 0 at least P1 more than
+    disparity 1. This needs P1 above 0 and P2 below 48.
+    """
+    built = frame(values, 2, "random", seed=seed)
+    anchor = built.right[:, 0].copy()
+    inverse = anchor ^ np.uint64((1 << stream.DESCRIPTOR_BITS) - 1)
+    built.left[:, 0] = inverse
+    built.left[:, 1] = anchor
+    built.right[:, 1] = inverse
+    sums = sum(path_costs(built.left, built.right, built.settings).values())
+    if not np.all(sums[1:, 0, 1] < sums[1:, 0, 0]):
+        raise ValueError("border frame: disparity 1 is not the lowest sum at column 0")
+    return built
 
 
 def wide():
@@ -287,24 +314,28 @@ def wide():
 
 
 def idle():
+    # random descriptors, because on a scene the winner's path costs seldom
+    # depend on the words that the register file holds over a gap
     values = settings(10, 40, 511)
     case = start_case("idle", values)
-    first = [frame(values, 4, seed=41, idle=[1, 5, 0]), frame(values, 2, seed=42, idle=[5])]
+    first = [frame(values, 4, "random", seed=41, idle=[1, 5, 0]),
+             frame(values, 2, "random", seed=42, idle=[5])]
     case.frames(first, gap=1)
     # a frame start in another slot phase, after every earlier pixel has entered
     case.idle(11)
-    case.frames([frame(values, 3, seed=43, idle=[0, 1])])
+    case.frames([frame(values, 3, "random", seed=43, idle=[0, 1])])
     return case
 
 
 def frames():
-    sets = [settings(5, 20, 0, 256), settings(12, 50, 0, 128),
-            settings(0, 63, 0, 200), settings(30, 31, 0, 128)]
+    # random descriptors, on which P1, P2 and T reach the results
+    sets = [settings(5, 60, 0, 256), settings(30, 31, 0, 128),
+            settings(0, 10, 0, 200), settings(20, 63, 0, 128)]
     bands = [2, 2, 1, 1]
     for index, values in enumerate(sets):
-        values["threshold"] = threshold_at(values, 0.3, seed=50 + index, bands=bands[index])
+        values["threshold"] = threshold_at(values, 0.3, "random", seed=50 + index, bands=bands[index])
     case = start_case("frames", sets[0])
-    base, built = case.frames([frame(values, count, seed=50 + index)
+    base, built = case.frames([frame(values, count, "random", seed=50 + index)
                                for index, (values, count) in enumerate(zip(sets, bands))])
     starts = [base + start for start in built.frame_starts]
     for index in range(1, len(sets)):

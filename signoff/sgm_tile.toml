@@ -90,3 +90,18 @@ input_ns = [0.0267, 9.884]
 output_ns = [0.0, 9.869]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# design review r2, p1 not carried with the pixel
+[[fault]]
+patch = "tests/faults/penalty_not_carried.patch"
+fails = "bench:run/test=frames"
+
+# winner ties to the higher disparity
+[[fault]]
+patch = "tests/faults/tie_to_higher_disparity.patch"
+fails = "bench:run/test=penalties"
+
+# border candidate not excluded
+[[fault]]
+patch = "tests/faults/border_candidate_kept.patch"
+fails = "bench:run/test=penalties"

@@ -84,3 +84,23 @@ input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.285]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# design review r1, read one column ahead
+[[fault]]
+patch = "tests/faults/read_one_column_ahead.patch"
+fails = "bench:run/test=workload"
+
+# design review r1, band start not held
+[[fault]]
+patch = "tests/faults/band_start_not_held.patch"
+fails = "bench:run/test=idle"
+
+# design review r7, settings sampled per slot
+[[fault]]
+patch = "tests/faults/settings_sampled_per_slot.patch"
+fails = "bench:run/test=race"
+
+# normalized by another path's minimum
+[[fault]]
+patch = "tests/faults/minimum_of_other_path.patch"
+fails = "bench:run/test=workload"
