@@ -203,7 +203,8 @@ ci:
 # sign-off
 # Every level is built to GDS, the sign-off command runs on each in full, and
 # the project's own checks follow: flat timing, netlist simulations, scan,
-# equivalence, the SLVT share, the floorplan and the IR drop of both levels.
+# equivalence, the SLVT share, the floorplan and the IR drop of both levels,
+# and the hand-off views are built and read back.
 SIGNOFF_DIR := $(BUILD)/signoff
 # --record writes the runs' figures to runs/signoff.csv, which later runs compare
 SIGNOFF_FLAGS ?=
@@ -251,7 +252,7 @@ signoff-excerpts:
 
 SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing latency xcheck tile-scan top-scan \
 	tile-equiv top-equiv vt-share ci-floorplan ci-gate-sgm_tile ci-gate-sgm_top check-faults vt-share-fault \
-	flat-timing-fault
+	flat-timing-fault handoff handoff-check handoff-check-fault
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -262,3 +263,4 @@ signoff:
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 .PHONY: signoff signoff-record signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum signoff-excerpts
+include flow/handoff.mk

@@ -1,0 +1,618 @@
+Oise-SGM integration
+====================
+
+Oise-SGM is delivered to chip integration as two hardened blocks. ``sgm_top``
+is the block that the chip places. It holds the 16 copies of ``sgm_tile``, the
+32 ``fakeram7_256x256`` SRAMs and the top's own logic, and its views already
+contain the tiles. The views of ``sgm_tile`` are delivered as well, because
+the top's timing model was written with them and a hierarchical timing run
+at chip level reads them under the top. The function and the ports are
+defined in the Oise-SGM specification and the Oise-SGM interface description.
+
+``make handoff`` writes the views of both levels into ``build/handoff/sgm_tile``
+and ``build/handoff/sgm_top``, and ``make handoff-check`` reads each of them
+back. The tools that run each step and their versions are listed in the Tools
+description, section Versions.
+
+Runs
+----
+
+Every figure below names one of these runs. Figures of the top at SS or FF
+rest on the SRAM's typical-only Liberty (see `Not checked`_) and are marked
+(est.).
+
+================  ===========================================================
+run               content
+================  ===========================================================
+sign-off          ``make signoff`` on the layout of commit 5c8a20c: SIGNOFF
+                  PASS for both levels, with the flat timing, IR drop sum and
+                  scan shift runs of the same ``make signoff``, whose excerpts
+                  are committed under ``runs/signoff``
+first pass        the run record "First full pass", on the layouts of commits
+                  94a9383 and 5c8a20c
+hand-off check    ``make handoff-check`` at HEAD 913d8c0, with the hand-off
+                  scripts not yet committed, on the layouts in the build
+                  folder, whose sources match that commit. The top's layout
+                  has the buffers beside the tile loop pins of commit 4eaf30c
+                  and has not been through sign-off.
+================  ===========================================================
+
+Views
+-----
+
+Each folder holds the files below, with ``LEVEL`` standing for ``sgm_tile``
+or ``sgm_top``. ``MANIFEST.txt`` lists every file with its SHA-256 and the
+commit that its sources match, or ``modified`` where a source differs from
+that commit, with the sources that differ.
+
+=====================  ======================================================
+file                   content
+=====================  ======================================================
+``LEVEL.gds``          layout, streamed from the final DEF with the cells'
+                       GDS (the top's contains the tile's)
+``LEVEL.lef``          abstract with outline, pins, supply pins and
+                       obstructions
+``LEVEL_ss.lib``       timing model at SS (ASAP7 SS cell libraries)
+``LEVEL_ff.lib``       timing model at FF
+``LEVEL_tt.lib``       timing model at TT
+``LEVEL.v``            final netlist, with the fill and tap cells
+``LEVEL.spef``         parasitics of the final layout
+``LEVEL_func.sdc``     constraints of the ``func`` mode
+``LEVEL_shift.sdc``    constraints of the ``shift`` mode
+``MANIFEST.txt``       checksums and provenance
+=====================  ======================================================
+
+Each timing model is written in a session with its corner alone, from the
+final layout with its extracted parasitics and from the committed
+constraints without their driving cells. A driving cell on a clock port would
+be counted into every arc of the model. The top's models time the tiles by
+the tile's own models and the SRAMs by the kit's typical Liberty with the
+constraints' 10% derate, as the top's layout stages do. The constraints are
+written by the timer after reading the committed constraints with the final
+layout, so that they hold plain numbers. Their port delays keep the reference
+pin that the constraints chose, a register of the block near the mean clock
+arrival (see `Port budgets`_).
+
+The models' setup and hold checks include the block's 5% on-chip variation,
+but their clock-to-output arcs do not, and the chip's own derate is expected
+on them. An output's own net appears as the output pin's capacitance, and the
+delay tables are indexed by that capacitance plus the external load.
+
+Outline and placement
+---------------------
+
+==========  ====================  ==============  =================================
+block       outline (um)          origin          content
+==========  ====================  ==============  =================================
+sgm_tile    55.728 x 56.160       lower left      one tile, placed R0 and R180 in
+                                                  the top
+sgm_top     616.464 x 342.360     lower left      16 tiles, 32 SRAMs, top logic
+==========  ====================  ==============  =================================
+
+The outlines are from the LEF abstracts, equal to the final layouts' die
+(hand-off check), and the specification's section Floorplan derives them.
+Both abstracts are class ``BLOCK``. The top's abstract obstructs every layer
+from M1 to M9 over the whole outline, so the chip cannot route over the block,
+and its pins and supply straps are reached through the pin shapes only. The
+tile's abstract obstructs M1 to M5.
+
+Inside the top, the core starts 1.08 um in from the die edge, the SRAM rows
+stand 4 um from the north and south edges, and standard cells are kept out of
+the tile rows and the SRAM rows and 1.08 um around them. The project sets no
+halo around the block at chip level.
+
+The top's GDS holds the 32 SRAMs as empty cells named ``fakeram7_256x256``,
+because the kit's SRAM model has no layout. Their abstract is the kit's
+``fakeram7_256x256.lef``.
+
+Pins
+----
+
+Every signal pin of both blocks lies on the outline. The tables are read from
+the LEF abstracts (hand-off check) and give the bits on each edge and layer.
+The interface description gives each port's function.
+
+sgm_top, 239 signal pins (pin shapes 0.024 x 0.084 um on M4 and M5, 0.032 x
+0.069 um on M6 and M7):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 6 60 18
+
+   * - edge
+     - layer
+     - bits
+     - ports
+     - span (um)
+   * - west
+     - M4
+     - 64
+     - ``in_left`` (32), ``in_right`` (30), ``in_valid``, ``in_line_start``
+     - y 166.2 to 196.1
+   * - west
+     - M6
+     - 35
+     - ``in_left`` (16), ``in_right`` (18), ``in_frame_start``
+     - y 166.7 to 196.1
+   * - east
+     - M4
+     - 11
+     - ``out_cost`` (5), ``out_disparity`` (4), ``out_frame_start``, ``out_invalid``
+     - y 172.1 to 176.8
+   * - east
+     - M6
+     - 9
+     - ``out_cost`` (4), ``out_disparity`` (3), ``out_line_start``, ``out_valid``
+     - y 173.2 to 176.7
+   * - north
+     - M5
+     - 51
+     - ``apb_clk``, ``apb_rst_n``, ``apb_paddr`` (6), ``apb_pwdata`` (18), ``apb_prdata`` (21), ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pslverr``
+     - x 258.3 to 358.2
+   * - north
+     - M7
+     - 32
+     - ``apb_paddr`` (6), ``apb_pwdata`` (14), ``apb_prdata`` (11), ``apb_pready``
+     - x 324.6 to 358.2
+   * - south
+     - M5
+     - 21
+     - ``clk``, ``rst_n``, ``scan_in`` (10), ``scan_out`` (9)
+     - x 307.5 to 358.2
+   * - south
+     - M7
+     - 16
+     - ``scan_en``, ``scan_in`` (7), ``scan_out`` (8)
+     - x 307.6 to 358.2
+
+sgm_tile in R0, 612 signal pins (pin shapes 0.024 x 0.096 um on M5 and
+0.096 x 0.024 um on M4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 6 60 18
+
+   * - edge
+     - layer
+     - bits
+     - ports
+     - span (um)
+   * - south
+     - M5
+     - 152
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``tile_index`` (4), ``left`` (48), ``column`` (10), ``slot`` (2), ``last_column``, ``top_edge``, ``p1`` (6), ``p2`` (6), ``min_in`` (28), ``min_out`` (28), ``win_sum`` (9), ``win_index`` (3), ``win_none``
+     - x 2.5 to 53.2
+   * - north
+     - M5
+     - 252
+     - ``rf_in`` (126), ``rf_out`` (126)
+     - x 3.8 to 51.9
+   * - west
+     - M4
+     - 104
+     - ``right_in`` (48), ``west_in`` (28), ``west_out`` (28)
+     - y 3.4 to 52.8
+   * - east
+     - M4
+     - 104
+     - ``right_out`` (48), ``east_in`` (28), ``east_out`` (28)
+     - y 3.4 to 52.8
+
+Power
+-----
+
+Both blocks have one supply, ``VDD``, and ground ``VSS``. The models are
+written at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF). The chip's grid attaches
+to the top on M9:
+
+==================  ===================================================
+item                sgm_top
+==================  ===================================================
+supply pins         ``VDD`` and ``VSS``, 114 M9 straps each
+strap               1.6 um wide, vertical, from y 1.071 to 341.289 um
+pitch               5.4 um for each rail, ``VDD`` and ``VSS`` alternating
+                    2.7 um apart, the first ``VSS`` strap centred 2.43 um
+                    from the west edge
+below M9            M8 straps of the same width and pitch, M7 straps
+                    0.544 um every 10.8 um, M6 straps 0.576 um every
+                    5.4 um over the tiles' M5 supply pins, M5 straps over
+                    the SRAMs' M4 supply pins
+==================  ===================================================
+
+The M8 and M9 straps carry no signal. The tile's supply pins are ten M5
+straps of each rail, 0.12 um wide, which the top's M6 straps cross. The pin
+and strap figures are read from the LEF abstracts (hand-off check) and agree
+with the top's layout settings.
+
+The static drop limit of 3% per rail is split as 0.5% in the tile and 2.5% in
+the top (specification, section Power). The top's analysis fed each rail
+through 16 um bump pads centred on its M9 straps, on a 50 um grid for each
+rail with the two rails' grids offset by half a pitch, and three straps of
+the rail under each pad (first pass). The chip's bumps or grid must feed the
+block at least that densely for the figures below to hold.
+
+==========================================  ==========  ==========  ==========
+figure                                      VDD         VSS         run
+==========================================  ==========  ==========  ==========
+top's own drop (specification's 2.5%)       2.29%       2.34%       sign-off
+tile's own drop (specification's 0.5%)      0.34%       0.39%       sign-off
+sum (specification's 3%)                    2.63%       2.73%       sign-off
+top power at the workload (est.)            480.0 mW                sign-off
+tile power at the workload                  14.7 mW                 sign-off
+==========================================  ==========  ==========  ==========
+
+The workload is sign-off's testbench run on the final netlist at the 714 ps
+period. The top's drop charges each tile its own run's power and each SRAM
+3 mW, its accessed figure.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - port
+     - ``func``
+     - ``shift``
+     - relation
+   * - ``core_clk``
+     - ``clk``
+     - 714 ps
+     - 10 ns
+     - asynchronous to ``apb_clk``
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``core_clk``
+
+The constraints carry 21 ps of setup and 8 ps of hold uncertainty on both
+clocks. Insertion delay is counted from the clock pin, with the SDC's driving
+cell on the pin in the sign-off and flat timing figures and with an ideal edge
+at the pin in the models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - SS
+     - FF
+     - run
+   * - ``core_clk``, mean of the top's 135 port registers
+     - 490.1 ps (est.)
+     - 315.0 ps (est.)
+     - sign-off
+   * - ``core_clk``, all 57,590 core registers of top and tiles, earliest to latest
+     - 387.4 to 496.6 ps (est.)
+     - 252.3 to 319.9 ps (est.)
+     - sign-off (flat timing)
+   * - ``core_clk``, spread of the same registers (skew)
+     - 109.3 ps (est.)
+     - 67.6 ps (est.)
+     - sign-off (flat timing)
+   * - ``apb_clk``, mean of the top's 68 port registers
+     - 204.3 ps (est.)
+     - 120.8 ps (est.)
+     - sign-off
+   * - ``core_clk`` in ``sgm_top_ss.lib`` and ``sgm_top_ff.lib``, min to max
+     - 317.4 to 442.9 ps (est.)
+     - 213.8 to 296.6 ps (est.)
+     - hand-off check
+   * - ``apb_clk`` in the same models, min to max
+     - 147.8 to 161.5 ps (est.)
+     - 93.4 to 106.0 ps (est.)
+     - hand-off check
+   * - ``clk`` in ``sgm_tile_ss.lib`` and ``sgm_tile_ff.lib``, min to max
+     - 84.1 to 102.6 ps
+     - 56.1 to 69.9 ps
+     - hand-off check
+
+The skew figure is held to the project's target of 120 ps (Oise-SGM, section
+Targets and results). The sign-off figures and the models' figures come from
+different layouts (see `Runs`_) and differ in the clock pin's driver, so they
+are not comparable row by row.
+
+The chip's clock tree must treat ``clk`` and ``apb_clk`` as pins with the
+models' insertion delay and balance them against the logic that talks to the
+block. The block's outputs leave late in the cycle when counted from the pin
+(see the table below), which is met only if the pin is clocked early by about
+the block's insertion delay.
+
+Port budgets
+------------
+
+The block was closed against these port delays. They count from the block's
+mean clock arrival (the reference pin in the SDC), not from the clock pin, so
+a figure of 320 ps means 320 ps after the edge reaches the block's registers.
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` in the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 8 18 16 8
+
+   * - ports
+     - clock
+     - mode
+     - max delay
+     - min delay
+     - load
+   * - ``in_*``
+     - ``core_clk``
+     - func
+     - 320 ps input
+     - 0
+     -
+   * - ``out_*``
+     - ``core_clk``
+     - func
+     - 285 ps output
+     - 0
+     - 4 fF
+   * - ``apb_p*`` inputs
+     - ``apb_clk``
+     - both
+     - 5 ns input
+     - 0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     - both
+     - 5 ns output
+     - 0
+     - 10 fF
+   * - ``scan_in[15:0]``
+     - ``core_clk``
+     - func
+     - 320 ps input
+     - 0
+     -
+   * - ``scan_out[15:0]``
+     - ``core_clk``
+     - func
+     - 285 ps output
+     - 0
+     - 4 fF
+   * - ``scan_in[16]``
+     - ``apb_clk``
+     - func
+     - 5 ns input
+     - 0
+     -
+   * - ``scan_out[16]``
+     - ``apb_clk``
+     - func
+     - 5 ns output
+     - 0
+     - 4 fF
+   * - ``scan_in``, ``scan_out``
+     - both
+     - shift
+     - 4 ns
+     - 0
+     - 4 fF
+   * - ``rst_n``, ``apb_rst_n``, ``scan_en``
+     - none
+     - both
+     - one core period from the pin
+     - no hold check
+     -
+
+In ``shift``, ``in_*`` and ``out_*`` keep their ``func`` delays at the 10 ns
+clocks. ``rst_n`` and ``apb_rst_n`` are asynchronous at the pin and
+``scan_en`` changes only with the clocks stopped, so each is bounded to one
+core period (714 ps in ``func``, 10 ns in ``shift``) from the pin to its
+first registers and has no hold check.
+
+The models state the same ports from the clock pin. The table gives the
+worst figure over each port group, as the hand-off check timed it on the
+routed top with the layout's own parasitics, zero slew on the pins and no
+uncertainty. A negative setup means that data may arrive after the edge
+reaches the pin. Clock to output includes the derate of 5%.
+
+==========================  ===========  =============  =============  ===========  ===========
+ports                       clock        setup SS       setup FF       hold SS      hold FF
+==========================  ===========  =============  =============  ===========  ===========
+``in_valid``,               core_clk     -267.7 ps      -184.8 ps      375.5 ps     252.3 ps
+``in_frame_start``,
+``in_line_start``
+``in_left``, ``in_right``   core_clk     -172.6 ps      -159.1 ps      318.0 ps     240.1 ps
+``scan_in[15:0]``           core_clk     -227.6 ps      -160.7 ps      384.6 ps     257.2 ps
+``apb_p*`` inputs           apb_clk      518.3 ps       243.2 ps       101.0 ps     71.0 ps
+``scan_in[16]``             apb_clk      33.1 ps        6.5 ps         44.6 ps      35.7 ps
+==========================  ===========  =============  =============  ===========  ===========
+
+==========================  ===========  =====================  =====================
+ports                       clock        clock to output SS     clock to output FF
+==========================  ===========  =====================  =====================
+``out_*``                   core_clk     540.1 to 693.5 ps      347.9 to 427.8 ps
+``scan_out[15:0]``          core_clk     569.2 to 721.6 ps      376.3 to 470.9 ps
+``apb_prdata``,             apb_clk      285.2 to 409.4 ps      169.9 to 237.5 ps
+``apb_pready``,
+``apb_pslverr``
+``scan_out[16]``            apb_clk      363.4 to 428.6 ps      210.1 to 243.1 ps
+==========================  ===========  =====================  =====================
+
+All of these figures are (est.) and come from the hand-off check. The hold
+figures of ``in_*`` are large because the input registers are clocked late
+against the pin, and they are met by the same early clocking of the pin.
+``apb_pwdata[31:14]`` reach no register (see the interface description,
+section APB registers) and have no arcs.
+
+The tile's ports are timed inside the top and are described in the
+specification (section Loop budget) with the tile's own constraints. The tile
+assumes a minimum input delay of 26.7 ps on every input that the top drives
+from its own flip-flops and -60 ps on ``right_in``, ``west_in`` and
+``east_in``, and it pads those three itself.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin, and each passes a
+two-flip-flop synchronizer into its domain. The minimum low times are the
+specification's (section Resets):
+
+=============  ==================================================  ================================
+reset          minimum low time                                    clears
+=============  ==================================================  ================================
+``rst_n``      16 ``clk`` cycles and 8 ``apb_clk`` cycles          core pipeline, sequencer,
+                                                                   settings copies
+``apb_rst_n``  8 ``apb_clk`` cycles and 16 ``clk`` cycles          APB registers, transfer state
+=============  ==================================================  ================================
+
+The minimum low times count cycles of both clocks, so both clocks must run
+during either reset. A port first accepts a transfer at the third rising
+edge of its clock after its reset pin rises. The tile's ``rst_n`` is a
+synchronous reset driven by the top and is not a chip pin.
+
+Scan
+----
+
+Every flip-flop uses a synchronous reset and lies on a scan chain. The top has
+17 chains, which sign-off's scan shift run shifted on the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - scan in
+     - scan out
+     - clock
+     - length
+     - inversions
+   * - 0 to 15
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+     - ``clk``
+     - 3,597 to 3,599
+     - 3,637 to 3,659
+   * - 16
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - ``apb_clk``
+     - 74
+     - 78
+
+Chain i (0 to 15) passes a share of the top's core flip-flops and then tile i,
+whose own chain holds 3,145 flip-flops with 3,183 inversions. Chain 16 holds
+the APB domain. No chain mixes clock domains or ends on a synchronizer's
+first stage. The figures are from the layout of commit 5c8a20c (sign-off).
+
+Shift procedure:
+
+#. Stop both clocks, then set ``scan_en`` to 1. This selects every scan
+   input and holds every clock gate open.
+#. Run ``clk`` and ``apb_clk`` at 10 ns (the ``shift`` mode) for at least
+   3,599 cycles to load or unload every chain.
+#. Stop both clocks before ``scan_en`` returns to 0 for capture.
+
+Capture runs on the functional paths, which the ``func`` constraints time.
+``scan_en`` itself is timed only as a static signal, so it must not switch
+between two clock pulses at speed.
+
+Read-back of the views
+----------------------
+
+``make handoff-check`` reads every view of both levels back and passes only
+if every item below passes. The timer reads each LEF, Liberty and SDC file,
+and KLayout's Python module reads each GDS. ``make handoff-check-fault`` runs
+the check on three damaged copies of the top's views, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item (hand-off check)
+     - sgm_tile
+     - sgm_top
+   * - LEF outline equal to the final DEF's die, class ``BLOCK``
+     - pass
+     - pass
+   * - LEF signal pins against the final netlist's ports, by name and
+       direction, each on the outline
+     - 612 of 612
+     - 239 of 239
+   * - LEF supply pins ``VDD`` and ``VSS``
+     - M5
+     - M9
+   * - LEF pin shapes, supply straps included, equal to the final DEF's pins
+     - 614 of 614
+     - 241 of 241
+   * - Liberty pins of the SS, TT and FF models against the netlist's ports
+     - 612 of 612 each
+     - 239 of 239 each
+   * - ``func`` and ``shift`` constraints read by the timer and written again
+       without a change
+     - pass
+     - pass
+   * - GDS with the level as its only top cell, extent equal to the LEF outline
+     - pass
+     - pass
+   * - GDS pin labels against the netlist's ports, each inside its LEF pin
+     - 614 labels
+     - 241 labels
+   * - model arcs against the routed layout at SS, within tolerance
+     - 2,428, worst -0.33 ps
+     - 864, worst -1.10 ps
+   * - model arcs against the routed layout at FF, within tolerance
+     - 2,428, worst +0.17 ps
+     - 864, worst -0.71 ps
+   * - tile views equal to those that the top's flow read
+     - pass
+     -
+   * - manifest checksums equal to the files
+     - pass
+     - pass
+
+The model arcs are the setup and hold of every input against its clock and
+the clock to output of every output, early and late, rising and falling.
+They are compared with a session of the same timer that reads the final
+layout, its SPEF and the hand-off ``func`` constraints, times each clocked
+port from or to its clock pin with zero slew and no uncertainty, and gives
+the setup and hold needed at each input and the arrival at each output. The
+tolerance is 0.5 ps plus 0.5% of the layout's figure, which covers the
+model's rounding to 0.01 ps and its linear interpolation along the load
+axis, so that any larger difference points at a view written or read wrongly.
+
+Not checked
+-----------
+
+* The SRAM's Liberty is typical only and carries a 10% derate at every
+  corner, so every SS and FF figure of the top is an estimate.
+* Sign-off's drc ran on a sample of the top's windows (434 of 2,170), as it
+  does at this size.
+* No antenna check ran at either level, and sign-off reports the step as not
+  applicable.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins, checked shorts, opens and the pin labels.
+* The hand-off check ran on a layout that has not been through sign-off
+  (see `Runs`_). Its views must be rebuilt with ``make handoff`` and checked
+  again after the next sign-off, and the manifest shows what they came from.
+* The hand-off check compares the models with the same timer on the same
+  extraction. It finds errors in writing, reading, indexing and corner
+  selection of the views, but not errors of the timer itself.
+* ``rst_n``, ``apb_rst_n`` and ``scan_en`` have setup arcs in the top's
+  models that stand for their bound of one core period, and these were not
+  compared.
+* The models leave out path exceptions with a ``-through`` or ``-to`` point
+  (here the bounds on the crossings between ``core_clk`` and ``apb_clk``),
+  so they may be tighter than the block on those paths. The timer also warned that a model cannot
+  show pins that are tied together or switch as one (each tile's
+  ``tile_index`` and the tied neighbour inputs of tiles 0 and 15).
+* The ``shift`` constraints are read back but not used to time the ports.
+  The port arcs are compared in ``func`` alone.
+* The check reports a manifest that says ``modified`` but does not fail on
+  it.
+* The hand-off reads the flow's final folders without locking them. A
+  rebuild of a level while ``make handoff`` runs can mix two layouts in one
+  hand-off, which the manifest then shows as modified only if the rebuild
+  ended before the manifest was written.
+* The check was seen to fail on three faults (``make handoff-check-fault``).
+  The top's abstract without the pin ``apb_pready`` failed LEF pins, LEF pin
+  shapes and GDS labels. The slow model copied in place of the fast one
+  failed the port arcs at FF (864 of 864 beyond tolerance). The ``func``
+  constraints with ``in_valid`` renamed to a missing port failed the
+  constraints item (3 lines lost on reading) and then the port timing
+  session. A fast model with only the slow clock to output in it was not
+  tried.
