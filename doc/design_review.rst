@@ -123,7 +123,7 @@ Status at the first full pass
 
 Flat timing and both sign-off runs on the layout of commit 5c8a20c give these
 results for the rows that named them, and row R3 has the flat timing of the
-layout of commit 4eaf30c.
+clean rebuild of release 1.0 (commit 3554daf).
 
 ====  ========================================================================
 id    result

@@ -24,17 +24,14 @@ rest on the SRAM's typical-only Liberty (see `Not checked`_) and are marked
 ================  ===========================================================
 run               content
 ================  ===========================================================
-sign-off          ``make signoff`` on the layout of commit 5c8a20c: SIGNOFF
-                  PASS for both levels, with the flat timing, IR drop sum and
-                  scan shift runs of the same ``make signoff``, whose excerpts
-                  are committed under ``runs/signoff``
-first pass        the run record "First full pass", on the layouts of commits
-                  94a9383 and 5c8a20c
-hand-off check    ``make handoff-check`` at HEAD 913d8c0, with the hand-off
-                  scripts not yet committed, on the layouts in the build
-                  folder, whose sources match that commit. The top's layout
-                  has the buffers beside the tile loop pins of commit 4eaf30c
-                  and has not been through sign-off.
+sign-off          the clean rebuild of release 1.0 (commit 3554daf): ``make
+                  signoff`` on a fresh clone with an empty build folder,
+                  SIGNOFF PASS for both levels, with its flat timing, IR drop
+                  sum, scan shift and hand-off check runs; excerpts are
+                  committed under ``runs/signoff``
+first pass        the run record "First full pass", for the bump pads of the
+                  IR drop analysis
+hand-off check    ``make handoff-check`` in the same clean rebuild
 ================  ===========================================================
 
 Views
@@ -237,7 +234,7 @@ figure                                      VDD         VSS         run
 top's own drop (specification's 2.5%)       2.29%       2.34%       sign-off
 tile's own drop (specification's 0.5%)      0.34%       0.39%       sign-off
 sum (specification's 3%)                    2.63%       2.73%       sign-off
-top power at the workload (est.)            480.0 mW                sign-off
+top power at the workload (est.)            480.6 mW                sign-off
 tile power at the workload                  14.7 mW                 sign-off
 ==========================================  ==========  ==========  ==========
 
@@ -281,20 +278,20 @@ at the pin in the models:
      - FF
      - run
    * - ``core_clk``, mean of the top's 135 port registers
-     - 490.1 ps (est.)
-     - 315.0 ps (est.)
+     - 479.8 ps (est.)
+     - 304.0 ps (est.)
      - sign-off
    * - ``core_clk``, all 57,590 core registers of top and tiles, earliest to latest
-     - 387.4 to 496.6 ps (est.)
-     - 252.3 to 319.9 ps (est.)
+     - 375.2 to 486.7 ps (est.)
+     - 237.6 to 311.2 ps (est.)
      - sign-off (flat timing)
    * - ``core_clk``, spread of the same registers (skew)
-     - 109.3 ps (est.)
-     - 67.6 ps (est.)
+     - 111.5 ps (est.)
+     - 73.6 ps (est.)
      - sign-off (flat timing)
    * - ``apb_clk``, mean of the top's 68 port registers
-     - 204.3 ps (est.)
-     - 120.8 ps (est.)
+     - 208.8 ps (est.)
+     - 121.0 ps (est.)
      - sign-off
    * - ``core_clk`` in ``sgm_top_ss.lib`` and ``sgm_top_ff.lib``, min to max
      - 317.4 to 442.9 ps (est.)
@@ -309,10 +306,9 @@ at the pin in the models:
      - 56.1 to 69.9 ps
      - hand-off check
 
-The skew figure is held to the project's target of 120 ps (Oise-SGM, section
-Targets and results). The sign-off figures and the models' figures come from
-different layouts (see `Runs`_) and differ in the clock pin's driver, so they
-are not comparable row by row.
+The skew figure is held to the specification's limit of 120 ps. The sign-off figures and the models' figures come from
+the same layout but differ in the clock pin's driver and in the registers
+that they count, so they are not comparable row by row.
 
 The chip's clock tree must treat ``clk`` and ``apb_clk`` as pins with the
 models' insertion delay and balance them against the logic that talks to the
@@ -486,18 +482,18 @@ Every flip-flop uses a synchronous reset and lies on a scan chain. The top has
      - ``scan_out[i]``
      - ``clk``
      - 3,597 to 3,599
-     - 3,637 to 3,659
+     - 3,635 to 3,637
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
      - ``apb_clk``
      - 74
-     - 78
+     - 74
 
 Chain i (0 to 15) passes a share of the top's core flip-flops and then tile i,
 whose own chain holds 3,145 flip-flops with 3,183 inversions. Chain 16 holds
 the APB domain. No chain mixes clock domains or ends on a synchronizer's
-first stage. The figures are from the layout of commit 5c8a20c (sign-off).
+first stage. The figures are from the sign-off run.
 
 Shift procedure:
 
@@ -586,9 +582,6 @@ Not checked
   applicable.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins, checked shorts, opens and the pin labels.
-* The hand-off check ran on a layout that has not been through sign-off
-  (see `Runs`_). Its views must be rebuilt with ``make handoff`` and checked
-  again after the next sign-off, and the manifest shows what they came from.
 * The hand-off check compares the models with the same timer on the same
   extraction. It finds errors in writing, reading, indexing and corner
   selection of the views, but not errors of the timer itself.

@@ -232,14 +232,15 @@ tile stage 4 (``min_q`` to L registers)       693 ps  +22.3 ps      714 - 21
 
 The routed slack is the worst over the 16 tiles at SS in ``func``, from flat
 timing of the routed top with all 16 routed tiles and their parasitics (``make
-flat-timing`` on the layout of commit 4eaf30c, which judges every segment in every tile and lists each tile's
-figures). Stages 1 and 4 are timed from register to register. Stages 2 and 3
-are split at the tile's pins, whose arrival and required times the timer gives
-on the hierarchically linked netlist. A tile is referred to the arrival at its
-clock pin plus its mean insertion delay, late where it launches and early where
-it captures, so the top's clock tree and its derates are charged to stages 2
-and 3, as the tile's own constraints assume. The two slacks at a pin add up to
-the slack of the path through it.
+flat-timing`` in the clean rebuild of release 1.0, commit 3554daf, which judges
+every segment in every tile and lists each tile's figures). Stages 1 and 4 are
+timed from register to register. Stages 2 and 3 are split at the tile's pins,
+whose arrival and required times the timer gives on the hierarchically linked
+netlist. A tile is referred to the arrival at its clock pin plus its mean
+insertion delay, late where it launches and early where it captures, so the
+top's clock tree and its derates are charged to stages 2 and 3, as the tile's
+own constraints assume. The two slacks at a pin add up to the slack of the path
+through it.
 
 The top keeps its side of the contract with a buffer beside every ``min_in``
 and ``min_out`` pin of every tile (a BUFx2 driving ``min_in``, a BUFx4 loading

@@ -5,7 +5,8 @@ Layout runs that decided something, with the flow's own figures on extracted
 wires where the stage is routed. Records: tile sizing in ``sizing.rst``, the
 tile's timing closure in ``tile_closure.rst``, the first full pass (top scan,
 final stages, flat timing and both sign-off runs) in ``first_pass.rst``, the loop
-budget judged at the tile pins and the top's loop pin buffers in ``loop_budget.rst``.
+budget judged at the tile pins and the top's loop pin buffers in ``loop_budget.rst``,
+and the clean rebuild of release 1.0 in ``release_1_0.rst``.
 
 ==========================  ===========  ========  =========  ========  =========  ======  ==============
 run (commit)                stage        WNS (ps)  TNS (ps)   hold      overflow   DRC     cell area um2
