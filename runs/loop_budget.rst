@@ -32,6 +32,13 @@ towards the centre, 13.8 fF of wire on ``u_tile_7/min_out[0]`` alone, where
 the tile's inverter took 24.8 ps against 14.4 ps at 4 fF. The slow inputs cost
 the input buffer up to 40 ps against 16 ps.
 
+The clock itself matched the tile's assumptions. It reaches the tiles' clock
+pins with 27.1 to 33.3 ps of transition at SS (release 1.0), where the tile's
+own run gives 48.8 ps through the BUFx2 on its clock port, and at 362.7 to
+375.2 ps, with 94.6 to 95.9 ps more to the mean register inside each tile.
+The tile's own timing is the more pessimistic there, and the top's tree and
+its derates are charged to the top's stages.
+
 The tile's constraints cannot take the measured transition. Sign-off asks for a
 driving cell on every input (a trial with ``set_input_transition`` on
 ``min_in`` failed its sdc check: "no set_driving_cell for both edges, min and
