@@ -72,14 +72,23 @@ Open and unchecked:
   corner, so every SS and FF figure of the top is an estimate.
 - Mutants: sign-off's mutant runs catch 29 of 30 and 19 of 20 control
   mutants at the top and 28 of 30 and 16 of 20 in the tile, within its bars.
-  The top's control survivor (94) removes the reset from the registered
+  The top's control survivor 94 removes the reset from the registered
   `in_frame_start` alone. Every reader of that register qualifies it with the
-  registered `in_valid`, which keeps its reset, so no output can differ; the
-  clean rebuild of commit 29d5f24 had set this mutant aside. The tile's
-  survivors are 97 and 112, which change only `win_none` and so cannot show
-  at the top's outputs, and 26, 29 (the reset value of a data register), 98
-  (no reset of path 2's line register) and 102 (the register-file input
-  enable held on), which were not analysed and have no better test yet.
+  registered `in_valid`, which keeps its reset, so no output can differ (the
+  clean rebuild of commit 29d5f24 had set it aside). The top's survivor 12
+  inverts the clock at one tile's register-file input gate and was not
+  analysed.
+- The tile's survivors were each planted by hand and run through all ten runs
+  in Verilator and the simulator, with no output changed. 97 and 112 change
+  only `win_none`. 29 and 102 act on `rf_q`, which the cross paths read only
+  when `slot_q` is 3, and that cycle always follows one out of reset with
+  `slot_q` at 2 in which both versions load `rf_in`. 98 removes the reset of
+  path 2's delay line, which a reset of the specification's minimum length
+  fills with the zero path costs anyway. 26 changes the reset value of a cost
+  register that reloads every cycle. It can change only the results of a cut
+  frame's rows 1 to 3 that enter after the next frame start, whose values the
+  specification does not define (a gap in the specification, not yet
+  decided), so no test can follow from it.
 
 ## Building
 
