@@ -19,3 +19,20 @@ sim:
 	  done; \
 	done; exit $$fail
 .PHONY: sim
+
+# a stream that the specification does not allow, which the bench must refuse
+# with the rule's own message
+ILLEGAL_CASES = tests/illegal
+ILLEGAL_RUN = cut_frame
+
+bench-illegal:
+	@mkdir -p $(SIM_DIR)
+	@$(PYTHON) scripts/bench_files.py files > $(SIM_DIR)/files.f
+	@log=$(SIM_DIR)/illegal.$(ILLEGAL_RUN).log; \
+	$(call run_sim,$(SIM_DIR)/files.f,sgm_tb,1) +cases=$(ILLEGAL_CASES) +test=$(ILLEGAL_RUN) +period_ns=0.714 > $$log 2>&1; \
+	if tail -1 $$log | grep -qx 'BENCH FAIL' && grep -q 'illegal stream: ' $$log; then \
+	  grep -m 1 -o 'illegal stream: .*' $$log; echo "pass $(ILLEGAL_RUN): BENCH FAIL on the stream rule"; \
+	else \
+	  echo "FAIL $(ILLEGAL_RUN): the run did not end BENCH FAIL on the stream rule (see $$log)"; exit 1; \
+	fi
+.PHONY: bench-illegal
