@@ -44,6 +44,16 @@ other ``out_*`` output is 0. The port budgets in ``func`` are 320 ps of input
 delay on ``in_*``, 285 ps of output delay on ``out_*`` and 5 ns each way on
 ``apb_p*`` against ``apb_clk``, with minimum delays of 0.
 
+After a core reset, the core drops pixels until it accepts a frame start. In
+each of slots 1 to 3, the first pixel with ``in_valid`` high after that frame
+start must carry ``in_line_start``, which keeps the frame cut by the reset from
+entering beside the new frame's first band. A stream that breaks this rule is
+not allowed. Its pixels in slots 1 to 3 before their slot's first line start
+are accepted, and their results leave with ``out_valid`` high,
+``out_frame_start`` and ``out_line_start`` low and an undefined disparity,
+cost and ``out_invalid``. The new frame and every later frame are computed
+exactly. Slots are defined in the Oise-SGM specification, section Stream order.
+
 APB registers
 -------------
 

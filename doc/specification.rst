@@ -119,8 +119,8 @@ and the cycle of pixel (x, s) is 4(g0 + x + 2s) + s.
 Bands follow each other with no gap in every slot (g0 of the next band is
 g0 + W), or after any number of idle groups (g0 + W + G). Frames follow each
 other in the same way, and the first band of a frame may start while the last
-band of the previous frame is still entering in slots 1 to 3. Every cycle that
-carries no pixel has ``in_valid`` low.
+band of the previous frame is still entering in slots 1 to 3, except after a
+core reset (below). Every cycle that carries no pixel has ``in_valid`` low.
 
 ``in_line_start`` is asserted with column 0 of every row. ``in_frame_start`` is
 asserted with row 0, column 0 of the first band of a frame only, and sets the
@@ -129,7 +129,16 @@ frame start in another phase is legal only when no pixel of the previous frame
 is still to enter. Markers are read only in cycles with ``in_valid`` high.
 
 After a core reset, pixels are dropped (never output) until the first accepted
-frame start.
+frame start. In each of slots 1 to 3, the first pixel with ``in_valid`` high
+after that frame start must carry ``in_line_start``, so that no pixel of the
+frame cut by the reset follows the frame start. A stream that breaks this rule
+is not allowed. The engine accepts the pixels of slots 1 to 3 that come before
+their slot's first line start and returns a result for each of them 14 cycles
+later, with ``out_valid`` high and ``out_frame_start`` and ``out_line_start``
+low. Their disparity, cost and invalid flag are not defined, because they are
+computed from the state that the reset left, with the reset settings and with
+columns counted from 0 in each slot. Every pixel of the new frame and of the
+frames after it is computed exactly.
 
 Output
 ~~~~~~
@@ -485,7 +494,9 @@ reset          minimum low time                                    clears
 
 A core reset alone clears the pipeline, so ``out_valid`` is low from the fifth
 rising edge of ``clk`` after ``rst_n`` falls until results of the first frame
-after the reset leave. Results that leave before that edge are correct.
+after the reset leave. Results that leave before that edge are correct. The
+frame cut by the reset must not go on entering after the next frame start, as
+the stream order section requires.
 The core's settings return to their reset values, and the APB side sends its
 current registers again once it sees the core out of reset. A frame that starts
 before that transfer has completed uses the values the core then holds. APB

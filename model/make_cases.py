@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes every testbench case folder under tests/cases/ from the reference model."""
+"""Writes every testbench case folder under tests/cases/ and tests/illegal/ from the reference model."""
 
 import os
 import shutil
@@ -15,6 +15,7 @@ from model import stream  # noqa: E402
 from model.sgm_model import compute_frame, path_costs  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
+ILLEGAL = os.path.join(ROOT, "tests", "illegal")
 
 ID = 0x000
 PENALTY = stream.PENALTY
@@ -162,8 +163,8 @@ class Case:
         self.resets.append(Reset(anchor, offset, resume, flags))
 
     # output
-    def write_folder(self):
-        folder = os.path.join(CASES, self.name)
+    def write_folder(self, root=CASES):
+        folder = os.path.join(root, self.name)
         os.makedirs(folder)
         columns = np.concatenate(self.parts, axis=1) if self.parts else np.zeros((5, 0), dtype=object)
         valid, frame_start, line_start, left, right = (columns[n] for n in range(5))
@@ -565,21 +566,42 @@ def reset_both():
     return case
 
 
+def cut_frame():
+    # a core reset in the last band of a frame, and the next frame's start in
+    # the first accepted cycle while that band still enters in slots 1 to 3
+    case = Case("cut_frame")
+    case.idle(2)
+    first = frame(RESET, 1, "random", seed=131)
+    second = frame(RESET, 1, "random", seed=132)
+    start, built = case.frames([first, second])
+    resume = start + built.frame_starts[1]
+    case.reset(resume - 200, CORE | AT_LINE, resume=resume)
+    return case
+
+
 SCENARIOS = [workload, penalties, wide, idle, frames, apb, race, reset_core, reset_apb, reset_both]
+
+# streams that the specification does not allow, each of which the bench must refuse
+ILLEGAL_SCENARIOS = [cut_frame]
+
+
+def clear(root):
+    if os.path.isdir(root):
+        for entry in os.listdir(root):
+            path = os.path.join(root, entry)
+            if os.path.isdir(path):
+                shutil.rmtree(path)
+    os.makedirs(root, exist_ok=True)
 
 
 def main():
-    if os.path.isdir(CASES):
-        for entry in os.listdir(CASES):
-            path = os.path.join(CASES, entry)
-            if os.path.isdir(path):
-                shutil.rmtree(path)
-    os.makedirs(CASES, exist_ok=True)
-    for scenario in SCENARIOS:
-        case = scenario()
-        lines, accesses, pixels = case.write_folder()
-        print(f"{case.name:12s} {lines:7d} lines {accesses:5d} accesses {pixels:7d} pixels "
-              f"{len(case.resets):3d} resets")
+    for root, scenarios in ((CASES, SCENARIOS), (ILLEGAL, ILLEGAL_SCENARIOS)):
+        clear(root)
+        for scenario in scenarios:
+            case = scenario()
+            lines, accesses, pixels = case.write_folder(root)
+            print(f"{case.name:12s} {lines:7d} lines {accesses:5d} accesses {pixels:7d} pixels "
+                  f"{len(case.resets):3d} resets")
 
 
 if __name__ == "__main__":

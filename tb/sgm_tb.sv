@@ -125,6 +125,7 @@ module sgm_tb;
   int frame_total = 0;
 
   string test = "";
+  string cases = "tests/cases";
   string folder = "";
   real period_ns = 0.714;
   longint period_ps = 714;
@@ -252,7 +253,8 @@ module sgm_tb;
     end
     period_ps = longint'(period_ns * 1000.0);
     clk_first_rise = period_ps - period_ps / 2;
-    folder = {"tests/cases/", test};
+    void'($value$plusargs("cases=%s", cases));
+    folder = {cases, "/", test};
 
     for (int n = 0; n < 3; n++) counts[n] = {1'b1, 32'h0};
     for (int n = 0; n < 6; n++) control[n] = {1'b1, 32'h0};
@@ -900,6 +902,53 @@ module sgm_tb;
       if (edge_number >= 5 && !apb_in_reset && edge_number > abandoned_edge + 2
           && !(apb_psel && apb_penable && !apb_pwrite) && apb_prdata !== 32'h0)
         fail($sformatf("APB edge %0d: apb_prdata is %h outside a read", edge_number, apb_prdata));
+    end
+  end
+
+  // stream rule after a core reset
+  // Slots 1 to 3 are open from the first frame start that the core accepts
+  // after a core reset until each carries its first valid pixel, which must
+  // hold in_line_start. The rule is followed from the DUT's own inputs.
+  int rule_edges_high = 0;
+  bit rule_waiting = 1'b1;
+  logic [3:0] rule_open = '0;
+  logic [1:0] rule_slot = '0;
+  logic rule_frame_start;
+  logic cut_frame_pixel;
+
+  assign rule_frame_start = rst_n && rule_edges_high >= 2 && rule_waiting && in_valid && in_frame_start;
+  assign cut_frame_pixel = !rule_frame_start && in_valid && !in_frame_start && rule_open[rule_slot] && !in_line_start;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rule_edges_high <= 0;
+      rule_waiting <= 1'b1;
+      rule_open <= '0;
+    end else begin
+      if (rule_edges_high < 2) rule_edges_high <= rule_edges_high + 1;
+      if (rule_frame_start) begin
+        rule_waiting <= 1'b0;
+        rule_open <= 4'b1110;
+        rule_slot <= 2'd1;
+      end else begin
+        rule_slot <= rule_slot + 2'd1;
+        if (in_valid && in_frame_start) rule_open <= '0;
+        else if (in_valid) rule_open[rule_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // the run stops here, since results after an illegal stream mean nothing
+  property first_frame_after_core_reset;
+    @(posedge clk) !cut_frame_pixel;
+  endproperty
+  assert property (first_frame_after_core_reset) else if (!finished) begin
+    fail($sformatf("illegal stream: line %0d is a pixel in slot %0d without in_line_start before that slot's first line start after the frame start that follows a core reset (Oise-SGM specification, Stream order)",
+                   line_pointer - 1, $sampled(rule_slot)));
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL");
+      $finish;
     end
   end
 
