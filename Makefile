@@ -176,7 +176,8 @@ ci-early: tile-place top-place
 	$(SIGNOFF) run signoff/sgm_tile.toml --early $(BUILD)/sgm_tile/place/place.def --out $(BUILD)/signoff/ci_early_sgm_tile
 	$(SIGNOFF) run signoff/sgm_top.toml --early $(BUILD)/sgm_top/place/place.def --out $(BUILD)/signoff/ci_early_sgm_top
 
-CI_STEPS := ci-model ci-bench sim ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck tile-scan top-scan vt-share tile-spef flat-timing
+CI_STEPS := ci-model ci-bench sim bench-illegal ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck \
+	tile-scan top-scan vt-share tile-spef flat-timing tile-context tile-context-fault
 
 # $(call run_steps,NAME,STEPS)
 # Every step runs, even after a failure, so that one run shows every miss.
@@ -241,6 +242,8 @@ signoff-excerpts:
 	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_top/report.json -o runs/signoff/sgm_top.txt
 	{ echo "# written by scripts/flat_timing.py (make flat-timing); copied by make signoff-excerpts"; \
 	  cat $(BUILD)/checks/flat/flat_timing.rpt; } > runs/signoff/flat_timing.txt
+	{ echo "# written by scripts/tile_context.py (make tile-context); copied by make signoff-excerpts"; \
+	  grep -v '^MISS' $(BUILD)/checks/context/tile_context.rpt; } > runs/signoff/tile_context.txt
 	{ echo "# written by scripts/ir_sum.py (make ir-sum); copied by make signoff-excerpts"; \
 	  cat $(BUILD)/checks/ir_sum.rpt; } > runs/signoff/ir_sum.txt
 	{ echo "# written by scripts/vt_share.py (make vt-share); copied by make signoff-excerpts"; \
@@ -250,9 +253,9 @@ signoff-excerpts:
 	    grep -v '^simulator:' $(BUILD)/checks/$${pair%:*}.txt; } > runs/signoff/$${pair%:*}.txt || exit 1; \
 	done
 
-SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing latency xcheck tile-scan top-scan \
+SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing tile-context latency xcheck tile-scan top-scan \
 	tile-equiv top-equiv vt-share ci-floorplan ci-gate-sgm_tile ci-gate-sgm_top check-faults vt-share-fault \
-	flat-timing-fault handoff handoff-check handoff-check-fault
+	flat-timing-fault tile-context-fault bench-illegal handoff handoff-check handoff-check-fault
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))

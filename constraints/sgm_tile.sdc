@@ -26,8 +26,25 @@ if {$mode eq "shift"} {
 }
 
 # port electrical
-set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The top puts a BUFx2 beside every pin that it drives. Its input can be slow
+# after a long top net, so setup takes the buffer with a 200 ps input
+# transition and 0.3 fF of top wire to the pin, and hold takes it with an ideal
+# input and no wire. The neighbour links come straight from the next tile's
+# output cell across the channel. For setup they take the buffer through
+# 4 fF, the load that the tile allows on its link outputs, and for hold the
+# strongest cell that drives a tile output. The other outputs see a buffer
+# of the top's beside the pin, 2 fF at most, and an unloaded output none.
+set data_inputs [get_ports {rst_n scan_en scan_in tile_index[*] left[*] column[*] slot[*] last_column top_edge
+    p1[*] p2[*] min_in[*] rf_in[*] right_in[*] west_in[*] east_in[*]}]
+set_load -max 0.3 $data_inputs
+set_load -max 4 [get_ports {right_in[*] west_in[*] east_in[*]}]
+set_load -max 2 [all_outputs]
+set_load -max 4 [get_ports {right_out[*] west_out[*] east_out[*]}]
+set_load -min 0 [all_outputs]
+set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_L -pin Y -input_transition_rise 200 -input_transition_fall 200 $data_inputs
+set_driving_cell -min -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -min -lib_cell BUFx6f_ASAP7_75t_SL -pin Y [get_ports {right_in[*] west_in[*] east_in[*]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -56,10 +73,11 @@ set_input_delay {*}$outside -min 26.7 $inputs
 # The links cross a plain channel from the neighbouring tile's register, whose
 # clock may run up to 60 ps ahead of this tile's, so the tile pads these
 # inputs for hold itself. The padding takes about 2.4 times as long at SS as
-# the 70 to 80 ps that it adds at FF, so these inputs get 300 ps inside the
-# tile. The link still has time to spare: 110 ps out, the channel, 300 ps in.
+# the 70 to 80 ps that it adds at FF, and the driver's slow input transition
+# takes a few more, so these inputs get 330 ps inside the tile. The link still
+# has time to spare: 110 ps out, the channel, 330 ps in.
 set links [get_ports {right_in[*] west_in[*] east_in[*]}]
-set_input_delay {*}$outside -max [expr {$period - 21 - 300}] $links
+set_input_delay {*}$outside -max [expr {$period - 21 - 330}] $links
 set_input_delay {*}$outside -min -60 $links
 
 # scan enable

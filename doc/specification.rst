@@ -251,15 +251,31 @@ top's clock tree and its derates are charged to stages 2 and 3, as the tile's
 own constraints assume. The two slacks at a pin add up to the slack of the path
 through it.
 
-The top keeps its side of the contract with a buffer beside every ``min_in``
-and ``min_out`` pin of every tile (a BUFx2 driving ``min_in``, a BUFx4 loading
-``min_out``), whose pin nets repair leaves alone. The tile is then loaded with
-4.1 to 4.3 fF (4 fF assumed) and driven with a transition of 14.9 to 16.9 ps at
-SS. Without them the routed top put up to 26 fF on ``min_out`` and up to
-117 ps of transition on ``min_in``, the output share missed its budget by
-5.4 ps and the input share kept only 8.1 ps. The tile cannot take a measured transition in its constraints,
-because sign-off asks for a driving cell on every input and a driving cell
-hides ``set_input_transition``.
+The top keeps its side of the contract with a buffer beside every tile pin
+that it drives or loads (a BUFx2 driving each input, a BUFx4 loading each
+output), whose pin nets repair leaves alone. The neighbour links join abutting
+tiles straight across their plain channel, which has no rows, but tiles 7 and
+8 meet across the centre and get buffers like every other pin. The tile is
+closed for what that gives it, port class by port class:
+
+=================================  ================================================
+ports                              tile's constraints (setup / hold)
+=================================  ================================================
+inputs from the top                BUFx2 with a 200 ps input transition through
+                                   0.3 fF / BUFx2 with an ideal input, no wire
+neighbour links                    BUFx2 with a 200 ps input transition through
+                                   4 fF / BUFx6f with an ideal input, no wire
+outputs to the top                 2 fF / none
+link outputs                       4 fF / none
+``clk``                            BUFx2 with an ideal input
+=================================  ================================================
+
+Every tile input has its own buffer at its pin, so that the wire behind the
+pin does not load the top or the neighbour. The project's tile context check
+compares each of the 16 tiles' pins in the routed top with these, at SS and
+FF. Before the buffers, the routed top put up to 26 fF on ``min_out`` and up to
+130 ps of transition on the tile inputs, against a BUFx2 with an ideal input
+that gives 9 ps.
 
 The tile's shares were set from its routed layout on extracted wires at SS, as
 the tile closure run record gives them. An output leaves from an SDFHx4
@@ -275,7 +291,7 @@ Inputs that the top drives from its own flip-flops (every south and north
 input but ``clk``, ``scan_en`` and ``tile_index``) have a minimum input delay
 of 26.7 ps, the fastest clock to QN of an SDFHx1 at FF, so that the tile pads
 none of them for hold. The neighbour links keep a minimum input delay of
--60 ps and a share of 300 ps, as the floorplan section describes.
+-60 ps and a share of 330 ps, as the floorplan section describes.
 
 The tile's loop port registers sit within 10 ps of the tile's mean clock
 arrival. The budget, the latency of 14 cycles and both outlines are fixed at
@@ -540,7 +556,7 @@ Clock gating
 
 Registers that load less often than every cycle are clock-gated by
 `sgm_clock_gate` (an ``ICGx1`` with its test enable on ``scan_en``): the tile's
-``rf_out`` register, the register file's read and write stages, the settings
+``rf_out`` and ``rf_q`` registers, the register file's read and write stages, the settings
 copies and the APB registers. A gate's enable includes the synchronous reset, so
 that a reset always reaches the gated registers.
 

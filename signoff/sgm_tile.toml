@@ -33,17 +33,17 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[timing.port]]
 name = "right_in*"
 modes = ["func"]
-input_ns = [-0.06, 0.393]
+input_ns = [-0.06, 0.363]
 
 [[timing.port]]
 name = "west_in*"
 modes = ["func"]
-input_ns = [-0.06, 0.393]
+input_ns = [-0.06, 0.363]
 
 [[timing.port]]
 name = "east_in*"
 modes = ["func"]
-input_ns = [-0.06, 0.393]
+input_ns = [-0.06, 0.363]
 
 [[timing.port]]
 name = "scan_en"
@@ -66,17 +66,17 @@ load_ff = 4.0
 [[timing.port]]
 name = "right_in*"
 modes = ["shift"]
-input_ns = [-0.06, 9.679]
+input_ns = [-0.06, 9.649]
 
 [[timing.port]]
 name = "west_in*"
 modes = ["shift"]
-input_ns = [-0.06, 9.679]
+input_ns = [-0.06, 9.649]
 
 [[timing.port]]
 name = "east_in*"
 modes = ["shift"]
-input_ns = [-0.06, 9.679]
+input_ns = [-0.06, 9.649]
 
 [[timing.port]]
 name = "scan_out"

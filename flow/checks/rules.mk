@@ -99,3 +99,28 @@ flat-timing-fault:
 	@echo "flat timing failed on the loaded boundary net, as it must"
 
 .PHONY: flat-timing flat-timing-fault
+
+# tile context: every tile pin in the routed top against what the tile's own
+# constraints give it, at SS and FF
+CONTEXT_DIR := $(CHECK_DIR)/context
+
+tile_context = $(PYTHON) scripts/tile_context.py --timer '$(call run_pnr,scripts/tile_context.tcl)' \
+	--tile-netlist $(TILE_FINAL) --tile-spef $(TILE_SPEF) --tile-lib $(BUILD)/sgm_tile/views/sgm_tile_CORNER.lib \
+	--sram-lib $(SRAM_LIB) --top-netlist $(TOP_FINAL) --top-spef $(TOP_SPEF) --top-sdc constraints/sgm_top.sdc
+
+tile-context:
+	$(tile_context) --tile-sdc constraints/sgm_tile.sdc --out $(CONTEXT_DIR)
+
+# The tile's constraints are planted with an ideal driver input and 0.2 fF on
+# the outputs, which the top's buffers beside the pins cannot meet.
+tile-context-fault:
+	@mkdir -p $(CONTEXT_DIR)/fault
+	sed -e 's/ -input_transition_rise 200 -input_transition_fall 200//' -e 's/^set_load -max 4 /set_load -max 0.2 /' \
+	  constraints/sgm_tile.sdc > $(CONTEXT_DIR)/fault/sgm_tile.sdc
+	! cmp -s constraints/sgm_tile.sdc $(CONTEXT_DIR)/fault/sgm_tile.sdc
+	! $(tile_context) --tile-sdc $(CONTEXT_DIR)/fault/sgm_tile.sdc --out $(CONTEXT_DIR)/fault
+	grep -Eq '^MISS SS u_tile_[0-9]+/\S+ (rise|fall) transition .* above' $(CONTEXT_DIR)/fault/tile_context.rpt
+	grep -Eq '^MISS SS u_tile_[0-9]+/\S+ load .* above' $(CONTEXT_DIR)/fault/tile_context.rpt
+	@echo "tile context failed on the planted constraints, as it must"
+
+.PHONY: tile-context tile-context-fault

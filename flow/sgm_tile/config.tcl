@@ -49,6 +49,9 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.376 offset 0.312}
 
 # placement
 set port_buffer BUFx2_ASAP7_75t_L
+# A BUFx2 in LVT took 30 ps into the link outputs' 4 fF, which the output
+# share did not have.
+set port_output_buffer BUFx4_ASAP7_75t_SL
 set port_inverter INVx3_ASAP7_75t_SL
 set port_register SDFHx4_ASAP7_75t_L
 set density_margin 0.08
@@ -81,5 +84,7 @@ set port_register_window 30
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # repair
+# Routed slack came out up to 0.2 ps short of the repair's own figure at
+# global route, so setup repair keeps 3 ps in hand.
 set hold_margin 5
-set setup_margin 0
+set setup_margin 3

@@ -14,7 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 # the ports' paths short and makes it smaller, and repair picks no scan flop.
 # An output whose driver also feeds logic gets a buffer.
 buffer_ports -inputs -buffer_cell $port_buffer
-set buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffer_master [[ord::get_db] findMaster $port_output_buffer]
 set inverter_master [[ord::get_db] findMaster $port_inverter]
 set register_master [[ord::get_db] findMaster $port_register]
 set buffered 0
@@ -76,6 +76,30 @@ puts [format "place: utilization %.3f, target density %.3f" $utilization $densit
 run_hook pre_place
 global_placement -timing_driven -routability_driven -density $density
 
+# input buffers at their pins
+# The placer pulled some input buffers up to 30 um inside, and that wire then
+# loads whatever drives the pin outside (6.3 fF on east_in[8]), so each input
+# buffer starts at its pin and stays there once legalized. Output cells stay
+# with their logic, since the output share has no time for the wire.
+set core [$block getCoreArea]
+set pinned {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} { error "place: no pin shape for [$bterm getName]" }
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend pinned $inst
+}
+puts "place: [llength $pinned] input buffers moved to their pins"
+
 # scan chain
 stitch_scan_chain scan_in scan_out $port_buffer $scan_band_height $dir/scan_chain.rpt
 check_scan_chain scan_in scan_out $dir/scan_check.rpt
@@ -89,6 +113,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst $pinned { $inst setPlacementStatus FIRM }
 
 estimate_parasitics -placement
 report_timing_summary $dir place

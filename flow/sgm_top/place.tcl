@@ -22,32 +22,51 @@ if {![regexp {: (\d+) of \d+ scan flops, (\d+) inversions} $tile_chain -> tile_s
 }
 check_block_chains $scan_chains $tile_scan_flops $tile_scan_inversions $dir/scan_check.rpt
 
-# loop pin buffers
-# The tiles are closed with a BUFx2 driving each input and 4 fF on each
-# output. The min_in and min_out nets run to the centre of the die, so each
-# tile pin gets a buffer of its own beside it, and the net between pin and
-# buffer is left alone by repair. Without them, flat timing found up to
-# 117 ps of transition at min_in and 26 fF on min_out at SS.
+# tile pin buffers
+# The tiles are closed for a BUFx2 driving each input from a short wire and
+# at most 4 fF on each output. Every tile pin that the top drives or loads
+# gets a buffer of its own beside it, and the net between pin and buffer is
+# left alone by repair. Without them the routed top gave up to 139 ps of
+# transition at the tile inputs and 24 fF on the outputs at SS. The clock,
+# the strapped tile number and pins on a constant or on no other pin get none.
+# A link between neighbours that face each other across a plain channel gets
+# none either, because the channel has no rows, and its net is left alone.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set loop_pin_count 0
-foreach {pattern cell} $loop_pin_buffers {
-    foreach pin [get_pins $pattern] {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        if {!$found} { error "place: no shape for [get_full_name $pin]" }
-        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        if {[get_property $pin direction] eq "input"} {
-            set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
-                -buffer_name loop_pin_buffer -net_name loop_pin]
-        } else {
-            set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location $location \
-                -buffer_name loop_pin_buffer -net_name loop_pin]
+set tile_pin_count 0
+set tile_link_count 0
+foreach pin [get_pins $tile_instances/*] {
+    if {[regsub {\[\d+\]$} [get_property $pin name] ""] in $tile_pins_unbuffered} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [llength [get_pins -of_objects $net]] < 2} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {POWER GROUND}} continue
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} { error "place: no shape for [get_full_name $pin]" }
+    set others [lsearch -all -inline -not -exact [get_pins -of_objects $net] $pin]
+    if {[llength $others] == 1 && [get_property [get_cells -of_objects $others] ref_name] eq "sgm_tile"} {
+        lassign [[sta::sta_to_db_pin $others] getAvgXY] found u v
+        if {abs($u - $x) + abs($v - $y) < $tile_link_reach * $dbu} {
+            set_dont_touch $net
+            incr tile_link_count
+            continue
         }
-        set_dont_touch $buffer
-        set_dont_touch [get_nets -of_objects $pin]
-        incr loop_pin_count
     }
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[get_property $pin direction] eq "input"} {
+        set buffer [insert_buffer -buffer_cell $tile_input_buffer -load_pins [list $pin] -location $location \
+            -buffer_name tile_pin_buffer -net_name tile_pin]
+    } else {
+        set buffer [insert_buffer -buffer_cell $tile_output_buffer -net $net -location $location \
+            -buffer_name tile_pin_buffer -net_name tile_pin]
+    }
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects $pin]
+    incr tile_pin_count
 }
-puts "place: $loop_pin_count loop pin buffers"
+puts "place: $tile_pin_count tile pin buffers, $tile_link_count link pins across a channel"
 
 # repair
 estimate_parasitics -placement
@@ -59,10 +78,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# The later legalizations would push the loop pin buffers away from their
+# The later legalizations would push the tile pin buffers away from their
 # pins to make room for hold and tree buffers, so they stay where they are.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match loop_pin_buffer* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    if {[string match tile_pin_buffer* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 
 estimate_parasitics -placement
