@@ -265,8 +265,7 @@ inputs from the top                BUFx2 with a 200 ps input transition through
                                    0.3 fF / BUFx2 with an ideal input, no wire
 neighbour links                    BUFx2 with a 200 ps input transition through
                                    4 fF / BUFx6f with an ideal input, no wire
-outputs to the top                 2 fF / none
-link outputs                       4 fF / none
+every output                       4 fF / none
 ``clk``                            BUFx2 with an ideal input
 =================================  ================================================
 

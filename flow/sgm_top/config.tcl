@@ -103,4 +103,6 @@ set tile_clock_limit 40
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # repair
-set hold_margin 0
+# Hold repaired on global routes with nothing in hand ended 0.1 ps short at FF
+# after detailed routing (in_left[16]), so hold repair keeps 5 ps.
+set hold_margin 5
