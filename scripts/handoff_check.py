@@ -324,9 +324,14 @@ def sdc_ports(path):
                 raise CheckError(f"{path}: {port} is timed against two clocks")
             clocks[port] = (direction, clock)
             continue
-        match = re.match(r"^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$", line)
+        # a load for one edge or one of min and max stands for that side alone
+        match = re.match(r"^set_load -pin_load (?:-(?:rise|fall) )?(?:-(min|max) )?(\S+) \[get_ports \{(\S+)\}\]$",
+                         line)
         if match:
-            loads[match.group(2)] = float(match.group(1))
+            side, value, port = match.groups()
+            entry = loads.setdefault(port, {})
+            for key in ([side] if side else ["min", "max"]):
+                entry[key] = max(entry.get(key, 0.0), float(value))
             continue
         match = re.match(r"^set_timing_derate -(early|late) (\S+)$", line)
         if match:
@@ -593,9 +598,9 @@ def compare_arcs(report, corner, arcs, timing, loads, sources, derates, capacita
                 if not within(model, session):
                     misses.append(f"{port} {kind} {edge.split('_')[0]}: model {model:.2f} ps, layout {session:.2f} ps")
         else:
-            load = loads.get(port)
-            if load is None:
-                absent.append(f"{port}: no set_load in the constraints")
+            port_loads = loads.get(port, {})
+            if set(port_loads) != {"min", "max"}:
+                absent.append(f"{port}: no set_load in the constraints for min and max")
                 continue
             checks = [(False, "cell_rise", figures[0]), (False, "cell_fall", figures[1]),
                       (True, "cell_rise", figures[2]), (True, "cell_fall", figures[3])]
@@ -610,6 +615,7 @@ def compare_arcs(report, corner, arcs, timing, loads, sources, derates, capacita
                     absent.append(f"{port} clock to output {side} {edge}: "
                                   f"{'no path in the session' if session is None else 'no arc in the model'}")
                     continue
+                load = port_loads["min" if early else "max"]
                 model = table.at(input_net_transition=0.0, total_output_net_capacitance=load + capacitance[port])
                 model *= derates["early" if early else "late"]
                 compared += 1

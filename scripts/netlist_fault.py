@@ -98,20 +98,34 @@ def drop_reset(text, flop, reset):
             net = cells[driver][1]["A"]
         return None
 
-    gate = drivers.get(cells[flop_name][1]["D"])
-    if gate is None:
+    # The reset joins the D logic at the gate nearest to D that takes it,
+    # searched through the logic ahead of D but not through registers.
+    first = drivers.get(cells[flop_name][1]["D"])
+    if first is None:
         sys.exit(f"{flop_name}: D has no driver")
-    cell, pins, (body_start, body_end) = cells[gate]
-    for pin, net in pins.items():
-        if pin in OUTPUT_PINS:
+    todo = [first]
+    seen = set()
+    while todo:
+        gate = todo.pop(0)
+        if gate in seen or len(seen) > 64:
             continue
-        count = inversions_from_reset(net)
-        if count is not None:
-            inactive = (1 + count) % 2
-            body = re.sub(rf"\.{pin}\s*\(\s*{re.escape(net)}\s*\)", f".{pin}(1'b{inactive})", text[body_start:body_end])
-            return (text[:body_start] + body + text[body_end:],
-                    f"{flop_name}: pin {pin} of {gate} ({cell}) tied to {inactive} in place of the reset")
-    sys.exit(f"{flop_name}: no input of {gate} ({cell}) comes from {reset_name}")
+        seen.add(gate)
+        cell, pins, (body_start, body_end) = cells[gate]
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                continue
+            count = inversions_from_reset(net)
+            if count is not None:
+                inactive = (1 + count) % 2
+                body = re.sub(rf"\.{pin}\s*\(\s*{re.escape(net)}\s*\)", f".{pin}(1'b{inactive})",
+                              text[body_start:body_end])
+                return (text[:body_start] + body + text[body_end:],
+                        f"{flop_name}: pin {pin} of {gate} ({cell}) tied to {inactive} in place of the reset")
+        for pin, net in pins.items():
+            driver = drivers.get(net)
+            if pin not in OUTPUT_PINS and driver is not None and "$" not in driver:
+                todo.append(driver)
+    sys.exit(f"{flop_name}: no gate ahead of D takes {reset_name}")
 
 
 def swap_scan_inputs(text, first, second):

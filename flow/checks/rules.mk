@@ -88,14 +88,15 @@ flat_timing = $(PYTHON) scripts/flat_timing.py check --timer '$(call run_pnr,scr
 flat-timing:
 	$(flat_timing) --out $(FLAT_DIR) --top-spef $(TOP_SPEF)
 
-# The net from tile 7 to tile 8 across the centre gets 100 times its ground
-# capacitance, so setup must fail on it in func at SS. Only that session runs,
-# and the sessions left out fail the check too, so the grep asks for the setup line.
+# The link from tile 0 to tile 1 across their channel gets 1000 times its
+# ground capacitance, so setup must fail on it in func at SS. Only that session
+# runs, and the sessions left out fail the check too, so the grep asks for the
+# setup line.
 flat-timing-fault:
-	$(PYTHON) scripts/flat_timing.py scale-net --instance u_tile_8 --pin 'west_in[0]' --factor 100 \
+	$(PYTHON) scripts/flat_timing.py scale-net --instance u_tile_1 --pin 'west_in[0]' --factor 1000 \
 	  $(TOP_SPEF) $(FLAT_DIR)/fault/sgm_top.spef
 	! $(flat_timing) --out $(FLAT_DIR)/fault --top-spef $(FLAT_DIR)/fault/sgm_top.spef --sessions func:slow
-	grep -Eq '^  func slow setup WNS -[0-9.]+ ps, u_tile_7/.* to u_tile_8/' $(FLAT_DIR)/fault/flat_timing.rpt
+	grep -Eq '^  func slow setup WNS -[0-9.]+ ps, u_tile_0/.* to u_tile_1/' $(FLAT_DIR)/fault/flat_timing.rpt
 	@echo "flat timing failed on the loaded boundary net, as it must"
 
 .PHONY: flat-timing flat-timing-fault
