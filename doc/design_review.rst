@@ -123,18 +123,21 @@ Status at the first full pass
 
 Flat timing and both sign-off runs on the layout of commit 5c8a20c give these
 results for the rows that named them, and row R3 has the flat timing of the
-clean rebuild of release 1.0 (commit 3554daf).
+clean rebuild of release 1.0.1 (commit 3ef99a4).
 
 ====  ========================================================================
 id    result
 ====  ========================================================================
 R3    Every loop segment meets its budget in all 16 tiles at SS, with stages
-      2 and 3 split at the tile's pins: tile stage 1 +32.5 ps, output share
-      +18.3 ps, stage 2 +71.1 ps, stage 3 +62.4 ps, input share +20.3 ps,
-      tile stage 4 +22.3 ps. The split first showed the output share 5.4 ps
+      2 and 3 split at the tile's pins: tile stage 1 +22.4 ps, output share
+      +20.2 ps, stage 2 +26.9 ps, stage 3 +35.1 ps, input share +24.9 ps,
+      tile stage 4 +28.0 ps. The split first showed the output share 5.4 ps
       over its budget, because the top left up to 26 fF on ``min_out`` and
       117 ps of transition at ``min_in``. A buffer beside each of those pins
-      at the top mended it (the loop budget run record).
+      at the top mended it (the loop budget run record). Release 1.0.1
+      buffers every tile pin and closes the tile for what the top gives it,
+      which the tile context check confirms on every build (the tile context
+      run record).
 R4    The first whole run of the top read 3.13% on VDD and 4.84% on VSS with
       M8/M9 straps every 10 um and M6 every 10.8 um. With the mesh every
       5.4 um and M6 twice as dense and wide over the tiles, the top reads

@@ -24,7 +24,7 @@ rest on the SRAM's typical-only Liberty (see `Not checked`_) and are marked
 ================  ===========================================================
 run               content
 ================  ===========================================================
-sign-off          the clean rebuild of release 1.0 (commit 3554daf): ``make
+sign-off          the clean rebuild of release 1.0.1 (commit 3ef99a4): ``make
                   signoff`` on a fresh clone with an empty build folder,
                   SIGNOFF PASS for both levels, with its flat timing, IR drop
                   sum, scan shift and hand-off check runs; excerpts are
@@ -123,44 +123,44 @@ sgm_top, 239 signal pins (pin shapes 0.024 x 0.084 um on M4 and M5, 0.032 x
      - span (um)
    * - west
      - M4
-     - 64
-     - ``in_left`` (32), ``in_right`` (30), ``in_valid``, ``in_line_start``
-     - y 166.2 to 196.1
+     - 59
+     - ``in_left`` (31), ``in_right`` (27), ``in_valid``
+     - y 155.6 to 196.1
    * - west
      - M6
-     - 35
-     - ``in_left`` (16), ``in_right`` (18), ``in_frame_start``
-     - y 166.7 to 196.1
+     - 40
+     - ``in_left`` (17), ``in_right`` (21), ``in_frame_start``, ``in_line_start``
+     - y 155.5 to 196.1
    * - east
      - M4
-     - 11
-     - ``out_cost`` (5), ``out_disparity`` (4), ``out_frame_start``, ``out_invalid``
-     - y 172.1 to 176.8
+     - 12
+     - ``out_cost`` (4), ``out_disparity`` (4), ``out_frame_start``, ``out_invalid``, ``out_line_start``, ``out_valid``
+     - y 171.9 to 177.6
    * - east
      - M6
-     - 9
-     - ``out_cost`` (4), ``out_disparity`` (3), ``out_line_start``, ``out_valid``
-     - y 173.2 to 176.7
+     - 8
+     - ``out_cost`` (5), ``out_disparity`` (3)
+     - y 171.9 to 177.6
    * - north
      - M5
-     - 51
-     - ``apb_clk``, ``apb_rst_n``, ``apb_paddr`` (6), ``apb_pwdata`` (18), ``apb_prdata`` (21), ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pslverr``
+     - 49
+     - ``apb_rst_n``, ``apb_paddr`` (8), ``apb_pwdata`` (19), ``apb_prdata`` (19), ``apb_pwrite``, ``apb_pslverr``
      - x 258.3 to 358.2
    * - north
      - M7
-     - 32
-     - ``apb_paddr`` (6), ``apb_pwdata`` (14), ``apb_prdata`` (11), ``apb_pready``
-     - x 324.6 to 358.2
+     - 34
+     - ``apb_clk``, ``apb_paddr`` (4), ``apb_pwdata`` (13), ``apb_prdata`` (13), ``apb_psel``, ``apb_penable``, ``apb_pready``
+     - x 314.0 to 358.2
    * - south
      - M5
-     - 21
-     - ``clk``, ``rst_n``, ``scan_in`` (10), ``scan_out`` (9)
-     - x 307.5 to 358.2
+     - 23
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` (10), ``scan_out`` (10)
+     - x 258.3 to 358.2
    * - south
      - M7
-     - 16
-     - ``scan_en``, ``scan_in`` (7), ``scan_out`` (8)
-     - x 307.6 to 358.2
+     - 14
+     - ``scan_in`` (7), ``scan_out`` (7)
+     - x 307.5 to 358.2
 
 sgm_tile in R0, 612 signal pins (pin shapes 0.024 x 0.096 um on M5 and
 0.096 x 0.024 um on M4):
@@ -231,11 +231,11 @@ block at least that densely for the figures below to hold.
 ==========================================  ==========  ==========  ==========
 figure                                      VDD         VSS         run
 ==========================================  ==========  ==========  ==========
-top's own drop (specification's 2.5%)       2.29%       2.34%       sign-off
-tile's own drop (specification's 0.5%)      0.34%       0.39%       sign-off
-sum (specification's 3%)                    2.63%       2.73%       sign-off
-top power at the workload (est.)            480.6 mW                sign-off
-tile power at the workload                  14.7 mW                 sign-off
+top's own drop (specification's 2.5%)       2.30%       2.35%       sign-off
+tile's own drop (specification's 0.5%)      0.34%       0.36%       sign-off
+sum (specification's 3%)                    2.64%       2.71%       sign-off
+top power at the workload (est.)            483.1 mW                sign-off
+tile power at the workload                  14.8 mW                 sign-off
 ==========================================  ==========  ==========  ==========
 
 The workload is sign-off's testbench run on the final netlist at the 714 ps
@@ -278,32 +278,32 @@ at the pin in the models:
      - FF
      - run
    * - ``core_clk``, mean of the top's 135 port registers
-     - 479.8 ps (est.)
-     - 304.0 ps (est.)
+     - 510.2 ps (est.)
+     - 324.6 ps (est.)
      - sign-off
    * - ``core_clk``, all 57,590 core registers of top and tiles, earliest to latest
-     - 375.2 to 486.7 ps (est.)
-     - 237.6 to 311.2 ps (est.)
+     - 412.1 to 522.1 ps (est.)
+     - 260.0 to 333.1 ps (est.)
      - sign-off (flat timing)
    * - ``core_clk``, spread of the same registers (skew)
-     - 111.5 ps (est.)
-     - 73.6 ps (est.)
+     - 110.0 ps (est.)
+     - 73.0 ps (est.)
      - sign-off (flat timing)
    * - ``apb_clk``, mean of the top's 68 port registers
-     - 208.8 ps (est.)
-     - 121.0 ps (est.)
+     - 235.6 ps (est.)
+     - 139.4 ps (est.)
      - sign-off
    * - ``core_clk`` in ``sgm_top_ss.lib`` and ``sgm_top_ff.lib``, min to max
-     - 317.4 to 442.9 ps (est.)
-     - 213.8 to 296.6 ps (est.)
+     - 353.9 to 479.7 ps (est.)
+     - 235.9 to 318.9 ps (est.)
      - hand-off check
    * - ``apb_clk`` in the same models, min to max
-     - 147.8 to 161.5 ps (est.)
-     - 93.4 to 106.0 ps (est.)
+     - 170.7 to 186.7 ps (est.)
+     - 108.5 to 121.1 ps (est.)
      - hand-off check
    * - ``clk`` in ``sgm_tile_ss.lib`` and ``sgm_tile_ff.lib``, min to max
-     - 84.1 to 102.6 ps
-     - 56.1 to 69.9 ps
+     - 83.6 to 103.7 ps
+     - 56.8 to 69.1 ps
      - hand-off check
 
 The skew figure is held to the specification's limit of 120 ps. The sign-off figures and the models' figures come from
@@ -410,24 +410,24 @@ reaches the pin. Clock to output includes the derate of 5%.
 ==========================  ===========  =============  =============  ===========  ===========
 ports                       clock        setup SS       setup FF       hold SS      hold FF
 ==========================  ===========  =============  =============  ===========  ===========
-``in_valid``,               core_clk     -267.7 ps      -184.8 ps      375.5 ps     252.3 ps
+``in_valid``,               core_clk     -237.8 ps      -188.5 ps      399.3 ps     259.5 ps
 ``in_frame_start``,
 ``in_line_start``
-``in_left``, ``in_right``   core_clk     -172.6 ps      -159.1 ps      318.0 ps     240.1 ps
-``scan_in[15:0]``           core_clk     -227.6 ps      -160.7 ps      384.6 ps     257.2 ps
-``apb_p*`` inputs           apb_clk      518.3 ps       243.2 ps       101.0 ps     71.0 ps
-``scan_in[16]``             apb_clk      33.1 ps        6.5 ps         44.6 ps      35.7 ps
+``in_left``, ``in_right``   core_clk     -182.4 ps      -168.7 ps      354.5 ps     255.2 ps
+``scan_in[15:0]``           core_clk     -225.8 ps      -180.8 ps      414.2 ps     269.7 ps
+``apb_p*`` inputs           apb_clk      556.6 ps       257.2 ps       118.4 ps     83.3 ps
+``scan_in[16]``             apb_clk      5.1 ps         -12.6 ps       75.2 ps      56.2 ps
 ==========================  ===========  =============  =============  ===========  ===========
 
 ==========================  ===========  =====================  =====================
 ports                       clock        clock to output SS     clock to output FF
 ==========================  ===========  =====================  =====================
-``out_*``                   core_clk     540.1 to 693.5 ps      347.9 to 427.8 ps
-``scan_out[15:0]``          core_clk     569.2 to 721.6 ps      376.3 to 470.9 ps
-``apb_prdata``,             apb_clk      285.2 to 409.4 ps      169.9 to 237.5 ps
+``out_*``                   core_clk     561.0 to 685.4 ps      361.1 to 446.5 ps
+``scan_out[15:0]``          core_clk     608.8 to 802.8 ps      387.2 to 514.8 ps
+``apb_prdata``,             apb_clk      305.3 to 392.6 ps      185.3 to 230.2 ps
 ``apb_pready``,
 ``apb_pslverr``
-``scan_out[16]``            apb_clk      363.4 to 428.6 ps      210.1 to 243.1 ps
+``scan_out[16]``            apb_clk      409.5 to 482.7 ps      229.8 to 263.3 ps
 ==========================  ===========  =====================  =====================
 
 All of these figures are (est.) and come from the hand-off check. The hold
@@ -482,16 +482,16 @@ Every flip-flop uses a synchronous reset and lies on a scan chain. The top has
      - ``scan_out[i]``
      - ``clk``
      - 3,597 to 3,599
-     - 3,635 to 3,637
+     - 3,631 to 3,645
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
      - ``apb_clk``
      - 74
-     - 74
+     - 78
 
 Chain i (0 to 15) passes a share of the top's core flip-flops and then tile i,
-whose own chain holds 3,145 flip-flops with 3,183 inversions. Chain 16 holds
+whose own chain holds 3,145 flip-flops with 3,179 inversions. Chain 16 holds
 the APB domain. No chain mixes clock domains or ends on a synchronizer's
 first stage. The figures are from the sign-off run.
 
@@ -549,11 +549,11 @@ the check on three damaged copies of the top's views, where it must fail.
      - 614 labels
      - 241 labels
    * - model arcs against the routed layout at SS, within tolerance
-     - 2,428, worst -0.33 ps
-     - 864, worst -1.10 ps
+     - 2,428, worst -0.29 ps
+     - 864, worst +0.90 ps
    * - model arcs against the routed layout at FF, within tolerance
-     - 2,428, worst +0.17 ps
-     - 864, worst -0.71 ps
+     - 2,428, worst +0.18 ps
+     - 864, worst +0.59 ps
    * - tile views equal to those that the top's flow read
      - pass
      -
@@ -604,7 +604,7 @@ Not checked
 * The check was seen to fail on three faults (``make handoff-check-fault``).
   The top's abstract without the pin ``apb_pready`` failed LEF pins, LEF pin
   shapes and GDS labels. The slow model copied in place of the fast one
-  failed the port arcs at FF (864 of 864 beyond tolerance). The ``func``
+  failed the port arcs at FF (863 of 864 beyond tolerance). The ``func``
   constraints with ``in_valid`` renamed to a missing port failed the
   constraints item (3 lines lost on reading) and then the port timing
   session. A fast model with only the slow clock to output in it was not

@@ -231,17 +231,17 @@ top has what remains of each.
 ============================================  ======  ============  ================
 segment                                       budget  routed slack  note
 ============================================  ======  ============  ================
-tile stage 1 (L to ``min_out`` registers)     693 ps  +32.5 ps      714 - 21
-tile output share (clock pin to ``min_out``)  110 ps  +18.3 ps      start of stage 2
-top stage 2 (``min_out`` to centre register)  583 ps  +71.1 ps      714 - 21 - 110
-top stage 3 (centre register to ``min_in``)   598 ps  +62.4 ps      714 - 21 - 95
-tile input share (``min_in`` to setup)        95 ps   +20.3 ps      end of stage 3
-tile stage 4 (``min_q`` to L registers)       693 ps  +22.3 ps      714 - 21
+tile stage 1 (L to ``min_out`` registers)     693 ps  +22.4 ps      714 - 21
+tile output share (clock pin to ``min_out``)  110 ps  +20.2 ps      start of stage 2
+top stage 2 (``min_out`` to centre register)  583 ps  +26.9 ps      714 - 21 - 110
+top stage 3 (centre register to ``min_in``)   598 ps  +35.1 ps      714 - 21 - 95
+tile input share (``min_in`` to setup)        95 ps   +24.9 ps      end of stage 3
+tile stage 4 (``min_q`` to L registers)       693 ps  +28.0 ps      714 - 21
 ============================================  ======  ============  ================
 
 The routed slack is the worst over the 16 tiles at SS in ``func``, from flat
 timing of the routed top with all 16 routed tiles and their parasitics (``make
-flat-timing`` in the clean rebuild of release 1.0, commit 3554daf, which judges
+flat-timing`` in the clean rebuild of release 1.0.1, commit 3ef99a4, which judges
 every segment in every tile and lists each tile's figures). Stages 1 and 4 are
 timed from register to register. Stages 2 and 3 are split at the tile's pins,
 whose arrival and required times the timer gives on the hierarchically linked

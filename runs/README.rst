@@ -6,7 +6,10 @@ wires where the stage is routed. Records: tile sizing in ``sizing.rst``, the
 tile's timing closure in ``tile_closure.rst``, the first full pass (top scan,
 final stages, flat timing and both sign-off runs) in ``first_pass.rst``, the loop
 budget judged at the tile pins and the top's loop pin buffers in ``loop_budget.rst``,
-and the clean rebuild of release 1.0 in ``release_1_0.rst``.
+the clean rebuild of release 1.0 in ``release_1_0.rst``, every tile port in
+its routed context in ``tile_context.rst``, the stream cut by a core reset and
+tile mutant 26 in ``cut_frame.rst``, top mutant 12 in ``mutant_12.rst``, and the
+clean rebuild of release 1.0.1 in ``release_1_0_1.rst``.
 
 ==========================  ===========  ========  =========  ========  =========  ======  ==============
 run (commit)                stage        WNS (ps)  TNS (ps)   hold      overflow   DRC     cell area um2
@@ -29,6 +32,10 @@ top, dense M6 and M8/M9     routed       +57.1     0.0        +8.2      0       
 grid (5c8a20c)
 top, loop pin buffers       routed       +71.7     0.0        +10.2     0          0       144,731.3
 (4eaf30c)
+tile, ports for the top's   routed       +1.4      0.0        +6.5      2 tracks   0       2,187.8
+buffers (95a1187)
+top, buffers at 6,640 tile  routed       +40.3     0.0        +8.3      41 tracks  0       145,081.7
+pins (95a1187)
 ==========================  ===========  ========  =========  ========  =========  ======  ==============
 
 The top's 2,578 router violations sat where the tile's south M4 pins met the
