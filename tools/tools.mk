@@ -23,6 +23,13 @@ run_equiv = $(EQUIV) --config $(1)
 # the layout stages source these files of their own name when present
 HOOK_DIR := tools/hooks
 
+# each tool must be installed before a build starts
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+.PHONY: tools-present
+
 # versions, hashed into every stamp
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
 
