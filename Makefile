@@ -7,9 +7,41 @@ SHELL := bash
 include tools/tools.mk
 include flow/common/platform.mk
 
-BUILD := build
 PYTHON ?= python3
 LEVELS :=
+
+# speed grades
+# The same RTL is closed at two core clocks: 1400 (714 ps, release 1.0.1) and
+# 1500 (666 ps). GRADE picks one. Each grade builds under a folder of its own
+# and signs off under configurations of its own (sgm_tile, sgm_top and
+# sgm_tile_1500, sgm_top_1500). Every target has a twin for the 1.5 GHz grade
+# with the suffix -1500 (make tile-1500, make flat-timing-1500), and
+# make signoff runs the steps of both grades.
+GRADES := 1400 1500
+GRADE ?= 1400
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+CORE_PERIOD_PS_1400 := 714
+CORE_PERIOD_PS_1500 := 666
+GRADE_SUFFIX_1400 :=
+GRADE_SUFFIX_1500 := _1500
+BUILD_1400 := build
+BUILD_1500 := build/grade_1500
+CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
+CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
+BUILD := $(BUILD_$(GRADE))
+# the constraints read the core period from here, as sign-off's modes set it
+export GRADE CORE_PERIOD_PS
+
+# a level's sign-off configuration and design description in this grade
+config = signoff/$(1)$(GRADE_SUFFIX).toml
+limits = signoff/$(1)$(GRADE_SUFFIX).limits.toml
+design = designs/$(1)$(GRADE_SUFFIX).json
+
+%-1500:
+	@$(MAKE) --no-print-directory GRADE=1500 $*
 
 # A stage runs again when the content of its inputs changes. Each stage keeps
 # a stamp with the hashes of its inputs and settings, and the stamp file is
@@ -20,7 +52,7 @@ stamp = mkdir -p $(@D) && { printf '%s\n' $(2) '$(TOOL_VERSIONS)'; sha256sum $(1
 	&& { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
-LAYOUT_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(SS_LIBS) $(FF_LIBS) $(PNR_DONT_USE) $(PNR_THREADS)
+LAYOUT_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(SS_LIBS) $(FF_LIBS) $(PNR_DONT_USE) $(PNR_THREADS) grade=$(GRADE) period=$(CORE_PERIOD_PS)
 
 layout_env = LEVEL=$(1) RESULT_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc \
 	NETLIST=$(BUILD)/$(1)/synth/synth.v HOOK_DIR=$(HOOK_DIR) DONT_USE="$(PNR_DONT_USE)" \
@@ -34,7 +66,7 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
 # MACRO_LIBS_<level> (slow views, read last) and MACRO_LEFS_<level>
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	@$$(call stamp,$$(RTL_$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT) scripts/vt_share.py $$(MACRO_LIBS_$(1)),$$(SS_LIBS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(SYNTH_THREADS))
+	@$$(call stamp,$$(RTL_$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT) scripts/vt_share.py $$(MACRO_LIBS_$(1)),$$(SS_LIBS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(SYNTH_THREADS) grade=$(GRADE) period=$(CORE_PERIOD_PS))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "== $(1): synthesis"
@@ -54,7 +86,7 @@ endef
 # picture is drawn from the DEF where it writes one.
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: FORCE | $(3)
-	@$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/config.tcl $$(FLOW_COMMON) constraints/$(1).sdc $$(wildcard $$(HOOK_DIR)/*.tcl) $(3) $(4),$$(LAYOUT_SETTINGS) $$(MACRO_LEFS_$(1)) $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)))
+	@$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/grade_$(GRADE).tcl) $$(FLOW_COMMON) constraints/$(1).sdc $$(wildcard $$(HOOK_DIR)/*.tcl) $(3) $(4),$$(LAYOUT_SETTINGS) $$(MACRO_LEFS_$(1)) $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)))
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	@echo "== $(1): $(2)"
@@ -101,7 +133,7 @@ $(eval $(call gds_rules,sgm_tile))
 # Each timing view is written in a session of its own, since a view written
 # with both corners loaded takes the slow clock-to-output at the fast corner.
 $(BUILD)/sgm_tile/views/inputs.sha: FORCE | $(BUILD)/sgm_tile/final/final.odb
-	@$(call stamp,flow/sgm_tile/views.tcl flow/sgm_tile/config.tcl $(FLOW_COMMON) constraints/sgm_tile.sdc $(BUILD)/sgm_tile/final/final.odb,$(LAYOUT_SETTINGS))
+	@$(call stamp,flow/sgm_tile/views.tcl flow/sgm_tile/config.tcl $(wildcard flow/sgm_tile/grade_$(GRADE).tcl) $(FLOW_COMMON) constraints/sgm_tile.sdc $(BUILD)/sgm_tile/final/final.odb,$(LAYOUT_SETTINGS))
 
 $(TILE_VIEWS) &: $(BUILD)/sgm_tile/views/inputs.sha
 	@echo "== sgm_tile: views"
@@ -154,27 +186,29 @@ $(foreach level,$(LEVELS),$(eval $(call ci_gate,$(level))))
 ci-floorplan: tile-place top-place
 	$(PYTHON) scripts/check_floorplan.py --level sgm_tile --def $(BUILD)/sgm_tile/place/place.def \
 	  --config flow/sgm_tile/config.tcl --netlist $(BUILD)/sgm_tile/synth/synth.v \
-	  --lef $(TECH_LEF) $(CELL_LEFS) --limits signoff/sgm_tile.limits.toml
+	  --lef $(TECH_LEF) $(CELL_LEFS) --limits $(call limits,sgm_tile)
 	$(PYTHON) scripts/check_floorplan.py --level sgm_top --def $(BUILD)/sgm_top/place/place.def \
 	  --config flow/sgm_top/config.tcl --netlist $(BUILD)/sgm_top/synth/synth.v \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_sgm_top) --limits signoff/sgm_top.limits.toml
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_sgm_top) --limits $(call limits,sgm_top)
 .PHONY: ci-floorplan
 
 SIGNOFF := signoff
 SIGNOFF_CORES := 12
+# sign-off runs of both grades, each under its configuration's name
+SIGNOFF_DIR := build/signoff
 
 ci-model:
 	$(PYTHON) -m pytest model -q
 
 # the testbench, coverage and mutants judged by the sign-off command
 ci-bench:
-	$(SIGNOFF) run signoff/sgm_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_sgm_tile
-	$(SIGNOFF) run signoff/sgm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_sgm_top
+	$(SIGNOFF) run $(call config,sgm_tile) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ci_sgm_tile$(GRADE_SUFFIX)
+	$(SIGNOFF) run $(call config,sgm_top) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ci_sgm_top$(GRADE_SUFFIX)
 
 # constraints and taps of each placed level
 ci-early: tile-place top-place
-	$(SIGNOFF) run signoff/sgm_tile.toml --early $(BUILD)/sgm_tile/place/place.def --out $(BUILD)/signoff/ci_early_sgm_tile
-	$(SIGNOFF) run signoff/sgm_top.toml --early $(BUILD)/sgm_top/place/place.def --out $(BUILD)/signoff/ci_early_sgm_top
+	$(SIGNOFF) run $(call config,sgm_tile) --early $(BUILD)/sgm_tile/place/place.def --out $(SIGNOFF_DIR)/ci_early_sgm_tile$(GRADE_SUFFIX)
+	$(SIGNOFF) run $(call config,sgm_top) --early $(BUILD)/sgm_top/place/place.def --out $(SIGNOFF_DIR)/ci_early_sgm_top$(GRADE_SUFFIX)
 
 CI_STEPS := ci-model ci-bench sim bench-illegal ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck \
 	tile-scan top-scan vt-share tile-spef flat-timing tile-context tile-context-fault
@@ -185,9 +219,10 @@ CI_STEPS := ci-model ci-bench sim bench-illegal ci-gate-sgm_tile ci-gate-sgm_top
 # its own key (NAME_ and the step's name with underscores).
 define run_steps
 	@passed=0; failed=0; open=0; failures=""; for step in $(2); do \
-	  echo "== $(1): $$step"; \
+	  echo "== $(1): $$step"; start=$$(date +%s); \
 	  key=$(1)_$$(echo $$step | tr - _); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    echo "== $(1): $$step passed in $$(( $$(date +%s) - start )) s"; \
 	    if grep -q "^$$key " signoff/pending; then echo "== $(1): $$step passes, so its row $$key in signoff/pending can go"; fi; \
 	  elif grep -q "^$$key " signoff/pending; then open=$$((open + 1)); \
 	    echo "== $(1): $$step open: $$(grep "^$$key " signoff/pending | cut -d' ' -f2-)"; \
@@ -206,15 +241,14 @@ ci:
 # the project's own checks follow: flat timing, netlist simulations, scan,
 # equivalence, the SLVT share, the floorplan and the IR drop of both levels,
 # and the hand-off views are built and read back.
-SIGNOFF_DIR := $(BUILD)/signoff
 # --record writes the runs' figures to runs/signoff.csv, which later runs compare
 SIGNOFF_FLAGS ?=
 
 signoff-sgm_tile: tile
-	$(SIGNOFF) run signoff/sgm_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sgm_tile
+	$(SIGNOFF) run $(call config,sgm_tile) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)
 
 signoff-sgm_top: top tile
-	$(SIGNOFF) run signoff/sgm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sgm_top
+	$(SIGNOFF) run $(call config,sgm_top) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)
 
 vt-share:
 	@mkdir -p $(BUILD)/checks
@@ -232,38 +266,43 @@ vt-share-fault:
 
 ir-sum:
 	@mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_DIR)/sgm_tile/report.json $(SIGNOFF_DIR)/sgm_top/report.json \
+	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)/report.json $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)/report.json \
 	  --out $(BUILD)/checks/ir_sum.rpt
 
-# short excerpts of both runs' reports, committed under runs/signoff
+# short excerpts of both levels' reports in this grade, committed under runs/signoff
+EXCERPT = runs/signoff/$(1)$(GRADE_SUFFIX).txt
 signoff-excerpts:
 	@mkdir -p runs/signoff
-	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_tile/report.json -o runs/signoff/sgm_tile.txt
-	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_top/report.json -o runs/signoff/sgm_top.txt
-	{ echo "# written by scripts/flat_timing.py (make flat-timing); copied by make signoff-excerpts"; \
-	  cat $(BUILD)/checks/flat/flat_timing.rpt; } > runs/signoff/flat_timing.txt
-	{ echo "# written by scripts/tile_context.py (make tile-context); copied by make signoff-excerpts"; \
-	  grep -v '^MISS' $(BUILD)/checks/context/tile_context.rpt; } > runs/signoff/tile_context.txt
-	{ echo "# written by scripts/ir_sum.py (make ir-sum); copied by make signoff-excerpts"; \
-	  cat $(BUILD)/checks/ir_sum.rpt; } > runs/signoff/ir_sum.txt
-	{ echo "# written by scripts/vt_share.py (make vt-share); copied by make signoff-excerpts"; \
-	  cat $(BUILD)/checks/vt_share.rpt; } > runs/signoff/vt_share.txt
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)/report.json -o $(call EXCERPT,sgm_tile)
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)/report.json -o $(call EXCERPT,sgm_top)
+	{ echo "# written by scripts/flat_timing.py (make flat-timing$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	  cat $(BUILD)/checks/flat/flat_timing.rpt; } > $(call EXCERPT,flat_timing)
+	{ echo "# written by scripts/tile_context.py (make tile-context$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	  grep -v '^MISS' $(BUILD)/checks/context/tile_context.rpt; } > $(call EXCERPT,tile_context)
+	{ echo "# written by scripts/ir_sum.py (make ir-sum$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	  cat $(BUILD)/checks/ir_sum.rpt; } > $(call EXCERPT,ir_sum)
+	{ echo "# written by scripts/vt_share.py (make vt-share$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	  cat $(BUILD)/checks/vt_share.rpt; } > $(call EXCERPT,vt_share)
 	for pair in latency:latency xcheck:xcheck scan_sgm_tile:tile-scan scan_sgm_top:top-scan; do \
-	  { echo "# written by scripts/netlist_sim.py (make $${pair#*:}); copied by make signoff-excerpts"; \
-	    grep -v '^simulator:' $(BUILD)/checks/$${pair%:*}.txt; } > runs/signoff/$${pair%:*}.txt || exit 1; \
+	  { echo "# written by scripts/netlist_sim.py (make $${pair#*:}$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	    grep -v '^simulator:' $(BUILD)/checks/$${pair%:*}.txt; } > runs/signoff/$${pair%:*}$(GRADE_SUFFIX).txt || exit 1; \
 	done
 
 SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing tile-context latency xcheck tile-scan top-scan \
 	tile-equiv top-equiv vt-share ci-floorplan ci-gate-sgm_tile ci-gate-sgm_top check-faults vt-share-fault \
 	flat-timing-fault tile-context-fault bench-illegal handoff handoff-check handoff-check-fault
 
+# the steps of one grade, and of both (the 1.4 GHz grade first)
+signoff-grade:
+	$(call run_steps,signoff$(GRADE_SUFFIX),$(SIGNOFF_STEPS))
+
 signoff:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(addsuffix -1500,$(SIGNOFF_STEPS)))
 
 # The record check compares each run with runs/signoff.csv. After a change
 # that moves the figures, this renews the file, which is committed with the
 # run's record.
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
-.PHONY: signoff signoff-record signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum signoff-excerpts
+.PHONY: signoff signoff-grade signoff-record signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum signoff-excerpts
 include flow/handoff.mk

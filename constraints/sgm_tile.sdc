@@ -9,10 +9,15 @@ if {$mode ni {func shift}} {
 }
 
 # core clock
+# The speed grade sets the period in func: 714 ps (1.4 GHz) or 666 ps
+# (1.5 GHz). The flow exports CORE_PERIOD_PS, and sign-off's modes set it.
+if {![info exists ::env(CORE_PERIOD_PS)] || $::env(CORE_PERIOD_PS) ni {714 666}} {
+    error "sgm_tile.sdc: CORE_PERIOD_PS must be 714 or 666"
+}
 if {$mode eq "shift"} {
     set period 10000
 } else {
-    set period 714
+    set period $::env(CORE_PERIOD_PS)
 }
 create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks core_clk]

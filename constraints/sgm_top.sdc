@@ -9,7 +9,12 @@ if {$mode ni {func shift}} {
 }
 
 # clocks
-set core_period [dict get {func 714 shift 10000} $mode]
+# The speed grade sets the core period in func: 714 ps (1.4 GHz) or 666 ps
+# (1.5 GHz). The flow exports CORE_PERIOD_PS, and sign-off's modes set it.
+if {![info exists ::env(CORE_PERIOD_PS)] || $::env(CORE_PERIOD_PS) ni {714 666}} {
+    error "sgm_top.sdc: CORE_PERIOD_PS must be 714 or 666"
+}
+set core_period [dict get [list func $::env(CORE_PERIOD_PS) shift 10000] $mode]
 set apb_period 10000
 
 create_clock -name core_clk -period $core_period [get_ports clk]

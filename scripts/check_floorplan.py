@@ -20,7 +20,7 @@ class Failures:
             self.lines.append(text)
 
 
-def read_config(path, names):
+def read_config(path, names, optional=False):
     lines = ["source {" + str(path) + "}"]
     for name in names:
         lines.append("if {[info exists NAME]} {puts \"NAME [string map [list \\n { }] $NAME]\"} else {puts NAME}".replace("NAME", name))
@@ -30,7 +30,7 @@ def read_config(path, names):
         name, _, value = line.partition(" ")
         values[name] = value.strip()
     missing = [name for name in names if not values.get(name)]
-    if missing:
+    if missing and not optional:
         raise SystemExit(f"check_floorplan: {path} lacks {', '.join(missing)}")
     return values
 
@@ -149,8 +149,15 @@ def check_tile(args, fail):
     # square outline
     fail.check(abs(width - height) <= 0.01 * width, f"outline {width:.3f} x {height:.3f} um is not square within 1%")
 
-    # starting utilization from the synthesized netlist
-    fail.check(abs(float(config["core_utilization"]) - 0.62) < 1e-6, f"core_utilization is {config['core_utilization']}, planned 0.62")
+    # starting utilization from the synthesized netlist; a grade that keeps
+    # another grade's outline sets the die instead
+    fixed = read_config(args.config, ["tile_die"], optional=True).get("tile_die")
+    if fixed:
+        planned = [float(value) for value in fixed.split()]
+        fail.check(len(planned) == 2 and abs(width - planned[0]) < 0.0005 and abs(height - planned[1]) < 0.0005,
+                   f"outline {width:.3f} x {height:.3f} um, set as {fixed}")
+    else:
+        fail.check(abs(float(config["core_utilization"]) - 0.62) < 1e-6, f"core_utilization is {config['core_utilization']}, planned 0.62")
     core_x0 = min(row[0] for row in rows)
     core_x1 = max(row[0] + row[2] * row[3] for row in rows)
     core_y0 = min(row[1] for row in rows)

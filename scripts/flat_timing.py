@@ -17,14 +17,27 @@ SRAMS = 32
 # limits in ps
 SKEW_LIMIT = 120.0
 SRAM_LEAD = (40.0, 60.0)
-SEGMENTS = [
-    ("1", "tile stage 1 (L to min_out registers)", 693),
-    ("output", "tile output share (clock pin to min_out pin)", 110),
-    ("2", "top stage 2 (min_out pins to centre registers)", 583),
-    ("3", "top stage 3 (centre registers to min_in pins)", 598),
-    ("input", "tile input share (min_in pin to setup)", 95),
-    ("4", "tile stage 4 (min_q to L registers)", 693),
-]
+# The loop budget of a grade: each register-to-register cycle gets the core
+# period less 21 ps of setup uncertainty, and the tile's output and input
+# shares are physical delays held in ps at every grade.
+UNCERTAINTY = 21
+OUTPUT_SHARE = 110
+INPUT_SHARE = 95
+
+
+def segments(period):
+    cycle = period - UNCERTAINTY
+    return [
+        ("1", "tile stage 1 (L to min_out registers)", cycle),
+        ("output", "tile output share (clock pin to min_out pin)", OUTPUT_SHARE),
+        ("2", "top stage 2 (min_out pins to centre registers)", cycle - OUTPUT_SHARE),
+        ("3", "top stage 3 (centre registers to min_in pins)", cycle - INPUT_SHARE),
+        ("input", "tile input share (min_in pin to setup)", INPUT_SHARE),
+        ("4", "tile stage 4 (min_q to L registers)", cycle),
+    ]
+
+
+SEGMENTS = []  # set by check() from --period-ps
 
 NUMBER = r"(-?\d+\.\d+)"
 NAME = r"(\S+)"
@@ -153,7 +166,7 @@ def judge(results, errors, seconds, args):
     text = "Flat timing of sgm_top with 16 sgm_tile netlists linked under it\n\n"
     text += f"top netlist {args.top_netlist}\ntop parasitics {args.top_spef}\n"
     text += f"tile netlist {args.tile_netlist}\ntile parasitics {args.tile_spef} (read for u_tile_0 to u_tile_15)\n"
-    text += f"constraints {args.sdc}\n\n"
+    text += f"constraints {args.sdc}, core period {args.period_ps} ps\n\n"
 
     rows = []
     for mode, corner in SESSIONS:
@@ -219,8 +232,8 @@ def judge(results, errors, seconds, args):
                  "tile's min_out and min_in pins. A tile is referred to its clock pin's arrival plus its mean\n"
                  "insertion delay, late where it launches (min_out) and early where it captures (min_in), so\n"
                  "that the top's tree and its derates stay with the top. The output share must reach the pin\n"
-                 "110 ps after the reference, and stage 2 has from there to the pin's required time. Stage 3\n"
-                 "must deliver min_in 598 ps after the reference, and the input share has from there to the\n"
+                 f"{OUTPUT_SHARE} ps after the reference, and stage 2 has from there to the pin's required time. Stage 3\n"
+                 f"must deliver min_in {SEGMENTS[3][2]} ps after the reference, and the input share has from there to the\n"
                  "pin's required time less the path's clock reconvergence credit. A pin's two slacks add up\n"
                  "to its path slack. The timer puts a hierarchical pin at its net's driver, so the wire from\n"
                  "the driver onwards counts in the receiving part.\n\n")
@@ -389,6 +402,7 @@ def main():
     run.add_argument("--tile-spef", required=True)
     run.add_argument("--sdc", required=True)
     run.add_argument("--sram-lib", required=True)
+    run.add_argument("--period-ps", type=int, required=True, help="the grade's core period, which the loop budget follows")
     run.add_argument("--sessions", nargs="+", default=[f"{mode}:{corner}" for mode, corner in SESSIONS],
                      help="mode:corner pairs; any left out fail the check as not run")
 
@@ -402,6 +416,10 @@ def main():
     args = parser.parse_args()
     try:
         if args.command == "check":
+            global SEGMENTS
+            SEGMENTS = segments(args.period_ps)
+            if os.environ.get("CORE_PERIOD_PS") != str(args.period_ps):
+                raise CheckError(f"CORE_PERIOD_PS is {os.environ.get('CORE_PERIOD_PS')}, not the {args.period_ps} ps given")
             return check(args)
         scale_net(args)
         return 0

@@ -195,8 +195,8 @@ for {set west 0} {$west < $tiles - 1} {incr west} {
 # where the tile launches (min_out), the early one where it captures
 # (min_in). The top's tree and its derates stay with the top. The output
 # share must reach min_out 110 ps after the reference, and stage 2 has from
-# there to the pin's required time. Stage 3 must deliver min_in 598 ps after
-# the reference, and the input share has from there to the pin's required
+# there to the pin's required time. Stage 3 must deliver min_in one period
+# less 21 ps of uncertainty and the 95 ps input share after the reference, and the input share has from there to the pin's required
 # time, less the path's clock reconvergence credit, which the top's tree
 # earns. The two slacks of a pin add up to its path slack.
 proc reconvergence {pin} {
@@ -206,6 +206,8 @@ proc reconvergence {pin} {
     return 0.0
 }
 
+# the grade's core period, less the setup uncertainty and the input share
+set input_due [expr {[required CORE_PERIOD_PS] - 21 - 95}]
 if {$corner eq "slow" && $mode eq "func"} {
     for {set tile 0} {$tile < $tiles} {incr tile} {
         set costs u_tile_$tile/g_path*.u_path.path_costs*
@@ -219,7 +221,7 @@ if {$corner eq "slow" && $mode eq "func"} {
         set inside [expr {$tile_mean($tile) - $clock_entry($tile)}]
         foreach {port reference budget tile_segment top_segment} [list \
                 min_out [expr {$entry_late($tile) + $inside}] 110 output 2 \
-                min_in [expr {$entry_early($tile) + $inside}] 598 input 3] {
+                min_in [expr {$entry_early($tile) + $inside}] $input_due input 3] {
             set pins [some_pins u_tile_$tile/$port*]
             if {[llength $pins] != 28} { error "[llength $pins] $port pins on u_tile_$tile, not 28" }
             set due [expr {$reference + $budget}]

@@ -9,10 +9,12 @@ gds = "build/sgm_tile/final/sgm_tile.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/sgm_tile.sdc"]
+vars = { CORE_PERIOD_PS = "714" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sgm_tile.sdc"]
+vars = { CORE_PERIOD_PS = "714" }
 
 # the testbench runs the whole top, whose register file uses the kit's SRAM
 [[macro]]

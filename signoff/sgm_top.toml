@@ -10,10 +10,12 @@ gds = "build/sgm_top/final/sgm_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/sgm_top.sdc"]
+vars = { CORE_PERIOD_PS = "714" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sgm_top.sdc"]
+vars = { CORE_PERIOD_PS = "714" }
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -83,7 +83,7 @@ TILE_SPEF := $(BUILD)/sgm_tile/final/sgm_tile.spef
 
 flat_timing = $(PYTHON) scripts/flat_timing.py check --timer '$(call run_pnr,scripts/flat_timing.tcl)' \
 	--top-netlist $(TOP_FINAL) --tile-netlist $(TILE_FINAL) --tile-spef $(TILE_SPEF) \
-	--sdc constraints/sgm_top.sdc --sram-lib $(SRAM_LIB)
+	--sdc constraints/sgm_top.sdc --sram-lib $(SRAM_LIB) --period-ps $(CORE_PERIOD_PS)
 
 flat-timing:
 	$(flat_timing) --out $(FLAT_DIR) --top-spef $(TOP_SPEF)

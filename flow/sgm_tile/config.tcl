@@ -88,3 +88,10 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # global route, so setup repair keeps 3 ps in hand.
 set hold_margin 5
 set setup_margin 3
+
+# speed grade
+# The settings in which the 1.5 GHz grade differs stand in grade_1500.tcl,
+# read after these when the flow runs with GRADE=1500.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "1400"} {
+    source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}

@@ -14,13 +14,25 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set side [expr {sqrt($cell_area / $core_utilization)}]
-set core_width [expr {ceil($side / $core_width_step) * $core_width_step}]
-set core_height [expr {ceil($side / $core_height_step) * $core_height_step}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+if {[info exists tile_die]} {
+    # a grade that keeps another grade's outline sets the die directly
+    lassign $tile_die die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    foreach {size step} [list $core_width $core_width_step $core_height $core_height_step] {
+        if {abs($size / $step - round($size / $step)) > 1e-6} {
+            error "floorplan: core $core_width x $core_height um is off the $core_width_step x $core_height_step um grid"
+        }
+    }
+} else {
+    set side [expr {sqrt($cell_area / $core_utilization)}]
+    set core_width [expr {ceil($side / $core_width_step) * $core_width_step}]
+    set core_height [expr {ceil($side / $core_height_step) * $core_height_step}]
+    set die_width [expr {$core_width + 2 * $core_margin}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+}
+puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.3f" \
+    $cell_area $core_width $core_height $die_width $die_height [expr {$cell_area / $core_width / $core_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

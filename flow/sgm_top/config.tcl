@@ -106,3 +106,10 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # Hold repaired on global routes with nothing in hand ended 0.1 ps short at FF
 # after detailed routing (in_left[16]), so hold repair keeps 5 ps.
 set hold_margin 5
+
+# speed grade
+# The settings in which the 1.5 GHz grade differs stand in grade_1500.tcl,
+# read after these when the flow runs with GRADE=1500.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "1400"} {
+    source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}

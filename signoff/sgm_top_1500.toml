@@ -1,0 +1,111 @@
+# the 1.5 GHz grade (core clock 666 ps) of sgm_top: the same RTL, closed in build/grade_1500
+include = ["signoff/sgm_top_1500.limits.toml", "signoff/sgm_top.bumps.toml"]
+design = "designs/sgm_top_1500.json"
+patience = 4
+
+[files]
+synth = "build/grade_1500/sgm_top/synth/synth.v"
+def = "build/grade_1500/sgm_top/final/sgm_top.def"
+gds = "build/grade_1500/sgm_top/final/sgm_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sgm_top.sdc"]
+vars = { CORE_PERIOD_PS = "666" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sgm_top.sdc"]
+vars = { CORE_PERIOD_PS = "666" }
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "sgm_tile"
+# the grade's own tile, whose sign-off run the levels check reads
+report = "build/signoff/sgm_tile_1500/report.json"
+lef = "build/grade_1500/sgm_tile/views/sgm_tile.lef"
+gds = "build/grade_1500/sgm_tile/final/sgm_tile.gds"
+lib = { slow = "build/grade_1500/sgm_tile/views/sgm_tile_ss.lib", typical = "build/grade_1500/sgm_tile/views/sgm_tile_tt.lib", fast = "build/grade_1500/sgm_tile/views/sgm_tile_ff.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+reason = "both resets are asynchronous at the pin and pass a two-flop synchronizer into their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_settings.acknowledge", "u_settings.ready"]
+reason = "the settings handshake and the core's ready flag each pass a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.p1", "u_apb.p2", "u_apb.width", "u_apb.threshold"]
+reason = "the APB copies of the settings stay stable while request is high, and the core loads them only on its synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field reaches above bit 13 (P2 of PENALTY), so write data bits 31 to 14 are reserved and ignored"
+
+# The stitched chains drive each tile's scan_in from a top flip-flop, where the
+# RTL ties it low. The tile's own run proves that its outputs ignore scan_in
+# while scan_en is low, so the pin is held low here as in the RTL.
+[[inserted]]
+hold = { scan_en = 0, "u_tile_*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, through the top's flops and each tile's scan_in"
+
+# shift mode keeps the functional port budgets at its 10 ns clocks
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.285]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "apb_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.285]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# design review r1, read one column ahead
+[[fault]]
+patch = "tests/faults/read_one_column_ahead.patch"
+fails = "bench:run/test=workload"
+
+# design review r1, band start not held
+[[fault]]
+patch = "tests/faults/band_start_not_held.patch"
+fails = "bench:run/test=idle"
+
+# design review r7, settings sampled per slot
+[[fault]]
+patch = "tests/faults/settings_sampled_per_slot.patch"
+fails = "bench:run/test=race"
+
+# normalized by another path's minimum
+[[fault]]
+patch = "tests/faults/minimum_of_other_path.patch"
+fails = "bench:run/test=workload"
