@@ -210,8 +210,13 @@ ci-early: tile-place top-place
 	$(SIGNOFF) run $(call config,sgm_tile) --early $(BUILD)/sgm_tile/place/place.def --out $(SIGNOFF_DIR)/ci_early_sgm_tile$(GRADE_SUFFIX)
 	$(SIGNOFF) run $(call config,sgm_top) --early $(BUILD)/sgm_top/place/place.def --out $(SIGNOFF_DIR)/ci_early_sgm_top$(GRADE_SUFFIX)
 
+# The 1.5 GHz grade is built to its final stage, held to the flow gates and
+# its floorplan, and timed flat with its tile context; its sign-off, netlist
+# simulations and proofs run in make signoff.
 CI_STEPS := ci-model ci-bench sim bench-illegal ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck \
-	tile-scan top-scan vt-share tile-spef flat-timing tile-context tile-context-fault
+	tile-scan top-scan vt-share tile-spef flat-timing tile-context tile-context-fault \
+	ci-gate-sgm_tile-1500 ci-gate-sgm_top-1500 ci-floorplan-1500 tile-spef-1500 flat-timing-1500 tile-context-1500 \
+	vt-share-1500 top-scan-1500
 
 # $(call run_steps,NAME,STEPS)
 # Every step runs, even after a failure, so that one run shows every miss.
@@ -297,12 +302,21 @@ signoff-grade:
 	$(call run_steps,signoff$(GRADE_SUFFIX),$(SIGNOFF_STEPS))
 
 signoff:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(addsuffix -1500,$(SIGNOFF_STEPS)))
+	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(addsuffix -1500,$(SIGNOFF_STEPS)) grade-views)
+
+# what differs between the two grades' hand-off abstracts and models
+grade-views:
+	@for level in sgm_tile sgm_top; do \
+	  $(PYTHON) scripts/grade_views.py --level $$level \
+	    --lef $(BUILD_1400)/handoff/$$level/$$level.lef $(BUILD_1500)/handoff/$$level/$$level.lef \
+	    --lib $(BUILD_1400)/handoff/$$level/$${level}_ss.lib $(BUILD_1500)/handoff/$$level/$${level}_ss.lib \
+	    --out $(BUILD_1500)/checks/grade_views_$$level.rpt || exit 1; \
+	done
 
 # The record check compares each run with runs/signoff.csv. After a change
 # that moves the figures, this renews the file, which is committed with the
 # run's record.
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
-.PHONY: signoff signoff-grade signoff-record signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum signoff-excerpts
+.PHONY: signoff signoff-grade grade-views signoff-record signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum signoff-excerpts
 include flow/handoff.mk

@@ -106,6 +106,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # Hold repaired on global routes with nothing in hand ended 0.1 ps short at FF
 # after detailed routing (in_left[16]), so hold repair keeps 5 ps.
 set hold_margin 5
+# Once routed and extracted, ends left short of these are repaired again. At
+# 666 ps an input to a scan flop came out of routing at +2.2 ps on the flow's
+# extraction and -0.6 ps in sign-off, hence 5 ps for hold.
+set eco_setup_margin 0
+set eco_hold_margin 5
 
 # speed grade
 # The settings in which the 1.5 GHz grade differs stand in grade_1500.tcl,

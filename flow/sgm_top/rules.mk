@@ -33,7 +33,8 @@ $(eval $(call layout_stage,sgm_top,floorplan,$(BUILD)/sgm_top/setup/setup.odb))
 $(eval $(call layout_stage,sgm_top,place,$(BUILD)/sgm_top/floorplan/floorplan.odb,$(TILE_CHAIN_REPORT)))
 $(eval $(call layout_stage,sgm_top,cts,$(BUILD)/sgm_top/place/place.odb))
 $(eval $(call layout_stage,sgm_top,route,$(BUILD)/sgm_top/cts/cts.odb))
-$(eval $(call layout_stage,sgm_top,final,$(BUILD)/sgm_top/route/route.odb,$(TILE_CHAIN_REPORT)))
+$(eval $(call layout_stage,sgm_top,eco,$(BUILD)/sgm_top/route/route.odb))
+$(eval $(call layout_stage,sgm_top,final,$(BUILD)/sgm_top/eco/eco.odb,$(TILE_CHAIN_REPORT)))
 
 # GDS: the tile's own layout goes in; the kit's SRAM model has none, and
 # its cells stay empty
@@ -60,10 +61,12 @@ $(BUILD)/sgm_top/place/congestion.rpt: $(BUILD)/sgm_top/place/place.odb flow/sgm
 	$(PYTHON) scripts/top_congestion.py $(BUILD)/sgm_top/floorplan/regions.rpt \
 	  $(foreach layer,$(TOP_CONGESTION_LAYERS),$(@D)/congestion_$(layer).csv) --out $@
 
-top-place: $(BUILD)/sgm_top/place/congestion.rpt
+# The map takes openroad's global router some minutes, so it is a target of
+# its own, which make top builds.
+top-congestion: $(BUILD)/sgm_top/place/congestion.rpt
 
-top: top-final top-gds
+top: top-final top-gds top-congestion
 clean-top:
 	rm -rf $(BUILD)/sgm_top/synth $(BUILD)/sgm_top/setup $(BUILD)/sgm_top/floorplan \
 	  $(BUILD)/sgm_top/place $(BUILD)/sgm_top/cts $(BUILD)/sgm_top/route $(BUILD)/sgm_top/final
-.PHONY: top clean-top
+.PHONY: top top-congestion clean-top
