@@ -86,7 +86,7 @@ endef
 # picture is drawn from the DEF where it writes one.
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: FORCE | $(3)
-	@$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/grade_$(GRADE).tcl) $$(FLOW_COMMON) constraints/$(1).sdc $$(wildcard $$(HOOK_DIR)/*.tcl) $(3) $(4),$$(LAYOUT_SETTINGS) $$(MACRO_LEFS_$(1)) $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)))
+	@$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/grade_$(GRADE).tcl flow/$(1)/pins_placed.tcl) $$(FLOW_COMMON) constraints/$(1).sdc $$(wildcard $$(HOOK_DIR)/*.tcl) $(3) $(4),$$(LAYOUT_SETTINGS) $$(MACRO_LEFS_$(1)) $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)))
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	@echo "== $(1): $(2)"

@@ -32,6 +32,10 @@ set pin_span 100.0
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M5 M7}
 set clock_pin_layer M5
+# Both grades place each signal pin where the 1.4 GHz floorplan of release
+# 1.0.1 put it (scripts/top_pins.py wrote the list), so that either grade
+# drops in for the other. Without the list the placer chooses.
+source [file join [file dirname [info script]] pins_placed.tcl]
 
 # power grid
 # Rails follow the rows. M5 straps cross the SRAMs' M4 supply pins, M6 straps

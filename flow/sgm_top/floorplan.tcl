@@ -266,14 +266,32 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
 }
-set stream_span [list [expr {$centre_y - $pin_span / 4}] [expr {$centre_y + $pin_span / 4}]]
-set middle_span [list [expr {$die_width / 2 - $pin_span / 2}] [expr {$die_width / 2 + $pin_span / 2}]]
-set_io_pin_constraint -pin_names [port_names {in_*}] -region left:[join $stream_span -]
-set_io_pin_constraint -pin_names [port_names {out_*}] -region right:[join $stream_span -]
-set_io_pin_constraint -pin_names [port_names {apb_*}] -region top:[join $middle_span -]
-set_io_pin_constraint -pin_names [port_names {rst_n scan_*}] -region bottom:[join $middle_span -]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
+if {[info exists top_pin_shapes]} {
+    # the pins as listed, each one shape
+    set tech [ord::get_db_tech]
+    foreach pin $top_pin_shapes {
+        lassign $pin name layer x1 y1 x2 y2 status
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: no port $name for its listed pin" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus $status
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            error "floorplan: port [$bterm getName] has no listed pin"
+        }
+    }
+} else {
+    set stream_span [list [expr {$centre_y - $pin_span / 4}] [expr {$centre_y + $pin_span / 4}]]
+    set middle_span [list [expr {$die_width / 2 - $pin_span / 2}] [expr {$die_width / 2 + $pin_span / 2}]]
+    set_io_pin_constraint -pin_names [port_names {in_*}] -region left:[join $stream_span -]
+    set_io_pin_constraint -pin_names [port_names {out_*}] -region right:[join $stream_span -]
+    set_io_pin_constraint -pin_names [port_names {apb_*}] -region top:[join $middle_span -]
+    set_io_pin_constraint -pin_names [port_names {rst_n scan_*}] -region bottom:[join $middle_span -]
+    place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+    place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
+}
 
 # power grid
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

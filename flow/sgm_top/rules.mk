@@ -61,11 +61,11 @@ $(BUILD)/sgm_top/place/congestion.rpt: $(BUILD)/sgm_top/place/place.odb flow/sgm
 	$(PYTHON) scripts/top_congestion.py $(BUILD)/sgm_top/floorplan/regions.rpt \
 	  $(foreach layer,$(TOP_CONGESTION_LAYERS),$(@D)/congestion_$(layer).csv) --out $@
 
-# The map takes openroad's global router some minutes, so it is a target of
-# its own, which make top builds.
+# The map takes openroad's global router about ten minutes, so it is a
+# target of its own, which is built to read a placement.
 top-congestion: $(BUILD)/sgm_top/place/congestion.rpt
 
-top: top-final top-gds top-congestion
+top: top-final top-gds
 clean-top:
 	rm -rf $(BUILD)/sgm_top/synth $(BUILD)/sgm_top/setup $(BUILD)/sgm_top/floorplan \
 	  $(BUILD)/sgm_top/place $(BUILD)/sgm_top/cts $(BUILD)/sgm_top/route $(BUILD)/sgm_top/final
