@@ -141,20 +141,39 @@ SRAM lead target 91 to 94 ps, top       flat SRAM lead at FF 38.9, 39.0, 60.6 an
 hold margin 0                           39.5 ps (limit 40 to 60)
 SRAM lead target 95 ps, hold margin 0   top routed 0.1 ps short of hold at FF
 SRAM lead target 93, 94, 96 ps, top     93 stopped at the tree stage (lead at FF
-hold margin 5                           out of range), 94 had scan chain 11 broken
-                                        by repair at the final stage, 96 flat
+hold margin 5                           out of range), 94 failed the final chain
+                                        check on chain 11 (see below), 96 flat
                                         lead 60.8 ps
-top setup margin 15 or 30 ps            15: stage 3 at +12.3 ps; 30: scan chain 2
-                                        broken by repair at the final stage
+top setup margin 15 or 30 ps            15: stage 3 at +12.3 ps; 30: the final
+                                        chain check failed on chain 2
 ======================================  ===========================================
 
 Each of these top runs changed the tree and the repair that follows it,
 so their figures moved by tens of picoseconds from a change of one setting.
 The final settings (lead target 95 ps, hold margin 5 ps) were the one pair
 tried whose flat timing and final stage both passed. The cost against release
-1.0 is listed with the release run in ``release_1_0_1.rst``. Repair broke a
-scan chain in two of the runs, which the final stage's chain check caught;
-the cause was not looked into.
+1.0 is listed with the release run in ``release_1_0_1.rst``. In two of the
+runs the final stage's chain check reported a broken chain.
+
+The chains were whole; the check was wrong. Fourteen later runs of the top
+with lead targets 91 to 96 ps and hold margins 0 to 5 ps, with the chain
+check and a map of every SI pin's driver after each repair command,
+reproduced the failure four times (91/0, 91/2, 94/0, 94/5). Each time the
+setup repair on global routes resized an inverter on a chain into a clock
+inverter, ``CKINVDCx16_ASAP7_75t_SL`` (at 94/5, ``rebuffer5479`` between the
+QN net ``_00472_`` of ``u_minimum.centre[62]`` and the SI pin of
+``u_minimum.centre[61]``). Its nets and loads stayed as they were, but the
+check passed only cells named BUF, INV or HB, so it stopped there. Every SI
+pin and tile ``scan_in`` was still fed by the same flop or port through
+single-input cells with the same inversions, and the scan shift simulation
+passed on those netlists. The check now tells buffers and inverters by their
+Liberty function. With it, the 94/5 run passes the chain check, and its
+layout and the release's are byte for byte what they were. Keeping repair off
+``CKINVDC`` cells instead was tried and cost 10 to 30 ps of setup. The check
+still fails where an SI pin is moved to a logic gate's output (tried by hand
+on ``u_minimum.centre[61]``). The failure of the setup-margin-30 run and the
+one logged on chain 4 were not reproduced, since their settings were not
+kept; no run showed repair moving an SI pin onto another net.
 
 Not checked
 -----------

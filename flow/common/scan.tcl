@@ -178,6 +178,25 @@ proc stitch_scan_chain {in_port out_port buffer_cell band_height report} {
     return $length
 }
 
+# buffer, inverter or other, by the cell's Liberty function
+# Repair may size an inverter into a clock inverter (CKINVDC), so the
+# names do not tell.
+proc repeater_kind {master} {
+    global repeater_kinds
+    if {[info exists repeater_kinds($master)]} { return $repeater_kinds($master) }
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell eq ""} { error "repeater_kind: $master has no Liberty view" }
+    if {[get_property $cell is_buffer]} {
+        set kind buffer
+    } elseif {[get_property $cell is_inverter]} {
+        set kind inverter
+    } else {
+        set kind other
+    }
+    set repeater_kinds($master) $kind
+    return $kind
+}
+
 # Scan pins reached from a net through buffers and inverters alone:
 # {SI iterm or port name, inversions on the way}.
 proc scan_targets {net out_port} {
@@ -198,9 +217,9 @@ proc scan_targets {net out_port} {
             set master [[$inst getMaster] getName]
             if {$pin eq "SI" || ($pin eq "scan_in" && [[$inst getMaster] getType] eq "BLOCK")} {
                 lappend found [list $iterm $inversions]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[set kind [repeater_kind $master]] ne "other"} {
                 set next [[lindex [signal_outputs_of $inst] 0] getNet]
-                if {$next ne "NULL"} { lappend todo $next [expr {$inversions + [string match INV* $master]}] }
+                if {$next ne "NULL"} { lappend todo $next [expr {$inversions + ($kind eq "inverter")}] }
             }
         }
     }
