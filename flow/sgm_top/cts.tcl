@@ -20,6 +20,18 @@ set write_stage [lmap pin [all_registers -clock core_clk -clock_pins] {
     set pin
 }]
 set_clock_latency [expr {-$write_stage_lead}] $write_stage
+# The registers that capture the stream inputs are clocked ahead where a grade
+# asks for it, so that their hold is met by the clock rather than by a chain
+# of buffers on paths that are short of setup time.
+if {[info exists input_capture_lead] && $input_capture_lead > 0} {
+    set input_capture {}
+    foreach cell [get_fanout -from [get_ports {in_*}] -endpoints_only -only_cells] {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $pin]} { lappend input_capture $pin }
+    }
+    puts "cts: [llength $input_capture] stream input registers clocked $input_capture_lead ps ahead"
+    set_clock_latency [expr {-$input_capture_lead}] $input_capture
+}
 run_hook pre_cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -latency_as_skew
