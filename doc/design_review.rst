@@ -149,3 +149,85 @@ R5    All 15 links are timed (the 14 abutting pairs and tiles 7 and 8 across
 R6    The SRAMs lead their column's registers by 44.3 to 56.9 ps at FF.
 R8    The tile signs off with setup +1.4 ps and hold +5.0 ps.
 ====  ========================================================================
+
+1.5 GHz grade
+-------------
+
+The plan of the 1.5 GHz grade was reviewed before its first run against the
+requirements, the plan of the 1.4 GHz design, the grade's limits and release
+1.0.1. Each row is a fault that would have made the grade fail sign-off or
+sign off wrongly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The top's static drop at 1.4 GHz is 2.35% on VSS against its 2.5%
+       share. The power that the analysis uses scales with the clock
+       (714/666 = 1.072) and the SRAM charge with 3.25/3 mW, so the top would
+       read about 2.53% at 666 ps and fail, while the tile rises only to about
+       0.39% of its 0.5%.
+     - high
+     - The grade splits the 3% per rail as 0.45% in the tile and 2.55% in
+       the top, and the top's M8/M9 mesh and its vias are checked at the
+       grade's power, with each tile at its own run's power.
+     - Sign-off ``ir`` of ``sgm_tile_1500`` and ``sgm_top_1500``; ``make
+       ir-sum-1500`` against 3% per rail.
+   * - G2
+     - The tile's floorplan sizes the core from the synthesized area at 62%.
+       Only about 7 um2 of synthesized area gives a die inside the locked
+       3,100 to 3,130 um2, so synthesis at 666 ps moves the die out of the
+       goal either way.
+     - high
+     - The grade's tile die is the 1.4 GHz die (55.728 x 56.160 um), set
+       directly, and its starting utilization must stay within 60 to 64%.
+     - Sign-off goal ``die_area_um2`` at both grade levels; ``make
+       ci-floorplan-1500`` (die as set, starting utilization).
+   * - G3
+     - The plan charged the 48 ps per cycle to every segment, the tile's
+       output and input shares included, which are physical delays. Per
+       register-to-register cycle the grade starts at stage 1 -25.6, stage 2
+       -0.8, stage 3 +12.2, stage 4 -20.0 ps and the tile's non-loop worst
+       -31.1 ps, so the levers were aimed at the top and too little at the
+       tile.
+     - medium
+     - The budget is per cycle with the shares held in ps, and the tile's
+       stages 1 and 4 and its non-loop paths come first.
+     - The specification's loop budget of the grade; ``make
+       flat-timing-1500`` reports each cycle and segment against it.
+   * - G4
+     - An RTL change for the grade redraws sign-off's mutants. With the
+       testbench locked, a new survivor could not get a better test and would
+       fail mutants in both grades.
+     - medium
+     - No RTL change: both grades build from release 1.0.1's RTL.
+     - Mutants and coverage of all four configurations in the release
+       rebuild, equal between the grades.
+
+Status of the 1.5 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean rebuild of release 1.1 gives these results for the four rows.
+
+====  ========================================================================
+id    result
+====  ========================================================================
+G1    The grade's top reads 2.48% on VDD and 2.54% on VSS against its 2.55%,
+      with each tile at its own run's 15.96 mW, and the tile 0.39% on both
+      rails against 0.45%. The sums are 2.87% and 2.93% against 3%. The
+      mesh is the 1.4 GHz one; the top's VSS share is met by 0.013%.
+G2    The grade tile's die is 55.728 x 56.160 um (3,129.7 um2), and its
+      starting utilization is 62.5%.
+G3    Flat timing at 666 ps passes every segment in all 16 tiles: stage 1
+      +12.0, output share +18.3, stage 2 +3.9, stage 3 +4.9, input share
+      +24.2, stage 4 +12.6 ps.
+G4    Mutants catch 28 of 30 and 16 of 20 control mutants in the tile and
+      29 of 30 and 20 of 20 at the top in both grades, with 100% line and
+      branch coverage at both levels of both grades.
+====  ========================================================================

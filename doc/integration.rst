@@ -34,6 +34,47 @@ first pass        the run record "First full pass", for the bump pads of the
 hand-off check    ``make handoff-check`` in the same clean rebuild
 ================  ===========================================================
 
+Speed grades
+------------
+
+The blocks come in two speed grades of the same RTL: 1.4 GHz (``clk`` at
+714 ps) and 1.5 GHz (666 ps). ``make handoff-1500`` writes the 1.5 GHz
+grade's views into ``build/grade_1500/handoff`` with the same file names, and
+``make handoff-check-1500`` reads them back. ``make grade-views`` compares the
+two grades' abstracts and models.
+
+The grades are drop-ins for each other. The tile's and the top's outlines,
+pins (names, layers and shapes), supply straps and bump pattern are the
+same; ``make grade-views`` compares the hand-off abstracts and the slow
+models' pins and reports them equal. The top replays the 1.4 GHz release's
+pin positions in both grades. The constraints differ in the ``clk`` period
+alone: the port delays are the same picoseconds at both grades (``in_*``
+320 ps, ``out_*`` 285 ps, APB 5 ns each way), measured from the same
+reference, the register nearest the block's mean clock arrival. The
+neighbours keep their share at 1.5 GHz, and the block's own paths behind its
+inputs and ahead of its outputs have 48 ps less.
+
+What differs is inside. The timing models of each grade were written from
+its own layout, so their arcs differ, and each grade's models must be used
+with the period that they were closed at. Power and drop at the workload,
+from the sign-off runs of the release 1.1 rebuild:
+
+==========================================  ==============  ==============
+figure                                      1.4 GHz         1.5 GHz
+==========================================  ==============  ==============
+``clk`` period                              714 ps          666 ps
+top power at the workload (est.)            483.1 mW        522.5 mW
+tile power at the workload                  14.8 mW         15.96 mW
+SRAM access power charged                   3 mW each       3.25 mW each
+top's own drop VDD, VSS                     2.30%, 2.35%    2.48%, 2.54%
+tile's own drop VDD, VSS                    0.34%, 0.36%    0.39%, 0.39%
+sum VDD, VSS (3%)                           2.64%, 2.71%    2.87%, 2.93%
+drop split, tile and top                    0.5%, 2.5%      0.45%, 2.55%
+==========================================  ==============  ==============
+
+The rest of this description gives the 1.4 GHz grade's figures unless it
+names the 1.5 GHz grade.
+
 Views
 -----
 

@@ -296,6 +296,29 @@ The tile's loop port registers sit within 10 ps of the tile's mean clock
 arrival. The budget, the latency of 14 cycles and both outlines are fixed at
 RTL freeze.
 
+Loop budget of the 1.5 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.5 GHz grade runs the same loop at 666 ps. The tile's output and input
+shares are physical delays and stay at 110 and 95 ps, as do the neighbour
+links' 330 ps, so each register-to-register cycle loses 48 ps from its
+remainder. The tile's constraints at this grade differ from the 1.4 GHz ones
+in the period alone.
+
+============================================  ======  ============  ================
+segment                                       budget  routed slack  note
+============================================  ======  ============  ================
+tile stage 1 (L to ``min_out`` registers)     645 ps  +12.0 ps      666 - 21
+tile output share (clock pin to ``min_out``)  110 ps  +18.1 ps      start of stage 2
+top stage 2 (``min_out`` to centre register)  535 ps  +16.7 ps      666 - 21 - 110
+top stage 3 (centre register to ``min_in``)   550 ps  +16.2 ps      666 - 21 - 95
+tile input share (``min_in`` to setup)        95 ps   +24.3 ps      end of stage 3
+tile stage 4 (``min_q`` to L registers)       645 ps  +12.6 ps      666 - 21
+============================================  ======  ============  ================
+
+The routed slack is the worst over the 16 tiles at SS in ``func``, from ``make
+flat-timing-1500`` in the clean rebuild of release 1.1 (commit 41ac356), measured as for the 1.4 GHz grade.
+
 Tile
 ----
 

@@ -9,39 +9,44 @@ budget judged at the tile pins and the top's loop pin buffers in ``loop_budget.r
 the clean rebuild of release 1.0 in ``release_1_0.rst``, every tile port in
 its routed context in ``tile_context.rst``, the stream cut by a core reset and
 tile mutant 26 in ``cut_frame.rst``, top mutant 12 in ``mutant_12.rst``, and the
-clean rebuild of release 1.0.1 in ``release_1_0_1.rst``.
+clean rebuild of release 1.0.1 in ``release_1_0_1.rst``, the 1.5 GHz grade's
+budget and attempts in ``grade_1500.rst``, and the clean rebuild of release 1.1
+in ``release_1_1.rst``.
 
-==========================  ===========  ========  =========  ========  =========  ======  ==============
-run (commit)                stage        WNS (ps)  TNS (ps)   hold      overflow   DRC     cell area um2
-==========================  ===========  ========  =========  ========  =========  ======  ==============
-tile, builder tree          routed       -23.9     -6,719.3   -10.7     0          0       about 2,159
+==========================  ===========  ========  =========  ========  ==========  ======  ==============
+run (commit)                stage        WNS (ps)  TNS (ps)   hold      overflow    DRC     cell area um2
+==========================  ===========  ========  =========  ========  ==========  ======  ==============
+tile, builder tree          routed       -23.9     -6,719.3   -10.7     0           0       about 2,159
 (d32b431)
-tile, hand trunk, port      routed       +1.3      0.0        +6.0      0          0       2,185.7
+tile, hand trunk, port      routed       +1.3      0.0        +6.0      0           0       2,185.7
 cells (0a83409)
-tile, south pins on M5      routed       +0.3      0.0        +5.5      0          0       2,186.0
+tile, south pins on M5      routed       +0.3      0.0        +5.5      0           0       2,186.0
 (6d896e3)
-top, stand-in tile views    placed       +47       0.0        n/a       62 tracks  n/a     n/a
+top, stand-in tile views    placed       +47       0.0        n/a       62 tracks   n/a     n/a
 (1549677)
-top, tile south pins on M4  routed       +58.3     0.0        +4.1      0          2,578   n/a
+top, tile south pins on M4  routed       +58.3     0.0        +4.1      0           2,578   n/a
 (6cbb24b)
-top, tile south pins on M5  routed       +74.9     0.0        +0.2      0          0       144,521.9
+top, tile south pins on M5  routed       +74.9     0.0        +0.2      0           0       144,521.9
 (6d896e3)
-top, 17 scan chains         routed       +29.8     0.0        +1.7      0          0       144,694.9
+top, 17 scan chains         routed       +29.8     0.0        +1.7      0           0       144,694.9
 stitched (501516a)
-top, dense M6 and M8/M9     routed       +57.1     0.0        +8.2      0          0       144,754.5
+top, dense M6 and M8/M9     routed       +57.1     0.0        +8.2      0           0       144,754.5
 grid (5c8a20c)
-top, loop pin buffers       routed       +71.7     0.0        +10.2     0          0       144,731.3
+top, loop pin buffers       routed       +71.7     0.0        +10.2     0           0       144,731.3
 (4eaf30c)
-tile, ports for the top's   routed       +1.4      0.0        +6.5      2 tracks   0       2,187.8
+tile, ports for the top's   routed       +1.4      0.0        +6.5      2 tracks    0       2,187.8
 buffers (95a1187)
-top, buffers at 6,640 tile  routed       +40.3     0.0        +8.3      41 tracks  0       145,081.7
+top, buffers at 6,640 tile  routed       +40.3     0.0        +8.3      41 tracks   0       145,081.7
 pins (95a1187)
-==========================  ===========  ========  =========  ========  =========  ======  ==============
+1.5 GHz tile (41ac356)      routed       +0.2      0.0        +1.8      0           0       2,221.8
+1.5 GHz top, 1.4 GHz pins,  routed       +4.5      0.0        +10.7     104 tracks  0       145,382.1
+eco (41ac356)
+==========================  ===========  ========  =========  ========  ==========  ======  ==============
 
 The top's 2,578 router violations sat where the tile's south M4 pins met the
 tile abstract's M3 to M5 obstructions, since a pin on a layer that runs along
 its edge can only be reached by a via inside the tile. Moving the south pins to
 M5, which crosses the edge, let the top route with none. The tile's whole
 sign-off then failed in drc and lvs because its GDS dated from before the
-move; rebuilt, it passed (``first_pass.rst``). The last row is the layout
-that passed the whole sign-off at both levels.
+move; rebuilt, it passed (``first_pass.rst``). Release 1.1 signs off the 1.4 GHz layouts of
+95a1187 and the two 1.5 GHz rows.

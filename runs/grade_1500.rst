@@ -164,23 +164,6 @@ reaches its ``scan_out`` pin within half a period, as the tile's
 constraints allow, and the top's wire to the port takes the rest. The loop
 segments are unchanged from attempt 1.
 
-SLVT share by stage
--------------------
-
-The share is counted on each stage's netlist, fill, taps and decaps left out,
-against the limit of 25%. The whole design counts 16 tiles and the top's own
-cells.
-
-=========  ======================  ======================  ============
-stage      tile                    top's own cells         whole design
-=========  ======================  ======================  ============
-synthesis  970 of 11,140, 8.7%     74 of 23,595, 0.3%      7.7%
-placement  1,272 of 11,905, 10.7%  5,458 of 35,020, 15.6%  11.4%
-tree       1,342 of 12,660, 10.6%  7,015 of 37,176, 18.9%  11.9%
-routing    1,372 of 12,819, 10.7%  7,587 of 38,893, 19.5%  12.1%
-final      1,372 of 12,819, 10.7%  7,587 of 39,088, 19.4%  12.1%
-=========  ======================  ======================  ============
-
 Attempt 2 signed off (``SIGNOFF PASS sgm_top_1500``, 30 checks, setup +7.1 ps,
 hold +10.4 ps, static drop 2.48% VDD and 2.54% VSS against the top's 2.55%).
 
@@ -224,6 +207,23 @@ the SRAM lead at FF fell to 34.2 ps (limit 40) and the top's part of stage 3
 to -6.2 ps in tile 15, as the builder rebalanced the tree around the new
 sinks. Attempt 3 stands. The setting (``input_capture_lead``) stays in the
 top's clock stage, off in both grades.
+
+SLVT share by stage
+-------------------
+
+The share is counted on each stage's netlist of the release 1.1 rebuild
+(attempt 3), fill, taps and decaps left out, against the limit of 25%. The
+whole design counts 16 tiles and the top's own cells.
+
+=========  ======================  ======================  ============
+stage      tile                    top's own cells         whole design
+=========  ======================  ======================  ============
+synthesis  970 of 11,140, 8.7%     74 of 23,595, 0.3%      7.7%
+placement  1,272 of 11,905, 10.7%  5,297 of 35,077, 15.1%  11.4%
+tree       1,342 of 12,660, 10.6%  6,455 of 37,685, 17.1%  11.6%
+routing    1,372 of 12,819, 10.7%  8,009 of 40,967, 19.5%  12.2%
+final      1,372 of 12,819, 10.7%  8,008 of 41,160, 19.5%  12.2%
+=========  ======================  ======================  ============
 
 Scan chain check
 ----------------
