@@ -70,7 +70,7 @@ sgm_top_1500,latency_spread_cycles,0
 sgm_top_1500,max_delays_ns,10.666
 sgm_top_1500,period_ns,0.666
 sgm_top_1500,power_mw,522.516
-sgm_top_1500,setup_slack_ns,0.000377
+sgm_top_1500,setup_slack_ns,0.008987
 sgm_top_1500,synth_cells,23595
 sgm_top_1500,throughput_gpixel_per_s,1.5015
 sgm_top_1500,timed_endpoints,64353

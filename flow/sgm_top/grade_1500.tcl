@@ -11,3 +11,7 @@ set tile_output_buffer BUFx4_ASAP7_75t_SL
 # Setup repair stopped 9.8 ps short in the winner, where it judged further
 # sizing not worth its area. The top has room, so period is priced higher.
 set repair_area_per_period 20
+
+# Sign-off read a scan input 3.9 ps worse than the flow's extraction after
+# routing, so the repair on the extracted top keeps 5 ps of setup too.
+set eco_setup_margin 5
