@@ -317,7 +317,7 @@ tile stage 4 (``min_q`` to L registers)       645 ps  +12.6 ps      666 - 21
 ============================================  ======  ============  ================
 
 The routed slack is the worst over the 16 tiles at SS in ``func``, from ``make
-flat-timing-1500`` in the clean rebuild of release 1.1 (commit 41ac356), measured as for the 1.4 GHz grade.
+flat-timing-1500`` in the clean rebuild of release 1.1 (commit f9c2f4b), measured as for the 1.4 GHz grade.
 
 Tile
 ----

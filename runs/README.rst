@@ -38,9 +38,9 @@ tile, ports for the top's   routed       +1.4      0.0        +6.5      2 tracks
 buffers (95a1187)
 top, buffers at 6,640 tile  routed       +40.3     0.0        +8.3      41 tracks   0       145,081.7
 pins (95a1187)
-1.5 GHz tile (41ac356)      routed       +0.2      0.0        +1.8      0           0       2,221.8
-1.5 GHz top, 1.4 GHz pins,  routed       +4.5      0.0        +10.7     104 tracks  0       145,382.1
-eco (41ac356)
+1.5 GHz tile (f9c2f4b)      routed       +0.2      0.0        +1.8      0           0       2,221.8
+1.5 GHz top, 1.4 GHz pins,  routed       +8.8      0.0        +10.7     104 tracks  0       145,382.1
+eco (f9c2f4b)
 ==========================  ===========  ========  =========  ========  ==========  ======  ==============
 
 The top's 2,578 router violations sat where the tile's south M4 pins met the

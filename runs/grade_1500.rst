@@ -205,14 +205,37 @@ their hold comes from the clock. ``in_right`` then had two hold buffers and
 setup +36.3 ps, and the top routed at +7.7 ps after eco. Flat timing failed:
 the SRAM lead at FF fell to 34.2 ps (limit 40) and the top's part of stage 3
 to -6.2 ps in tile 15, as the builder rebalanced the tree around the new
-sinks. Attempt 3 stands. The setting (``input_capture_lead``) stays in the
-top's clock stage, off in both grades.
+sinks. The setting (``input_capture_lead``) stays in the top's clock stage,
+off in both grades.
+
+Attempt 5: setup kept in hand on the extracted top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 3 signed off with setup +0.4 ps at the top, on ``scan_in[13]`` to
+the SI pin of ``u_register_file.g_column[6].u_column.address[1]`` in
+``func``, which the flow's own extraction read at +4.3 ps. The eco stage had
+repaired hold on extracted wires with no setup in hand, and its hold buffers
+took the rest. The grade's eco stage now also keeps 5 ps of setup
+(``eco_setup_margin``), the same margin as for hold.
+
+================================  ==============  ==============
+figure                            attempt 3       attempt 5
+================================  ==============  ==============
+top after eco, setup / hold       +4.5 / +10.7    +8.8 / +10.7 ps
+top sign-off setup / hold         +0.4 / +10.4    +9.0 / +10.4 ps
+top static drop VDD / VSS         2.48 / 2.54%    2.48 / 2.54%
+flat setup, stages 2 and 3        +7.0, +3.9,     +7.0, +3.9,
+                                  +4.9 ps         +4.9 ps
+================================  ==============  ==============
+
+Attempt 5 is the layout of release 1.1. Everything before the eco stage is
+attempt 3's.
 
 SLVT share by stage
 -------------------
 
 The share is counted on each stage's netlist of the release 1.1 rebuild
-(attempt 3), fill, taps and decaps left out, against the limit of 25%. The
+(attempt 5), fill, taps and decaps left out, against the limit of 25%. The
 whole design counts 16 tiles and the top's own cells.
 
 =========  ======================  ======================  ============

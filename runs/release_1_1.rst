@@ -1,12 +1,13 @@
 Release 1.1: clean rebuild
 ==========================
 
-Release 1.1 is commit 41ac356. It adds the 1.5 GHz speed grade (``clk`` at
+Release 1.1 is commit f9c2f4b. It adds the 1.5 GHz speed grade (``clk`` at
 666 ps) beside the 1.4 GHz grade of release 1.0.1, both from the same RTL and
 tree. The commit was cloned afresh next to the locked limits, ``build/`` was
 linked to an empty folder, and ``make signoff`` ran with an empty home
-folder. The run started at 08:05 and took 67 minutes 26 seconds, with the
-sign-off command at ``-j 12`` and the layout tools at 4 threads. It built both
+folder. The run started at 10:10 and took 81 minutes 24 seconds, beside a
+continuous-integration run, with the sign-off command at ``-j 12`` and the
+layout tools at 4 threads. It built both
 grades from synthesis to the hand-off views and ended with::
 
     SIGNOFF PASS sgm_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
@@ -42,7 +43,7 @@ figure                            1.4 GHz                   1.5 GHz
 ================================  ========================  ========================
 ``clk`` period                    714 ps                    666 ps
 tile setup, hold (sign-off)       +1.9 ps, +6.2 ps          +1.8 ps, +2.1 ps
-top setup, hold (sign-off)        +46.6 ps, +8.3 ps         +0.4 ps, +10.4 ps
+top setup, hold (sign-off)        +46.6 ps, +8.3 ps         +9.0 ps, +10.4 ps
 flat setup (SS)                   +16.9 ps                  +7.0 ps
 flat hold SS, FF                  +24.6 ps, +6.5 ps         +25.4 ps, +3.0 ps
 loop stage 1                      +22.4 ps                  +12.0 ps
@@ -81,11 +82,13 @@ both equivalence proofs (EQUIVALENT, exit 0), the X check, the floorplan
 checks (the 1.5 GHz tile on its set die, starting utilization 62.5%), the
 flow gates, the illegal stream, and every check on its planted fault.
 
-The 1.5 GHz grade's worst places: sign-off's top setup is a scan input in
-``func`` (``scan_in[13]`` to the SI pin of a register-file address register,
-behind hold buffers), its output-port worst is ``u_tile_7/scan_out`` to
-``scan_out[7]`` at +55.8 ps, and flat timing's worst is inside tile 7
-(``path_costs`` to ``sums``). Its top's VSS drop is 0.013% under its share.
+The 1.5 GHz grade's worst places: sign-off's top setup is the stream input
+``in_right[12]`` into ``u_input.right_1[12]``, behind hold buffers, flat
+timing's worst setup is inside tile 7 (``path_costs`` to ``sums``), the loop's tightest segments are the top's
+parts of stages 2 and 3, and the top's VSS drop is 0.013% under its share. An
+earlier commit of this release (41ac356) signed off the same way with the top
+at +0.4 ps of setup, on a scan input in ``func``; its eco stage kept no setup
+in hand (attempt 5 in the grade's run record).
 
 1.4 GHz against release 1.0.1
 -----------------------------
@@ -101,5 +104,6 @@ The same as release 1.0.1 for both grades: antenna stands N/A (no antenna
 rules in ASAP7's LEFs), the top's drc ran on a sample of 434 of 2,170 windows,
 ASAP7 has no LVS deck, and the SRAMs' typical-only Liberty makes every SS and
 FF figure of the top an estimate. Continuous integration was rehearsed on a
-clean clone of commit 2a4b935 (the release commit adds only the record and
-the grade's run record): ``ci: 27 passed, 0 failed`` in 18 minutes 49 seconds.
+clean clone of the release commit with an empty home folder: ``ci: 27
+passed, 0 failed`` in 24 minutes 34 seconds, run beside the rebuild (18
+minutes 49 seconds alone, on commit 2a4b935).

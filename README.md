@@ -15,11 +15,11 @@ the other.
 
 ![routed top](doc/images/sgm_top.png)
 
-Release 1.1 is commit 41ac356. A clean rebuild of that commit (a fresh
+Release 1.1 is commit f9c2f4b. A clean rebuild of that commit (a fresh
 clone, `build/` linked to an empty folder, an empty home folder, `make
 signoff`) gave SIGNOFF PASS for `sgm_tile`, `sgm_top`, `sgm_tile_1500` and
 `sgm_top_1500`, with the lock, the outline goals, the record and the planted
-faults checked, and every project check passed for both grades (49 of 49 steps, 67 minutes).
+faults checked, and every project check passed for both grades (49 of 49 steps, 81 minutes).
 `signoff/pending` is empty. The run is recorded in `runs/release_1_1.rst`,
 the grade's budget, attempts and SLVT share by stage in
 `runs/grade_1500.rst`, and only documents changed after that commit. The
@@ -46,7 +46,7 @@ the power grid; `doc/images/sgm_top_1500.png` is the 1.5 GHz top.
 
 | target | limit | 1.4 GHz grade | 1.5 GHz grade |
 |---|---|---|---|
-| core clock, setup at SS | 714 ps / 666 ps | flat (top with its 16 routed tiles) +16.9 ps; sign-off tile +1.9 ps, top +46.6 ps | flat +7.0 ps; sign-off tile +1.8 ps, top +0.4 ps |
+| core clock, setup at SS | 714 ps / 666 ps | flat (top with its 16 routed tiles) +16.9 ps; sign-off tile +1.9 ps, top +46.6 ps | flat +7.0 ps; sign-off tile +1.8 ps, top +9.0 ps |
 | hold at SS and FF | 0 ps | flat +24.6 ps SS, +6.5 ps FF; sign-off tile +6.2 ps, top +8.3 ps | flat +25.4 ps SS, +3.0 ps FF; sign-off tile +2.1 ps, top +10.4 ps |
 | loop budget, routed slack per segment (flat, SS, worst of 16 tiles) | each segment's budget | stage 1 +22.4, output share +20.2, stage 2 +26.9, stage 3 +35.1, input share +24.9, stage 4 +28.0 ps | stage 1 +12.0, output share +18.3, stage 2 +3.9, stage 3 +4.9, input share +24.2, stage 4 +12.6 ps against the grade's budget |
 | tile ports in the routed top | within the tile's constraints at SS and FF | every pin of the 16 tiles; least transition margin 1.24 ps (setup) and 0.45 ps (hold) at SS, 0.55 and 0.31 ps at FF | every pin of the 16 tiles; least margin 1.30 ps (setup) and 0.44 ps (hold) at SS, 2.44 and 0.31 ps at FF |
@@ -77,15 +77,14 @@ netlist latency, X and scan checks, the SLVT share and flat timing and tile
 context of both grades. It leaves to `make signoff` the sign-off runs
 themselves, the 1.5 GHz grade's proofs and netlist simulations but scan, the
 IR sum, the hand-off views and the checks on bad inputs. The last rehearsal
-on a clean clone with an empty home folder took 18 minutes 49 seconds (commit 2a4b935: 27 passed, 0 failed).
+on a clean clone with an empty home folder took 24 minutes 34 seconds on commit f9c2f4b, beside the release rebuild (27 passed, 0 failed); 18 minutes 49 seconds on commit 2a4b935 alone.
 
 Open and unchecked:
 
-- The 1.5 GHz top's margins are thin: sign-off setup +0.4 ps on a scan input
-  in `func` (`scan_in[13]` to a register-file SI pin, behind hold buffers),
-  and its static drop on VSS 0.013% under its
-  2.55% share, with the 1.4 GHz mesh. Both pass; neither has room for a
-  change of the top without a new run.
+- The 1.5 GHz top's static drop on VSS is 0.013% under its 2.55% share,
+  with the 1.4 GHz mesh, and its loop stages 2 and 3 keep +3.9 and +4.9 ps.
+  Both pass, but neither leaves room for more power or a longer wire
+  without a new run. The mesh was not made denser for the grade.
 - The placed count is 12% under the specification's 275,000 at 1.4 GHz and
   11% under at 1.5 GHz. The size follows from six disparities a tile, which
   the 32 SRAMs fix (`runs/sizing.rst`), so it is reported, not padded.
