@@ -43,6 +43,26 @@ design = designs/$(1)$(GRADE_SUFFIX).json
 %-1500:
 	@$(MAKE) --no-print-directory GRADE=1500 $*
 
+# the change of release 1.2
+# The base's RTL and flow stay as they are. The change is a patch in eco/
+# that make applies to a copy (ECO_SRC), and a metal-only ECO on each
+# grade's routed base top (sgm_top_eco). CHANGE=eco points the top-level
+# checks at the changed top, and every such target has a twin with the
+# suffix -eco (make flat-timing-eco, make flat-timing-eco-1500).
+ECO_SRC := build/eco/src
+CHANGE ?=
+ifeq ($(filter $(CHANGE),eco),)
+ifneq ($(CHANGE),)
+$(error CHANGE is $(CHANGE), not eco)
+endif
+endif
+CHANGE_SUFFIX := $(if $(CHANGE),_$(CHANGE))
+TOP_BUILD = $(BUILD)/sgm_top$(CHANGE_SUFFIX)
+export CHANGE
+
+%-eco:
+	@$(MAKE) --no-print-directory CHANGE=eco $*
+
 # A stage runs again when the content of its inputs changes. Each stage keeps
 # a stamp with the hashes of its inputs and settings, and the stamp file is
 # rewritten only when that text changes, because build/ outlives checkouts
@@ -110,7 +130,8 @@ $(eval $(call layout_stage,sgm_tile,floorplan,$(BUILD)/sgm_tile/setup/setup.odb)
 $(eval $(call layout_stage,sgm_tile,place,$(BUILD)/sgm_tile/floorplan/floorplan.odb))
 $(eval $(call layout_stage,sgm_tile,cts,$(BUILD)/sgm_tile/place/place.odb))
 $(eval $(call layout_stage,sgm_tile,route,$(BUILD)/sgm_tile/cts/cts.odb))
-$(eval $(call layout_stage,sgm_tile,final,$(BUILD)/sgm_tile/route/route.odb))
+$(eval $(call layout_stage,sgm_tile,eco,$(BUILD)/sgm_tile/route/route.odb))
+$(eval $(call layout_stage,sgm_tile,final,$(BUILD)/sgm_tile/eco/eco.odb))
 
 # GDS of a level's final layout, with MACRO_GDS_<level> for its macros
 define gds_rules

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import re
 import sys
 from pathlib import Path
@@ -71,7 +72,40 @@ def output_register(text, top):
     return text + "\n" + "\n".join(lines) + "\n", f"{len(cells) // 2} output bits registered once more"
 
 
-def drop_reset(text, flop, reset):
+def repeaters(libs):
+    """Buffers and inverters of the Liberty files, by the function of their one output:
+    {cell: (input pin, inverts)}. Repair may size an inverter into a clock inverter, so the
+    names do not tell."""
+    found = {}
+    for lib in libs:
+        opener = gzip.open if lib.endswith(".gz") else open
+        with opener(lib, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", text, re.M):
+            start = match.end()
+            following = re.search(r"^\s*cell\s*\(", text[start:], re.M)
+            body = text[start:start + following.start()] if following else text[start:]
+            headers = list(re.finditer(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", body, re.M))
+            inputs = []
+            for index, header in enumerate(headers):
+                end = headers[index + 1].start() if index + 1 < len(headers) else len(body)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", body[header.end():end])
+                if direction and direction.group(1) == "input":
+                    inputs.append(header.group(1))
+            functions = re.findall(r"^\s*function\s*:\s*\"([^\"]*)\"", body, re.M)
+            if len(inputs) != 1 or len(functions) != 1:
+                continue
+            function = functions[0].replace(" ", "").strip("()")
+            if function == inputs[0]:
+                found[match.group(1)] = (inputs[0], False)
+            elif function in (f"!{inputs[0]}", f"!({inputs[0]})", f"{inputs[0]}'"):
+                found[match.group(1)] = (inputs[0], True)
+    if not found:
+        sys.exit("no buffer or inverter found in the Liberty files")
+    return found
+
+
+def drop_reset(text, flop, reset, cell_kinds):
     """Ties the reset input of a register's D gate inactive. The reset register holds 1 in
     reset, so its QN is 1 once the reset has ended."""
     cells = instances(text)
@@ -92,10 +126,11 @@ def drop_reset(text, flop, reset):
             if net == reset_net:
                 return count
             driver = drivers.get(net)
-            if driver is None or not re.match(r"(BUF|INV|HB)", cells[driver][0]):
+            if driver is None or cells[driver][0] not in cell_kinds:
                 return None
-            count += cells[driver][0].startswith("INV")
-            net = cells[driver][1]["A"]
+            pin, inverts = cell_kinds[cells[driver][0]]
+            count += inverts
+            net = cells[driver][1][pin]
         return None
 
     # The reset joins the D logic at the gate nearest to D that takes it,
@@ -154,13 +189,16 @@ def main():
     parser.add_argument("--reset", default="u_reset.core_reset", help="register that holds the reset")
     parser.add_argument("--first", type=int, default=1000)
     parser.add_argument("--second", type=int, default=2000)
+    parser.add_argument("--lib", nargs="+", default=[], help="Liberty files, which tell buffers and inverters")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
     if args.fault == "output-register":
         text, change = output_register(text, args.top)
     elif args.fault == "drop-reset":
-        text, change = drop_reset(text, args.flop, args.reset)
+        if not args.lib:
+            sys.exit("drop-reset needs --lib")
+        text, change = drop_reset(text, args.flop, args.reset, repeaters(args.lib))
     else:
         text, change = swap_scan_inputs(text, args.first, args.second)
     Path(args.copy).parent.mkdir(parents=True, exist_ok=True)

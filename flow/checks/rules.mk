@@ -60,7 +60,7 @@ latency-fault: $(CHECK_CELLS)
 	@echo "latency check failed on the extra output register, as it must"
 
 xcheck-fault: $(CHECK_CELLS)
-	$(PYTHON) scripts/netlist_fault.py drop-reset $(TOP_SYNTH) $(FAULT_DIR)/drop_reset/sgm_top.v
+	$(PYTHON) scripts/netlist_fault.py drop-reset $(TOP_SYNTH) $(FAULT_DIR)/drop_reset/sgm_top.v --lib $(SS_LIBS)
 	! $(call netlist_sim,$(FAULT_DIR)) xcheck --netlist drop-reset $(FAULT_DIR)/drop_reset/sgm_top.v $(TILE_SYNTH)
 	grep -q 'X on out_valid' $(FAULT_DIR)/xcheck/drop-reset/xcheck.log
 	@echo "X check failed on the register without reset, as it must"

@@ -61,6 +61,32 @@ set max_density 0.85
 # The chain runs in bands of four rows, so that each stitch stays short.
 set scan_band_height 2.16
 
+# spare cells
+# Clusters stand on a grid of at most spare_pitch um over the rows, each with
+# two scan flops (each with a reset gate and a hold multiplexer), gates for a
+# metal-only change, a clock gate for its flops and a tie cell. ASAP7 has no
+# 2-to-1 multiplexer cell, so AO22 serves, with a spare inverter for the
+# select. The larger buffer drives a 100 um net.
+set spare_pitch 20
+set spare_mix {
+    flop SDFHx1_ASAP7_75t_L 2
+    reset AND2x2_ASAP7_75t_L 2
+    hold AO22x1_ASAP7_75t_L 2
+    nand NAND2x1_ASAP7_75t_L 2
+    nor NOR2x1_ASAP7_75t_L 2
+    inverter INVx2_ASAP7_75t_L 2
+    buffer BUFx2_ASAP7_75t_L 1
+    driver BUFx8_ASAP7_75t_L 1
+    aoi AOI22x1_ASAP7_75t_L 1
+    oai OAI22x1_ASAP7_75t_L 1
+    xor XOR2x1_ASAP7_75t_L 1
+    mux AO22x1_ASAP7_75t_L 1
+}
+set spare_gate ICGx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_high TIEHIx1_ASAP7_75t_L
+set spare_enable NAND2x1_ASAP7_75t_L
+
 # clock tree
 # The trunk is built by hand: a root, eight taps of equal register count
 # and a driver for the clock gates, all in SLVT, with the tree builder adding
@@ -88,6 +114,14 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # global route, so setup repair keeps 3 ps in hand.
 set hold_margin 5
 set setup_margin 3
+# Once routed and extracted, ends left short of these are repaired again.
+# With the spare cells, setup repair on global routes was taken back and a
+# port path came out of routing 0.7 ps short.
+set eco_setup_margin 2
+set eco_hold_margin 2
+# The miss sat on a port register's clock and a path of the largest cells, so
+# the repair keeps rounds of small gain and may move a late register's clock.
+set eco_small_gains 1
 
 # speed grade
 # The settings in which the 1.5 GHz grade differs stand in grade_1500.tcl,

@@ -50,10 +50,18 @@ proc sink_entry {iterm} {
 
 # clock sinks
 set clock_net [[$block findBTerm clk] getNet]
+# The spare clusters' gates hang on the nearest tap, because on the gates'
+# own driver they lengthened its net across the tile and clocked the gated
+# output registers 50 ps late. They stay out of the split, which keeps the
+# taps' register groups as they were without spares.
 set registers {}
 set gates {}
+set spares {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+    set inst [$iterm getInst]
+    if {[string match spare_* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+        lappend spares [sink_entry $iterm]
+    } elseif {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
         lappend registers [sink_entry $iterm]
     } else {
         lappend gates $iterm
@@ -68,6 +76,7 @@ set root_location [list [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + int
 set trunk [clock_net clk_trunk]
 clock_buffer clk_root $clock_root_buffer $root_location $clock_net $trunk
 set tap_nets {}
+set tap_places {}
 foreach group $groups {
     set tap [llength $tap_nets]
     set net [clock_net clk_tap_${tap}_out]
@@ -78,6 +87,17 @@ foreach group $groups {
         $iterm connect $net
     }
     lappend tap_nets [$net getName]
+    lappend tap_places [list $net {*}[centroid $group]]
+}
+set spare_nets {}
+foreach entry $spares {
+    lassign $entry iterm x y
+    set nearest [lindex [lsort -real -index 1 [lmap tap $tap_places {
+        list [lindex $tap 0] [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]
+    }]] 0 0]
+    $iterm disconnect
+    $iterm connect $nearest
+    lappend spare_nets [[[$iterm getInst] findITerm GCLK] getNet]
 }
 
 # clock gates
@@ -100,6 +120,7 @@ foreach iterm $gates {
     $iterm connect $gate_trunk
     lappend gated_nets [$gated getName]
 }
+foreach net $spare_nets { lappend gated_nets [$net getName] }
 detailed_placement
 
 # leaves

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. common clock.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] config.tcl]
 
-open_stage route $clock_wire_layer
+open_stage eco $clock_wire_layer
 set dir [stage_dir final]
 follow_tree
 

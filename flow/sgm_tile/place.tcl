@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 source [file join [file dirname [info script]] config.tcl]
 
 open_stage floorplan
@@ -100,6 +101,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $pinned] input buffers moved to their pins"
 
+# spare cells, before the chain so that their flops join it
+place_spares $spare_pitch clk {} $spare_mix $spare_gate $spare_tie $spare_high $spare_enable
+
 # scan chain
 stitch_scan_chain scan_in scan_out $port_buffer $scan_band_height $dir/scan_chain.rpt
 check_scan_chain scan_in scan_out $dir/scan_check.rpt
@@ -114,6 +118,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 foreach inst $pinned { $inst setPlacementStatus FIRM }
+report_spares $dir/spares.rpt
 
 estimate_parasitics -placement
 report_timing_summary $dir place

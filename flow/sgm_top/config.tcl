@@ -62,6 +62,40 @@ set tile_pins_unbuffered {clk tile_index}
 set tile_link_reach 20.0
 set setup_margin 0
 
+# spare cells
+# Clusters stand on a grid of at most spare_pitch um over the rows, and one
+# more beside the registers of each of the top's own modules (two beside the
+# APB registers, on apb_clk). The mix is the tile's.
+set spare_pitch 60
+set spare_modules {
+    {^(u_input)\.} 1
+    {^(u_minimum)\.} 1
+    {^(u_winner)\.} 1
+    {^(u_sequencer)\.} 1
+    {^(u_settings)\.} 1
+    {^(u_output)\.} 1
+    {^(u_register_file\.g_column\\?\[\d+\\?\])\.} 1
+    {^(u_apb)\.} 2
+}
+set spare_mix {
+    flop SDFHx1_ASAP7_75t_L 2
+    reset AND2x2_ASAP7_75t_L 2
+    hold AO22x1_ASAP7_75t_L 2
+    nand NAND2x1_ASAP7_75t_L 2
+    nor NOR2x1_ASAP7_75t_L 2
+    inverter INVx2_ASAP7_75t_L 2
+    buffer BUFx2_ASAP7_75t_L 1
+    driver BUFx8_ASAP7_75t_L 1
+    aoi AOI22x1_ASAP7_75t_L 1
+    oai OAI22x1_ASAP7_75t_L 1
+    xor XOR2x1_ASAP7_75t_L 1
+    mux AO22x1_ASAP7_75t_L 1
+}
+set spare_gate ICGx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_high TIEHIx1_ASAP7_75t_L
+set spare_enable NAND2x1_ASAP7_75t_L
+
 # scan
 # The tile's own chain, as its final stage reports it (TILE_SCAN_REPORT),
 # counts into each of the first 16 chains.

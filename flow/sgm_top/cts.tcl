@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common clock.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] config.tcl]
 
 open_stage place $clock_wire_layer
@@ -32,9 +33,48 @@ if {[info exists input_capture_lead] && $input_capture_lead > 0} {
     puts "cts: [llength $input_capture] stream input registers clocked $input_capture_lead ps ahead"
     set_clock_latency [expr {-$input_capture_lead}] $input_capture
 }
+# The spare clusters' gates join the tree once it is built, each on the
+# leaf net of its nearest register. As sinks of the builder they moved a
+# column's stage registers 10 ps later against its SRAMs at FF.
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_gate [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set port [[lindex [[$iterm getNet] getBTerms] 0] getName]
+    lappend spare_gates [list $inst $port]
+    $iterm disconnect
+}
+
 run_hook pre_cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -latency_as_skew
+
+set leaves {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [string match spare_* [$inst getName]]} continue
+    set net [$clock getNet]
+    if {$net eq "NULL"} continue
+    set driver [driver_of_net $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict lappend leaves [clock_port_of $inst] [concat [list $net] [centre_of $inst]]
+}
+foreach entry $spare_gates {
+    lassign $entry gate port
+    lassign [centre_of $gate] x y
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $port] {
+        lassign $leaf net u v
+        set distance [expr {abs($u - $x) + abs($v - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    [$gate findITerm CLK] connect $best
+}
+puts "cts: [llength $spare_gates] spare clock gates on the leaf nets of their nearest registers"
 set_propagated_clock [all_clocks]
 
 # clock arrivals of SRAMs against their column's registers, and of abutting tiles

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 source [file join [file dirname [info script]] config.tcl]
 
 open_stage floorplan
@@ -11,6 +12,9 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # global placement
 run_hook pre_place
 global_placement -timing_driven -routability_driven -density $place_density
+
+# spare cells, before the chains so that their flops join them
+place_spares $spare_pitch $core_clock_port $spare_modules $spare_mix $spare_gate $spare_tie $spare_high $spare_enable
 
 # scan chains by location: chain i through its share of the core flops and
 # tile i, the last chain through the APB domain
@@ -77,6 +81,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spares $dir/spares.rpt
 
 # The later legalizations would push the tile pin buffers away from their
 # pins to make room for hold and tree buffers, so they stay where they are.
