@@ -36,13 +36,15 @@ if {$mode eq "shift"} {
 # transition and 0.3 fF of top wire to the pin, and hold takes it with an ideal
 # input and no wire. The neighbour links come straight from the next tile's
 # output cell across the channel. For setup they take the buffer through
-# 4 fF, the load that the tile allows on its outputs, and for hold the
-# strongest cell that drives a tile output. Outputs see at most 4 fF, and an
-# unloaded output none.
+# 5 fF, the 4 fF that the tile allows on its outputs and 1 fF for the
+# resistance of the wire between the two cells, which left a link input up to
+# 0.7 ps slower at FF than the buffer through 4 fF gives. For hold they take
+# the strongest cell that drives a tile output. Outputs see at most 4 fF, and
+# an unloaded output none.
 set data_inputs [get_ports {rst_n scan_en scan_in tile_index[*] left[*] column[*] slot[*] last_column top_edge
     p1[*] p2[*] min_in[*] rf_in[*] right_in[*] west_in[*] east_in[*]}]
 set_load -max 0.3 $data_inputs
-set_load -max 4 [get_ports {right_in[*] west_in[*] east_in[*]}]
+set_load -max 5 [get_ports {right_in[*] west_in[*] east_in[*]}]
 set_load -max 4 [all_outputs]
 set_load -min 0 [all_outputs]
 set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_L -pin Y -input_transition_rise 200 -input_transition_fall 200 $data_inputs

@@ -97,7 +97,8 @@ set arrival {}
 set early_arrival {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
+    # The SRAM's Liberty does not mark it a macro, so it goes by name.
+    if {[get_property $cell is_macro] || [get_property $cell ref_name] eq "fakeram7_256x256"} continue
     set drives_clock 0
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         if {[sta::is_clock $output]} { set drives_clock 1 }
@@ -118,6 +119,9 @@ set values [dict values $arrival]
 set low [tcl::mathfunc::min {*}$values]
 set high [tcl::mathfunc::max {*}$values]
 line skew registers [llength $values] earliest [ps $low] latest [ps $high] spread [ps [expr {$high - $low}]]
+# the registers at both ends, for the log
+foreach {name value} [lsort -real -stride 2 -index 1 $arrival] { lappend ordered $name $value }
+puts "skew ends: earliest [lrange $ordered 0 5], latest [lrange $ordered end-5 end]"
 
 # tile clock pin and mean register arrival
 # A hierarchical pin takes the arrival of the cell that drives its net.

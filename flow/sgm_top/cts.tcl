@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common clock.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] arrival.tcl]
 
 open_stage place $clock_wire_layer
 set dir [stage_dir cts]
@@ -33,9 +34,12 @@ if {[info exists input_capture_lead] && $input_capture_lead > 0} {
     puts "cts: [llength $input_capture] stream input registers clocked $input_capture_lead ps ahead"
     set_clock_latency [expr {-$input_capture_lead}] $input_capture
 }
-# The spare clusters' gates join the tree once it is built, each on the
-# leaf net of its nearest register. As sinks of the builder they moved a
-# column's stage registers 10 ps later against its SRAMs at FF.
+# The spare clusters' gates join the tree once it is built, each on the leaf
+# net of its nearest register outside the register file's stage registers.
+# As sinks of the builder they moved a column's stage registers 10 ps later
+# against its SRAMs at FF; on the net that feeds a leaf buffer they loaded
+# the SRAMs' own branches, and on a stage register's leaf they delayed that
+# column's stage registers.
 set spare_gates {}
 foreach inst [$block getInsts] {
     if {![string match spare_*_gate [$inst getName]]} continue
@@ -55,6 +59,7 @@ foreach inst [$block getInsts] {
     if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [string match spare_* [$inst getName]]} continue
     set net [$clock getNet]
     if {$net eq "NULL"} continue
+    if {[regexp $stage_register_pattern [$inst getName]]} continue
     set driver [driver_of_net $net]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
     dict lappend leaves [clock_port_of $inst] [concat [list $net] [centre_of $inst]]
@@ -77,55 +82,13 @@ foreach entry $spare_gates {
 puts "cts: [llength $spare_gates] spare clock gates on the leaf nets of their nearest registers"
 set_propagated_clock [all_clocks]
 
-# clock arrivals of SRAMs against their column's registers, and of abutting tiles
-proc mean_arrival {pins corner} {
-    set values {}
-    foreach pin $pins {
-        set window [clock_arrival $pin core_clk $corner]
-        if {[llength $window]} { lappend values [expr {([lindex $window 0] + [lindex $window 1]) / 2}] }
-    }
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-
-proc report_clock_arrival {file} {
-    global srams sram_column_pattern stage_register_pattern
-    set registers {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        if {[regexp $stage_register_pattern [get_full_name [$pin instance]] -> column]} {
-            dict lappend registers $column $pin
-        }
-    }
-    set macros {}
-    foreach inst $srams {
-        regexp $sram_column_pattern [$inst getName] -> column
-        dict lappend macros $column [get_pins [$inst getName]/clk]
-    }
-    set out [open $file w]
-    set found {}
-    foreach corner [lmap scene [sta::scenes] { $scene name }] {
-        foreach column [lsort -integer [dict keys $macros]] {
-            set lead [expr {[mean_arrival [dict get $registers $column] $corner]
-                - [mean_arrival [dict get $macros $column] $corner]}]
-            dict lappend found $corner $lead
-            puts $out [format "%-6s column %d: SRAMs clocked %.1f ps before their stage registers" $corner $column $lead]
-        }
-        for {set tile 0} {$tile < 15} {incr tile} {
-            set next [expr {$tile + 1}]
-            set difference [expr {[mean_arrival [get_pins u_tile_$next/clk] $corner]
-                - [mean_arrival [get_pins u_tile_$tile/clk] $corner]}]
-            dict lappend found tiles [expr {abs($difference)}]
-            puts $out [format "%-6s tiles %2d and %2d: clock pins %+.1f ps apart" $corner $tile $next $difference]
-        }
-    }
-    close $out
-    return $found
-}
-
 # Port delays now follow the tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_arrival $dir/clock_arrival_tree.rpt
+
+
 
 # repair
 repair_timing -setup -setup_margin $setup_margin
