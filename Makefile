@@ -176,6 +176,7 @@ clean-tile:
 .PHONY: tile-views tile-spef tile clean-tile
 
 -include $(sort $(wildcard flow/*/rules.mk))
+include eco/rules.mk
 
 all: $(foreach level,$(LEVELS),$(TAG_$(level)))
 
@@ -276,10 +277,15 @@ signoff-sgm_tile: tile
 signoff-sgm_top: top tile
 	$(SIGNOFF) run $(call config,sgm_top) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)
 
+# the changed top, under its own configuration (sgm_top_eco, sgm_top_1500_eco)
+signoff-sgm_top_eco: eco tile
+	$(SIGNOFF) run signoff/sgm_top$(GRADE_SUFFIX)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)_eco
+
 vt-share:
-	@mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/vt_share.py $(BUILD)/sgm_top/final/sgm_top.v --block sgm_tile=$(BUILD)/sgm_tile/final/sgm_tile.v \
-	  --report $(BUILD)/checks/vt_share.rpt
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/vt_share.py $(TOP_BUILD)/final/sgm_top.v --block sgm_tile=$(BUILD)/sgm_tile/final/sgm_tile.v \
+	  --report $(CHECK_DIR)/vt_share.rpt
 
 # the same count on a tile netlist whose LVT cells are all made SLVT
 vt-share-fault:
@@ -291,9 +297,9 @@ vt-share-fault:
 	@echo "SLVT share failed on the tile made SLVT, as it must"
 
 ir-sum:
-	@mkdir -p $(BUILD)/checks
-	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)/report.json $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)/report.json \
-	  --out $(BUILD)/checks/ir_sum.rpt
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)/report.json \
+	  $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)$(CHANGE_SUFFIX)/report.json --out $(CHECK_DIR)/ir_sum.rpt
 
 # short excerpts of both levels' reports in this grade, committed under runs/signoff
 EXCERPT = runs/signoff/$(1)$(GRADE_SUFFIX).txt
@@ -339,5 +345,5 @@ grade-views:
 # run's record.
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
-.PHONY: signoff signoff-grade grade-views signoff-record signoff-sgm_tile signoff-sgm_top vt-share vt-share-fault ir-sum signoff-excerpts
+.PHONY: signoff signoff-grade grade-views signoff-record signoff-sgm_tile signoff-sgm_top signoff-sgm_top_eco vt-share vt-share-fault ir-sum signoff-excerpts
 include flow/handoff.mk

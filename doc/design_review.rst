@@ -231,3 +231,79 @@ G4    Mutants catch 28 of 30 and 16 of 20 control mutants in the tile and
       29 of 30 and 20 of 20 at the top in both grades, with 100% line and
       branch coverage at both levels of both grades.
 ====  ========================================================================
+
+Spare cells and the metal-only change of release 1.2
+----------------------------------------------------
+
+The plan of the spare cells and of the change (THRESHOLD bit 16, Z) was
+reviewed before its first run against the requirements, the plans, the locked
+limits and release 1.1. Each row is a fault that would have made release 1.2
+fail sign-off, sign off wrongly or be impossible as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Z needs a copy of THRESHOLD in the ``apb_clk`` domain, read back on
+       ``apb_prdata[16]``. With every spare flip-flop on ``core_clk``, moving
+       one to the ``apb_clk`` tree changes the tree's sinks and fails
+       ``frozen`` (clock_tree), and leaving it on ``core_clk`` takes
+       ``apb_pwdata[16]`` across domains without a synchronizer.
+     - high
+     - The top has spare clusters in each clock domain of its own logic:
+       two ``apb_clk`` clusters beside the APB registers at the north edge.
+     - ``frozen`` and ``crossings`` of ``sgm_top_eco`` and
+       ``sgm_top_1500_eco``; the change's run record names the
+       ``apb_clk`` spare used.
+   * - E2
+     - Four released cases (``apb``, ``race``, ``reset_apb``, ``reset_both``)
+       and the X-check testbench expect ID 0x5347_4D01, so the changed RTL
+       fails them and the X check of the changed tops.
+     - high
+     - The patch changes the ID in copies of the model and of the X-check
+       testbench and writes the cases again into the copy. A diff of each
+       released case against its copy may show only ID words, and every
+       other case must be identical.
+     - ``make eco-source`` (case diff) and ``eco-source-fault``; the bench
+       of both changed configurations; ``make xcheck-eco``.
+   * - E3
+     - About 720 spare flip-flops on the ungated clock would add 1.5 to 3 mW
+       at 1.5 GHz, while the 1.5 GHz top's VSS drop meets its 2.55% share
+       with about 2.7 mW to spare.
+     - medium
+     - Each cluster's flip-flops sit behind their own clock gate with the
+       scan enable as test enable, and using one changes only the gate's
+       enable. Each grade's IR run counts the spares' power.
+     - Sign-off ``ir`` of all four base and both changed configurations;
+       ``make ir-sum`` and ``ir-sum-eco`` of both grades.
+   * - E4
+     - The router moves neighbours and clock trunks on an ECO, and fixed or
+       dont_touch wires do not stop it, while ``frozen``'s clock_tree covers
+       cells, places and sinks, not wires, and the tile context holds 0.31 ps
+       of hold margin at FF.
+     - medium
+     - Only the changed nets are routed. Every other net is held as a
+       special net in the routing session, and only the changed nets'
+       wiring goes back into the layout.
+     - ``frozen``'s nets_rerouted; the wiring comparison of each changed top
+       with its base (``wiring.rpt``, clock nets shown unchanged); tile
+       context, SRAM lead and skew on both changed tops.
+   * - E5
+     - The change needs a reset gate for each new flip-flop (about 19) and a
+       hold multiplexer for each gated copy (five), plus about five
+       multiplexers for the slot select and 16 zeroing gates. With one
+       multiplexer a cluster at a 60 um pitch, the sequencer's logic would
+       come from clusters 100 um or more away on 666 ps paths.
+     - medium
+     - A cluster carries a reset AND2 and a hold multiplexer for each of its
+       two flip-flops and one more multiplexer, and the top adds a cluster
+       beside each of its own modules. The rule follows the design's
+       register style, not this change.
+     - The change's run record: spares used by cluster with their distances,
+       and the changed paths' timing in both grades.

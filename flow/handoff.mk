@@ -1,6 +1,10 @@
 # hand-off views for chip integration
 
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(BUILD)/handoff$(if $(CHANGE),/$(CHANGE))
+# the final layout that each level hands off: the changed top's with
+# CHANGE=eco, whose tile is the base's
+FINAL_DIR_sgm_tile := $(BUILD)/sgm_tile/final
+FINAL_DIR_sgm_top := $(TOP_BUILD)/final
 HANDOFF_LEVELS := sgm_tile sgm_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast typical
@@ -16,7 +20,7 @@ handoff_env = $(call layout_env,$(1)) RESULT_DIR=$(call handoff_work,$(1)) \
 handoff_link = mkdir -p $(call handoff_work,$(1))/final && \
 	for file in final.odb $(1).spef; do \
 	  link=$(call handoff_work,$(1))/final/$$file; \
-	  [ -L $$link ] || ln -sn $(abspath $(BUILD)/$(1)/final)/$$file $$link || [ -L $$link ] || exit 1; \
+	  [ -L $$link ] || ln -sn $(abspath $(FINAL_DIR_$(1)))/$$file $$link || [ -L $$link ] || exit 1; \
 	done
 
 # views, layout and constraints of one level
@@ -26,7 +30,7 @@ HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef _ss.lib _ff
 
 $(HANDOFF_DIR)/$(1)/views.sha: FORCE
 	@$$(call stamp,flow/$(1)/views.tcl flow/$(1)/config.tcl $$(FLOW_COMMON) constraints/$(1).sdc \
-	  $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/$(1).spef $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)) \
+	  $(FINAL_DIR_$(1))/final.odb $(FINAL_DIR_$(1))/$(1).spef $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)) \
 	  $$(MACRO_TT_LIBS_$(1)),$$(LAYOUT_SETTINGS) $$(TT_LIBS) $(HANDOFF_CORNERS))
 
 $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.lef _ss.lib _ff.lib _tt.lib) &: $(HANDOFF_DIR)/$(1)/views.sha
@@ -42,8 +46,8 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.lef _ss.lib _ff.lib _tt.lib) &: $(HANDOFF_
 # The constraints are read in a session with the final layout and its
 # parasitics, so that the timer resolves every procedure and variable.
 $(HANDOFF_DIR)/$(1)/sdc.sha: FORCE
-	@$$(call stamp,scripts/handoff_sdc.tcl $$(FLOW_COMMON) constraints/$(1).sdc $(BUILD)/$(1)/final/final.odb \
-	  $(BUILD)/$(1)/final/$(1).spef $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)),$$(LAYOUT_SETTINGS) $(HANDOFF_MODES))
+	@$$(call stamp,scripts/handoff_sdc.tcl $$(FLOW_COMMON) constraints/$(1).sdc $(FINAL_DIR_$(1))/final.odb \
+	  $(FINAL_DIR_$(1))/$(1).spef $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)),$$(LAYOUT_SETTINGS) $(HANDOFF_MODES))
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) &: $(HANDOFF_DIR)/$(1)/sdc.sha
 	@echo "== $(1): hand-off constraints"
@@ -56,17 +60,17 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) &: $(HANDO
 
 # netlist and parasitics as the final stage wrote them
 $(HANDOFF_DIR)/$(1)/layout.sha: FORCE
-	@$$(call stamp,$(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef,)
+	@$$(call stamp,$(FINAL_DIR_$(1))/$(1).v $(FINAL_DIR_$(1))/$(1).spef,)
 
 $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v .spef) &: $(HANDOFF_DIR)/$(1)/layout.sha
 	@echo "== $(1): hand-off netlist and parasitics"
-	cp $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(HANDOFF_DIR)/$(1)/
+	cp $(FINAL_DIR_$(1))/$(1).v $(FINAL_DIR_$(1))/$(1).spef $(HANDOFF_DIR)/$(1)/
 
 # The GDS is streamed again from the final DEF, with the hand-off's own tile
 # inside the top, so that it cannot lag behind the layout that the other
 # views were written from.
 $(HANDOFF_DIR)/$(1)/gds.sha: FORCE
-	@$$(call stamp,scripts/def2gds.py $(BUILD)/$(1)/final/$(1).def $$(HANDOFF_MACRO_GDS_$(1)),$$(GDS_EMPTY_$(1)) \
+	@$$(call stamp,scripts/def2gds.py $(FINAL_DIR_$(1))/$(1).def $$(HANDOFF_MACRO_GDS_$(1)),$$(GDS_EMPTY_$(1)) \
 	  $$(CELL_GDS) $$(KLAYOUT_TECH) $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)))
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/$(1)/gds.sha
@@ -74,7 +78,7 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/$(1)/gds.sha
 	$$(PYTHON) scripts/def2gds.py --tech $$(KLAYOUT_TECH) --top $(1) \
 	  $$(addprefix --lef ,$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1))) \
 	  $$(addprefix --gds ,$$(CELL_GDS) $$(HANDOFF_MACRO_GDS_$(1))) $$(addprefix --allow-empty ,$$(GDS_EMPTY_$(1))) \
-	  $(BUILD)/$(1)/final/$(1).def $$@ > $(HANDOFF_DIR)/$(1)/gds.log 2>&1 || { cat $(HANDOFF_DIR)/$(1)/gds.log; exit 1; }
+	  $(FINAL_DIR_$(1))/$(1).def $$@ > $(HANDOFF_DIR)/$(1)/gds.log 2>&1 || { cat $(HANDOFF_DIR)/$(1)/gds.log; exit 1; }
 
 # The manifest is written on every run, because it also says whether the
 # working tree still matches what each file came from.
@@ -88,7 +92,7 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST.txt
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 $(addprefix $(HANDOFF_DIR)/sgm_tile/,views.sha sdc.sha layout.sha gds.sha): | tile
-$(addprefix $(HANDOFF_DIR)/sgm_top/,views.sha sdc.sha layout.sha gds.sha): | tile top
+$(addprefix $(HANDOFF_DIR)/sgm_top/,views.sha sdc.sha layout.sha gds.sha): | tile top $(if $(CHANGE),eco)
 $(HANDOFF_DIR)/sgm_top/gds.sha: $(HANDOFF_MACRO_GDS_sgm_top)
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
@@ -102,7 +106,7 @@ HANDOFF_SAME_sgm_tile := $(foreach view,.lef _ss.lib _ff.lib _tt.lib,\
 
 # $(call handoff_check,LEVEL,HAND-OFF FOLDER,WORK FOLDER)
 handoff_check = $(call handoff_env,$(1)) $(PYTHON) scripts/handoff_check.py check --level $(1) --dir $(2) \
-	--work $(3) --def $(BUILD)/$(1)/final/$(1).def $(HANDOFF_SAME_$(1)) \
+	--work $(3) --def $(FINAL_DIR_$(1))/$(1).def $(HANDOFF_SAME_$(1)) \
 	--read-session '$(call run_pnr,scripts/handoff_read.tcl)' --port-session '$(call run_pnr,scripts/handoff_ports.tcl)' \
 	--sdc-session '$(call run_pnr,scripts/handoff_sdc.tcl)' --out $(3)/handoff_check.rpt > $(3)/handoff_check.log 2>&1
 

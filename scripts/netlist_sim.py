@@ -148,7 +148,15 @@ def error_latencies(text):
 
 def latency(args):
     design = json.loads(Path(args.design).read_text())
-    runs = [plusarg.split("=", 1)[1] for plusarg in design["bench"]["plusargs"]]
+    # a run by its +test name, with every plusarg of its entry
+    plusargs = {}
+    for entry in design["bench"]["plusargs"]:
+        words = entry.split()
+        names = [word.split("=", 1)[1] for word in words if word.startswith("+test=")]
+        if len(names) != 1:
+            raise CheckError(f"{args.design}: run '{entry}' names no single +test")
+        plusargs[names[0]] = words
+    runs = list(plusargs)
     if args.runs:
         unknown = sorted(set(args.runs) - set(runs))
         if unknown:
@@ -176,7 +184,7 @@ def latency(args):
         filelists[name] = write_filelist(out / name, sources, netlist)
 
     def task(name, run):
-        return lambda: (name, run) + simulate(args.sim, filelists[name], bench_top, [f"+test={run}"],
+        return lambda: (name, run) + simulate(args.sim, filelists[name], bench_top, plusargs[run],
                                               out / name / f"{run}.log")
 
     results = run_all(args.jobs, [task(name, run) for name, _, _ in configurations for run in runs])

@@ -1,6 +1,6 @@
 # netlist simulations: latency, control outputs from X, scan shift
 
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(BUILD)/checks$(if $(CHANGE),/$(CHANGE))
 CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
 # a run keeps about two cores busy, so two at a time stay within four
 CHECK_JOBS := 2
@@ -8,14 +8,19 @@ CHECK_JOBS := 2
 # the specification's latency in clk cycles
 SPEC_LATENCY := 14
 
-TOP_SYNTH := $(BUILD)/sgm_top/synth/synth.v
+TOP_SYNTH := $(TOP_BUILD)/synth/synth.v
 TILE_SYNTH := $(BUILD)/sgm_tile/synth/synth.v
-TOP_FINAL := $(BUILD)/sgm_top/final/sgm_top.v
+TOP_FINAL := $(TOP_BUILD)/final/sgm_top.v
 TILE_FINAL := $(BUILD)/sgm_tile/final/sgm_tile.v
+
+# the top's design description and X-check bench: the release's, or the
+# patched copy's for the changed top
+TOP_DESIGN := designs/sgm_top$(GRADE_SUFFIX)$(CHANGE_SUFFIX).json
+XCHECK_BENCH := $(if $(CHANGE),$(ECO_SRC)/tb/xcheck_tb.sv,tb/xcheck_tb.sv)
 
 # chain reports of the stitcher, and chains per level
 SCAN_CHAINS_sgm_tile := $(BUILD)/sgm_tile/final/scan_check.rpt
-SCAN_CHAINS_sgm_top := $(BUILD)/sgm_top/final/scan_check.rpt
+SCAN_CHAINS_sgm_top := $(TOP_BUILD)/final/scan_check.rpt
 SCAN_COUNT_sgm_tile := 1
 SCAN_COUNT_sgm_top := 17
 SCAN_NETLIST_sgm_tile := $(TILE_FINAL)
@@ -30,13 +35,13 @@ $(CHECK_CELLS): scripts/netlist_sim.py
 	$(PYTHON) scripts/netlist_sim.py cells $@ $(SS_LIBS)
 
 latency: $(CHECK_CELLS)
-	$(call netlist_sim,$(CHECK_DIR)) latency --expect $(SPEC_LATENCY) \
+	$(call netlist_sim,$(CHECK_DIR)) latency --design $(TOP_DESIGN) --expect $(SPEC_LATENCY) \
 	  --netlist synth $(TOP_SYNTH) $(TILE_SYNTH) \
 	  --if-present synth+tile-final $(TOP_SYNTH) $(TILE_FINAL) \
 	  --if-present final $(TOP_FINAL) $(TILE_FINAL)
 
 xcheck: $(CHECK_CELLS)
-	$(call netlist_sim,$(CHECK_DIR)) xcheck \
+	$(call netlist_sim,$(CHECK_DIR)) xcheck --bench $(XCHECK_BENCH) \
 	  --netlist synth $(TOP_SYNTH) $(TILE_SYNTH) \
 	  --if-present synth+tile-final $(TOP_SYNTH) $(TILE_FINAL) \
 	  --if-present final $(TOP_FINAL) $(TILE_FINAL)
@@ -78,7 +83,7 @@ check-faults: latency-fault xcheck-fault scan-fault
 # flat timing: the top's routed netlist with the 16 tiles' linked under it,
 # one session per mode and corner
 FLAT_DIR := $(CHECK_DIR)/flat
-TOP_SPEF := $(BUILD)/sgm_top/final/sgm_top.spef
+TOP_SPEF := $(TOP_BUILD)/final/sgm_top.spef
 TILE_SPEF := $(BUILD)/sgm_tile/final/sgm_tile.spef
 
 flat_timing = $(PYTHON) scripts/flat_timing.py check --timer '$(call run_pnr,scripts/flat_timing.tcl)' \

@@ -1,0 +1,34 @@
+# sgm_top_eco layout settings: the change on the routed base top
+
+# spares
+# The registers of the change take the spare scan flip-flops. A patch cell
+# takes a spare of its own kind, and an inverter or buffer may take the
+# cells listed after its own.
+set spare_register SDFHx1_ASAP7_75t_L
+set spare_alternatives {
+    AND2x2_ASAP7_75t_L {AND2x2_ASAP7_75t_L}
+    AO22x1_ASAP7_75t_L {AO22x1_ASAP7_75t_L}
+    NAND2x1_ASAP7_75t_L {NAND2x1_ASAP7_75t_L}
+    NOR2x1_ASAP7_75t_L {NOR2x1_ASAP7_75t_L}
+    INVx2_ASAP7_75t_L {INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
+    BUFx2_ASAP7_75t_L {BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+    BUFx8_ASAP7_75t_L {BUFx8_ASAP7_75t_L}
+    AOI22x1_ASAP7_75t_L {AOI22x1_ASAP7_75t_L}
+    OAI22x1_ASAP7_75t_L {OAI22x1_ASAP7_75t_L}
+    XOR2x1_ASAP7_75t_L {XOR2x1_ASAP7_75t_L}
+}
+# distance (um) within which a spare of the cell's own kind is taken before
+# a nearer alternative
+set spare_reach 20
+
+# A patch cell that drives more kept inputs than this is copied onto more
+# spares, each driving a share of them.
+set split_fanout 6
+
+# routing: a held net within this many um of a violation that the router
+# left is routed again in the next round
+set release_reach 0.3
+
+# the hold of a register behind a clock gate
+set hold_inverter INVx2_ASAP7_75t_L
+set hold_mux AO22x1_ASAP7_75t_L
