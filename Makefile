@@ -71,6 +71,10 @@ export CHANGE
 stamp = mkdir -p $(@D) && { printf '%s\n' $(2) '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new \
 	&& { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
+# $(call stamp_to,FILE,FILES): the same stamp for a rule whose target is not the stamp
+stamp_to = { printf '%s\n' '$(TOOL_VERSIONS)'; sha256sum $(2); } > $(1).new && \
+	{ cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); }
+
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 LAYOUT_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(SS_LIBS) $(FF_LIBS) $(PNR_DONT_USE) $(PNR_THREADS) grade=$(GRADE) period=$(CORE_PERIOD_PS)
 

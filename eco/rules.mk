@@ -11,8 +11,20 @@ ECO_SEEDS := 1 2
 include tools/eco_bench.mk
 
 # patched copy, cases regenerated and compared with the release's
+# The copy is made again only when the patch, the script or a released file
+# it copies has changed, so that runs that read it are never cut across.
+ECO_INPUTS = $(ECO_PATCH) scripts/eco_source.py scripts/bench_files.py designs/sgm_top.json \
+	$(sort $(shell find rtl model tb tests doc -type f -not -name '*.pyc'))
+
 eco-source:
-	$(PYTHON) scripts/eco_source.py --patch $(ECO_PATCH) --out $(ECO_SRC)
+	@mkdir -p $(ECO_DIR)
+	@$(call stamp_to,$(ECO_DIR)/source.sha,$(ECO_INPUTS))
+	@if [ -f $(ECO_SRC)/case_diff.rpt ] && cmp -s $(ECO_DIR)/source.sha $(ECO_DIR)/source.done; then \
+	  echo "patched copy up to date: $(ECO_SRC)"; \
+	else \
+	  rm -f $(ECO_DIR)/source.done; \
+	  $(PYTHON) scripts/eco_source.py --patch $(ECO_PATCH) --out $(ECO_SRC) && cp $(ECO_DIR)/source.sha $(ECO_DIR)/source.done; \
+	fi
 
 # The comparison must fail on a copy of the cases with one result changed in
 # a case that must stay identical and one word other than the ID changed in

@@ -50,8 +50,8 @@ reason = "the settings handshake and the core's ready flag each pass a two-flop 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.p1", "u_apb.p2", "u_apb.width", "u_apb.threshold"]
-reason = "the APB copies of the settings stay stable while request is high, and the core loads them only on its synchronized request"
+from = ["u_apb.p1", "u_apb.p2", "u_apb.width", "u_apb.threshold", "u_apb.zero"]
+reason = "the APB copies of the settings, Z of THRESHOLD among them, stay stable while request is high, and the core loads them only on its synchronized request"
 
 [[allow]]
 what = "unread_input"

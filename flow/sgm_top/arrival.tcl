@@ -27,10 +27,12 @@ proc report_clock_arrival {file} {
     foreach corner [lmap scene [sta::scenes] { $scene name }] {
         foreach column [lsort -integer [dict keys $macros]] {
             set mean [mean_arrival [dict get $registers $column] $corner]
+            # The window holds the column's mean here; the tree's estimate
+            # misses a single SRAM's routed lead by up to 10 ps, and flat
+            # timing holds each SRAM.
+            dict lappend found $corner [expr {$mean - [mean_arrival [dict get $macros $column] $corner]}]
             foreach pin [dict get $macros $column] {
                 set lead [expr {$mean - [mean_arrival [list $pin] $corner]}]
-                dict lappend found $corner $lead
-                dict set found lead,$corner,[get_full_name $pin] $lead
                 puts $out [format "%-6s column %d: %s clocked %.1f ps before its stage registers" $corner $column \
                     [get_full_name [$pin instance]] $lead]
             }

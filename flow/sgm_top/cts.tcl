@@ -34,8 +34,9 @@ if {[info exists input_capture_lead] && $input_capture_lead > 0} {
     puts "cts: [llength $input_capture] stream input registers clocked $input_capture_lead ps ahead"
     set_clock_latency [expr {-$input_capture_lead}] $input_capture
 }
-# The spare clusters' gates join the tree once it is built, each on the leaf
-# net of its nearest register outside the register file's stage registers.
+# The spare clusters' gates join the tree once it is built, each on the
+# ungated leaf net of its nearest register outside the register file's stage
+# registers.
 # As sinks of the builder they moved a column's stage registers 10 ps later
 # against its SRAMs at FF; on the net that feeds a leaf buffer they loaded
 # the SRAMs' own branches, and on a stage register's leaf they delayed that
@@ -53,7 +54,20 @@ run_hook pre_cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -latency_as_skew
 
+# a clock net that reaches its port through buffers alone, no clock gate
+proc ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver [driver_of_net $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
 set leaves {}
+set checked {}
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [string match spare_* [$inst getName]]} continue
@@ -62,6 +76,10 @@ foreach inst [$block getInsts] {
     if {[regexp $stage_register_pattern [$inst getName]]} continue
     set driver [driver_of_net $net]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    # A leaf behind one of the design's clock gates would run the spares on
+    # that gate's enable.
+    if {![dict exists $checked [$net getName]]} { dict set checked [$net getName] [ungated $net] }
+    if {![dict get $checked [$net getName]]} continue
     dict lappend leaves [clock_port_of $inst] [concat [list $net] [centre_of $inst]]
 }
 foreach entry $spare_gates {

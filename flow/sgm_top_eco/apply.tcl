@@ -167,7 +167,13 @@ while {[llength $todo]} {
             }
         }
         set current [lindex $inputs 1]
-        set current_driver [expr {[dict exists $nets $current] ? [lindex [dict get $nets $current] 1] : {}}]
+        if {[dict exists $nets $current]} {
+            set current_driver [lindex [dict get $nets $current] 1]
+        } elseif {[dict exists $context $current]} {
+            set current_driver [dict get $context $current]
+        } else {
+            set current_driver {}
+        }
     }
     if {!$rebuilt} { dict set roots $name [list [$block findNet $current] $parity] }
 }
