@@ -110,7 +110,7 @@ endef
 # picture is drawn from the DEF where it writes one.
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: FORCE | $(3)
-	@$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/grade_$(GRADE).tcl flow/$(1)/pins_placed.tcl) $$(FLOW_COMMON) constraints/$(1).sdc $$(wildcard $$(HOOK_DIR)/*.tcl) $(3) $(4),$$(LAYOUT_SETTINGS) $$(MACRO_LEFS_$(1)) $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)))
+	@$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/grade_$(GRADE).tcl flow/$(1)/pins_placed.tcl) $$(FLOW_COMMON) constraints/$(1).sdc $$(wildcard $$(HOOK_DIR)/*.tcl) $(3) $(4) $$(MACRO_LEFS_$(1)) $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)),$$(LAYOUT_SETTINGS))
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	@echo "== $(1): $(2)"
@@ -140,7 +140,7 @@ $(eval $(call layout_stage,sgm_tile,final,$(BUILD)/sgm_tile/eco/eco.odb))
 # GDS of a level's final layout, with MACRO_GDS_<level> for its macros
 define gds_rules
 $(BUILD)/$(1)/final/gds.sha: FORCE | $(BUILD)/$(1)/final/final.odb
-	@$$(call stamp,scripts/def2gds.py $(BUILD)/$(1)/final/$(1).def $$(MACRO_GDS_$(1)),$$(GDS_EMPTY_$(1)) $$(CELL_GDS) $$(KLAYOUT_TECH) $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS_$(1)))
+	@$$(call stamp,scripts/def2gds.py $(BUILD)/$(1)/final/$(1).def $$(MACRO_GDS_$(1)) $$(MACRO_LEFS_$(1)),$$(GDS_EMPTY_$(1)) $$(CELL_GDS) $$(KLAYOUT_TECH) $$(TECH_LEF) $$(CELL_LEFS))
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.sha
 	@echo "== $(1): GDS"

@@ -486,6 +486,8 @@ proc stitch_block_chains {block_pattern block_clock other_clock sync_first sync_
         dict lappend by_clock $clock $inst
     }
 
+    set first_stages_all [lmap inst [dict values $first_stages] { $inst getName }]
+
     # chain contents in order
     set shares [shares_by_block [dict get $by_clock $block_clock] [dict values $blocks]]
     set chains {}
@@ -505,6 +507,13 @@ proc stitch_block_chains {block_pattern block_clock other_clock sync_first sync_
             }
             lappend order $inst
         }
+        # A chain's first flop reads a scan input port and the last flop of
+        # the chain without a block drives a scan output port, so both are
+        # port registers, whose clocks are held near the mean arrival. A
+        # spare flip-flop runs behind its cluster's gate on a late leaf, so
+        # the nearest other flop takes that place.
+        set order [spare_off_end $order 0 $first_stages_all]
+        if {$index == $count} { set order [spare_off_end $order end $first_stages_all] }
         dict set chains $index $order
     }
     if {[dict size $first_stages]} { error "stitch_block_chains: first stages left over: [dict keys $first_stages]" }
@@ -548,6 +557,25 @@ proc stitch_block_chains {block_pattern block_clock other_clock sync_first sync_
     }
     close $out
     return $total
+}
+
+# Moves the flop nearest to the chain's first (end 0) or last (end end)
+# place that is neither a spare flip-flop nor a synchronizer's stage there,
+# when a spare flip-flop stands at that place.
+proc is_spare_flop {inst} { string match spare_* [$inst getName] }
+proc spare_off_end {order end first_stage_names} {
+    if {![llength $order] || ![is_spare_flop [lindex $order $end]]} { return $order }
+    set indices [expr {$end eq "end" ? [lreverse [lsearch -all $order *]] : [lsearch -all $order *]}]
+    foreach index $indices {
+        set inst [lindex $order $index]
+        if {[is_spare_flop $inst]} continue
+        if {[lsearch -exact $first_stage_names [$inst getName]] >= 0} continue
+        if {$index > 0 && [lsearch -exact $first_stage_names [[lindex $order [expr {$index - 1}]] getName]] >= 0} continue
+        set rest [lreplace $order $index $index]
+        if {$end eq "end"} { return [concat $rest [list $inst]] }
+        return [concat [list $inst] $rest]
+    }
+    error "spare_off_end: every flop of the chain is a spare or a synchronizer stage"
 }
 
 proc iterm_location_of_port {port_name} {

@@ -53,8 +53,13 @@ proc read_timing_views {{corners {slow fast}}} {
 }
 
 proc read_constraints {{sdc ""}} {
-    if {$sdc eq ""} { set sdc $::sdc_file }
+    set own [expr {$sdc eq ""}]
+    if {$own} { set sdc $::sdc_file }
     read_sdc $sdc
+    # A level's layout may time some ends with a margin of its own
+    # (layout_margins in its settings); views and hand-off constraints are
+    # written from the constraints alone.
+    if {$own && [llength [info procs ::layout_margins]]} { ::layout_margins }
 }
 
 # wire values for estimates

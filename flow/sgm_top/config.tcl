@@ -95,6 +95,8 @@ set spare_gate ICGx1_ASAP7_75t_L
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_high TIEHIx1_ASAP7_75t_L
 set spare_enable NAND2x1_ASAP7_75t_L
+# a leaf net of the built tree takes at most this many spare clock gates
+set spare_gates_per_leaf 2
 
 # scan
 # The tile's own chain, as its final stage reports it (TILE_SCAN_REPORT),
@@ -149,6 +151,31 @@ set hold_margin 5
 # extraction and -0.6 ps in sign-off, hence 5 ps for hold.
 set eco_setup_margin 0
 set eco_hold_margin 5
+
+# loop stage 2
+# Flat timing holds the top's part of loop stage 2 (the tiles' min_out pins
+# to the centre registers) to the cycle less the tile's output share of
+# 110 ps, where the top's own timing reads each tile's clock-to-output from
+# its model, up to 18 ps inside that share; stage 2 then came out 1.8 ps
+# (1.4 GHz) and 14.2 ps (1.5 GHz) over its budget in flat timing while the
+# top's own timing met it. The layout stages time the registers that the
+# min_out pins reach with this much more setup uncertainty than the
+# constraints' 21 ps, so that repair meets the segment's budget. Sign-off,
+# flat timing and the hand-off views read the constraints alone.
+set stage_2_margin 20
+proc layout_margins {} {
+    set ends [get_fanout -from [get_pins u_tile_*/min_out*] -endpoints_only -flat]
+    set clocks {}
+    foreach end $ends {
+        set inst [get_property $end instance]
+        if {$inst eq ""} continue
+        foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+            if {[get_property $pin is_clock]} { lappend clocks $pin }
+        }
+    }
+    if {![llength $clocks]} { error "layout_margins: no register behind the tiles' min_out pins" }
+    set_clock_uncertainty -setup [expr {21 + $::stage_2_margin}] $clocks
+}
 
 # speed grade
 # The settings in which the 1.5 GHz grade differs stand in grade_1500.tcl,

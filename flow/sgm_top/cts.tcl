@@ -80,21 +80,29 @@ foreach inst [$block getInsts] {
     # that gate's enable.
     if {![dict exists $checked [$net getName]]} { dict set checked [$net getName] [ungated $net] }
     if {![dict get $checked [$net getName]]} continue
-    dict lappend leaves [clock_port_of $inst] [concat [list $net] [centre_of $inst]]
+    dict lappend leaves [clock_port_of $inst] [concat [list $net] [centre_of $driver]]
 }
+# Each leaf takes at most spare_gates_per_leaf gates, each the nearest leaf
+# buffer with room: seven gates of the east strip on the one ungated leaf
+# near them (two reset registers) drew 42 fF of wire and left that leaf's
+# clock pins at 62.5 ps of slew at TT, over sign-off's 60.
+set taken {}
 foreach entry $spare_gates {
     lassign $entry gate port
     lassign [centre_of $gate] x y
     set best ""
     set best_distance 0
-    foreach leaf [dict get $leaves $port] {
+    foreach leaf [lsort -unique -index 0 [dict get $leaves $port]] {
         lassign $leaf net u v
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $spare_gates_per_leaf} continue
         set distance [expr {abs($u - $x) + abs($v - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
+    if {$best eq ""} { error "cts: no leaf with room for [$gate getName]" }
+    dict incr taken [$best getName]
     [$gate findITerm CLK] connect $best
 }
 puts "cts: [llength $spare_gates] spare clock gates on the leaf nets of their nearest registers"
@@ -111,6 +119,44 @@ report_clock_arrival $dir/clock_arrival_tree.rpt
 # repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair may take out a port's buffer with the buffers that it
+# rebuilds: at 1.4 GHz rst_n came to meet its synchronizer's D pin, which
+# sign-off's electrical check fails (every switching port needs a buffer).
+# A port whose net reaches a cell other than a buffer or inverter gets a
+# port buffer again, at its pin.
+proc restore_port_buffers {buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set restored {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] != 1} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] eq "BLOCK"} continue
+            if {[repeater_kind [$master getName]] eq "other"} { set bare 1 }
+        }
+        if {!$bare} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] } else { set location {} }
+        if {[$bterm getIoType] eq "INPUT"} {
+            set loads [lmap iterm [$net getITerms] {
+                get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }]
+            insert_buffer -load_pins $loads -buffer_cell $buffer_cell \
+                {*}[expr {[llength $location] ? [list -location $location] : {}}] -buffer_name port_buffer
+        } else {
+            insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+                {*}[expr {[llength $location] ? [list -location $location] : {}}] -buffer_name port_buffer
+        }
+        lappend restored [$bterm getName]
+    }
+    puts "cts: port buffers restored on [llength $restored] ports: $restored"
+}
+restore_port_buffers $port_buffer
 detailed_placement
 check_placement -verbose
 
