@@ -240,6 +240,7 @@ ci-early: tile-place top-place
 # its floorplan, and timed flat with its tile context; its sign-off, netlist
 # simulations and proofs run in make signoff.
 CI_STEPS := ci-model ci-bench sim bench-illegal ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck \
+	eco-source-fault eco-designs ci-gate-sgm_top_eco top-equiv-eco \
 	tile-scan top-scan vt-share tile-spef flat-timing tile-context tile-context-fault \
 	ci-gate-sgm_tile-1500 ci-gate-sgm_top-1500 ci-floorplan-1500 tile-spef-1500 flat-timing-1500 tile-context-1500 \
 	vt-share-1500 top-scan-1500
@@ -306,34 +307,44 @@ ir-sum:
 	  $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)$(CHANGE_SUFFIX)/report.json --out $(CHECK_DIR)/ir_sum.rpt
 
 # short excerpts of both levels' reports in this grade, committed under runs/signoff
-EXCERPT = runs/signoff/$(1)$(GRADE_SUFFIX).txt
+EXCERPT = runs/signoff/$(1)$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt
+# with CHANGE=eco, the changed top's sign-off and checks (the tile is the base's)
 signoff-excerpts:
 	@mkdir -p runs/signoff
-	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)/report.json -o $(call EXCERPT,sgm_tile)
-	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)/report.json -o $(call EXCERPT,sgm_top)
-	{ echo "# written by scripts/flat_timing.py (make flat-timing$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
-	  cat $(BUILD)/checks/flat/flat_timing.rpt; } > $(call EXCERPT,flat_timing)
-	{ echo "# written by scripts/tile_context.py (make tile-context$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
-	  grep -v '^MISS' $(BUILD)/checks/context/tile_context.rpt; } > $(call EXCERPT,tile_context)
-	{ echo "# written by scripts/ir_sum.py (make ir-sum$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
-	  cat $(BUILD)/checks/ir_sum.rpt; } > $(call EXCERPT,ir_sum)
-	{ echo "# written by scripts/vt_share.py (make vt-share$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
-	  cat $(BUILD)/checks/vt_share.rpt; } > $(call EXCERPT,vt_share)
-	for pair in latency:latency xcheck:xcheck scan_sgm_tile:tile-scan scan_sgm_top:top-scan; do \
-	  { echo "# written by scripts/netlist_sim.py (make $${pair#*:}$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
-	    grep -v '^simulator:' $(BUILD)/checks/$${pair%:*}.txt; } > runs/signoff/$${pair%:*}$(GRADE_SUFFIX).txt || exit 1; \
+	$(if $(CHANGE),,$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)/report.json -o $(call EXCERPT,sgm_tile))
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)$(CHANGE_SUFFIX)/report.json -o $(call EXCERPT,sgm_top)
+	{ echo "# written by scripts/flat_timing.py (make flat-timing$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	  cat $(CHECK_DIR)/flat/flat_timing.rpt; } > $(call EXCERPT,flat_timing)
+	{ echo "# written by scripts/tile_context.py (make tile-context$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	  grep -v '^MISS' $(CHECK_DIR)/context/tile_context.rpt; } > $(call EXCERPT,tile_context)
+	{ echo "# written by scripts/ir_sum.py (make ir-sum$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	  cat $(CHECK_DIR)/ir_sum.rpt; } > $(call EXCERPT,ir_sum)
+	{ echo "# written by scripts/vt_share.py (make vt-share$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	  cat $(CHECK_DIR)/vt_share.rpt; } > $(call EXCERPT,vt_share)
+	for pair in latency:latency xcheck:xcheck $(if $(CHANGE),,scan_sgm_tile:tile-scan) scan_sgm_top:top-scan; do \
+	  { echo "# written by scripts/netlist_sim.py (make $${pair#*:}$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	    grep -v '^simulator:' $(CHECK_DIR)/$${pair%:*}.txt; } > runs/signoff/$${pair%:*}$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt || exit 1; \
 	done
 
 SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing tile-context latency xcheck tile-scan top-scan \
 	tile-equiv top-equiv vt-share ci-floorplan ci-gate-sgm_tile ci-gate-sgm_top check-faults vt-share-fault \
 	flat-timing-fault tile-context-fault bench-illegal handoff handoff-check handoff-check-fault
 
+# The change of release 1.2 on each grade's base: the patched copy and its
+# own checks, the changed top's sign-off, and every check of the top level
+# again on the changed top (the -eco twins).
+ECO_STEPS := eco-source-fault eco-designs eco-designs-fault eco-model eco-sim eco ci-gate-sgm_top_eco \
+	signoff-sgm_top_eco $(addsuffix -eco,ir-sum flat-timing tile-context latency xcheck top-scan top-equiv vt-share \
+	check-faults vt-share-fault flat-timing-fault tile-context-fault handoff handoff-check handoff-check-fault) \
+	change-views change-views-fault
+
 # the steps of one grade, and of both (the 1.4 GHz grade first)
 signoff-grade:
-	$(call run_steps,signoff$(GRADE_SUFFIX),$(SIGNOFF_STEPS))
+	$(call run_steps,signoff$(GRADE_SUFFIX),$(SIGNOFF_STEPS) $(ECO_STEPS))
 
 signoff:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(addsuffix -1500,$(SIGNOFF_STEPS)) grade-views)
+	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(addsuffix -1500,$(SIGNOFF_STEPS)) grade-views \
+	  $(ECO_STEPS) $(addsuffix -1500,$(ECO_STEPS)))
 
 # what differs between the two grades' hand-off abstracts and models
 grade-views:
@@ -343,6 +354,25 @@ grade-views:
 	    --lib $(BUILD_1400)/handoff/$$level/$${level}_ss.lib $(BUILD_1500)/handoff/$$level/$${level}_ss.lib \
 	    --out $(BUILD_1500)/checks/grade_views_$$level.rpt || exit 1; \
 	done
+
+# The changed top's abstract and models against the base top's of the same
+# grade: outline, pins and model pins must be equal. The fault moves one pin
+# of a copy of the changed abstract.
+CHANGE_VIEWS = $(PYTHON) scripts/grade_views.py --level sgm_top --names base change --require-equal \
+	--lib $(BUILD)/handoff/sgm_top/sgm_top_ss.lib $(BUILD)/handoff/eco/sgm_top/sgm_top_ss.lib
+change-views:
+	$(CHANGE_VIEWS) --lef $(BUILD)/handoff/sgm_top/sgm_top.lef $(BUILD)/handoff/eco/sgm_top/sgm_top.lef \
+	  --out $(BUILD)/checks/eco/change_views.rpt
+
+change-views-fault:
+	@mkdir -p $(BUILD)/checks/faults
+	awk '/^ *PIN apb_clk *$$/ { pin = 1 } pin && /^ *RECT/ { sub(/RECT +[0-9.]+/, "RECT 1.000"); pin = 0 } { print }' \
+	  $(BUILD)/handoff/eco/sgm_top/sgm_top.lef > $(BUILD)/checks/faults/change_views.lef
+	! cmp -s $(BUILD)/checks/faults/change_views.lef $(BUILD)/handoff/eco/sgm_top/sgm_top.lef
+	! $(CHANGE_VIEWS) --lef $(BUILD)/handoff/sgm_top/sgm_top.lef $(BUILD)/checks/faults/change_views.lef \
+	  --out $(BUILD)/checks/faults/change_views.rpt
+	grep -q 'footprint and pins: differ' $(BUILD)/checks/faults/change_views.rpt
+.PHONY: change-views change-views-fault
 
 # The record check compares each run with runs/signoff.csv. After a change
 # that moves the figures, this renews the file, which is committed with the

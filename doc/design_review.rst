@@ -307,3 +307,41 @@ fail sign-off, sign off wrongly or be impossible as planned.
        register style, not this change.
      - The change's run record: spares used by cluster with their distances,
        and the changed paths' timing in both grades.
+
+Status of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Results of the base and the change in their working builds (the runs named
+in ``runs/spare_cells.rst`` and ``runs/eco_1_2.rst``); release 1.2's clean
+rebuild has not been run.
+
+====  ========================================================================
+id    result
+====  ========================================================================
+E1    ``u_apb.zero`` took ``spare_apb_1_flop_1`` at 1.4 GHz and
+      ``spare_apb_0_flop_1`` at 1.5 GHz, both on ``apb_clk``. Sign-off's ``crossings``
+      of both changed tops passes, and ``frozen`` passes with its clock_tree
+      item at 0 changes.
+E2    ``make eco-source``: only ID words differ, in ``apb`` (2),
+      ``race`` (44), ``reset_apb`` (15) and ``reset_both`` (1); every other
+      released case is identical, and ``eco-source-fault`` fails on both
+      planted words. ``make xcheck-eco``: 512 results and no error at both
+      grades.
+E3    The spares' power is in each run (their gates close after the first
+      edge). The 1.5 GHz change's top reads 2.53% on VSS against its 2.55%
+      share (sum 2.96% against 3%), as does the base's (2.53%, 2.96%); the
+      mesh was not made denser,
+      so the share has no real margin yet: open.
+E4    Only the changed nets were routed; at 1.4 GHz one more round routed 10
+      held signal nets within 0.3 um of the router's violations again, and
+      no clock net's wiring differs at either grade (0 of 778 and 0 of 823).
+      Tile context passes on both changed tops; skew and SRAM lead pass in
+      flat timing of both (skew 95.5 and 86.1 ps at SS, SRAM lead 41.5 to
+      54.0 and 43.2 to 55.6 ps at FF).
+      Sign-off's ``frozen``: 0 cells resized or moved, 173 and 155 nets
+      rerouted.
+E5    86 spares at 1.4 GHz and 81 at 1.5 GHz from 13 and 12 of the 49
+      clusters, the farthest pin 125.8 and 135.4 um away; the changed paths
+      keep at least +104.6 and +64.4 ps of setup and +21.7 and +17.1 ps of
+      hold.
+====  ========================================================================

@@ -75,6 +75,58 @@ drop split, tile and top                    0.5%, 2.5%      0.45%, 2.55%
 The rest of this description gives the 1.4 GHz grade's figures unless it
 names the 1.5 GHz grade.
 
+Release 1.2
+-----------
+
+Release 1.2 adds bit 16 of THRESHOLD (0x008), Z, "invalid as zero": RW,
+reset 0, a setting of the frame like T. For a pixel of a frame with Z = 1
+whose ``out_invalid`` is 1, ``out_disparity`` and ``out_cost`` are 0;
+``out_invalid``, ``out_valid`` and the markers are unchanged, and the
+latency stays 14 cycles. ID reads 0x5347_4D02 (0x5347_4D01 before). With
+Z = 0 the block behaves as release 1.1 cycle for cycle. The specification
+and interface description of release 1.2 are the patched copies that
+``make eco-source`` writes into ``build/eco/src/doc``; the committed
+documents describe the base.
+
+It comes in two steps, and the views of each are delivered separately:
+
+=================  ==================================================  ==================================
+step               what changed against release 1.1                    views
+=================  ==================================================  ==================================
+base               spare cells in both blocks of both grades, the      ``make handoff``,
+                   layouts closed again; function, ports, register     ``make handoff-1500``
+                   map and ID as release 1.1                           (``build/handoff``,
+                                                                       ``build/grade_1500/handoff``)
+change             the top's metal layers alone, on the spare cells    ``make handoff-eco``,
+                   of the base top; the tile is the base's             ``make handoff-eco-1500``
+                                                                       (``build/handoff/eco``,
+                                                                       ``build/grade_1500/handoff/eco``)
+=================  ==================================================  ==================================
+
+For the chip, the change's views replace the top's. The outline, pins
+(names, layers, shapes and order), supply straps, bumps and every cell's
+place and size are the base's, so the floorplan and the chip's power grid
+do not change; sign-off's ``frozen`` check compares each changed top with
+its grade's routed base. The tile's views under ``handoff/eco`` are the base
+tile's, written again from the same layout. The top's timing models,
+netlist, parasitics and GDS are written from the changed layout: the change
+adds logic on ``apb_pwdata[16]``, which the base left unread (it now drives
+a buffer), in the APB read data's cone (bit 16 and the ID), and ahead of
+the output port registers of ``out_disparity`` and ``out_cost``. The
+models' arcs are those of the base but for ``apb_pwdata[16]``, which gains
+a setup and a hold arc on ``apb_clk`` (compared on the 1.4 GHz slow models
+of the change's build). ``make handoff-check-eco`` reads the changed views back against
+the changed layout, and ``make change-views`` compares the changed top's
+abstract and slow model with the base top's of the same grade (outline, pins
+and model pins equal). Power at the workload (sign-off runs in the working
+build; the top's figures est.): the 1.4 GHz top 485.3 mW for the base and
+485.4 mW for the change (483.1 mW in release 1.1), the 1.5 GHz top 522.0
+mW for the base and 522.1 mW for the change (522.5 mW), the tile 14.86 and
+15.94 mW (14.80 and 15.96 mW). The drop of the 1.5 GHz change's top on VSS
+is 2.53% against its 2.55% share; its sum with the tile is 2.96% against
+3%.
+
+
 Views
 -----
 

@@ -7,8 +7,9 @@ THRESHOLD, reset 0, and with Z = 1 an invalid pixel leaves with
 including the tile, the ports and the latency of 14 cycles, is release 1.1's,
 and with Z = 0 the engine is release 1.1's cycle for cycle.
 
-Release 1.1 is frozen, so that make rebuilds its database from the released
-RTL and scripts. The change to the sources is ``threshold_zero.patch``, a
+The base of release 1.2 (release 1.1's function, with spare cells in its
+layouts) is frozen, so that make rebuilds its databases from the base's RTL
+and scripts. The change to the sources is ``threshold_zero.patch``, a
 unified diff against the released files, which make applies to a copy.
 
 The patch

@@ -1,4 +1,4 @@
-# release 1.2 as a patch on the frozen release 1.1 sources
+# release 1.2 as a patch on the frozen sources of its base (release 1.1's function)
 
 ECO_PATCH := eco/threshold_zero.patch
 # One patched copy serves both grades; the runs on it are the grade's.

@@ -10,8 +10,10 @@ the clean rebuild of release 1.0 in ``release_1_0.rst``, every tile port in
 its routed context in ``tile_context.rst``, the stream cut by a core reset and
 tile mutant 26 in ``cut_frame.rst``, top mutant 12 in ``mutant_12.rst``, and the
 clean rebuild of release 1.0.1 in ``release_1_0_1.rst``, the 1.5 GHz grade's
-budget and attempts in ``grade_1500.rst``, and the clean rebuild of release 1.1
-in ``release_1_1.rst``.
+budget and attempts in ``grade_1500.rst``, the clean rebuild of release 1.1
+in ``release_1_1.rst``, the spare cells and re-closure of release 1.2's base
+in ``spare_cells.rst``, and release 1.2's metal-only change in
+``eco_1_2.rst``.
 
 ==========================  ===========  ========  =========  ========  ==========  ======  ==============
 run (commit)                stage        WNS (ps)  TNS (ps)   hold      overflow    DRC     cell area um2
@@ -41,7 +43,19 @@ pins (95a1187)
 1.5 GHz tile (f9c2f4b)      routed       +0.2      0.0        +1.8      0           0       2,221.8
 1.5 GHz top, 1.4 GHz pins,  routed       +8.8      0.0        +10.7     104 tracks  0       145,382.1
 eco (f9c2f4b)
+tile, spare cells, port     routed       +0.1      0.0        +3.0      n/a         0       2,217.4
+registers' twins (e09193f)
+top, spare cells (e09193f)  routed       +47.6     0.0        +10.1     n/a         0       145,488.0
+1.5 GHz top, spare cells    routed       +7.0      0.0        +10.7     n/a         0       145,377.8
+(e09193f)
+top, change (eco)           routed       +47.6     0.0        +10.1     n/a         0       as the base
+1.5 GHz top, change (eco)   routed       +7.0      0.0        +10.7     n/a         0       as the base
 ==========================  ===========  ========  =========  ========  ==========  ======  ==============
+
+The rows of release 1.2 are the flow's final stage in the working build of
+the base's and the change's commits (``runs/spare_cells.rst``,
+``runs/eco_1_2.rst``); the change's stage figures are those of its final
+stage, where the base's cells and their area stay as they are.
 
 The top's 2,578 router violations sat where the tile's south M4 pins met the
 tile abstract's M3 to M5 obstructions, since a pin on a layer that runs along

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--lib", nargs=2, required=True, metavar=("FIRST", "SECOND"))
     parser.add_argument("--names", nargs=2, default=["1.4 GHz", "1.5 GHz"])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--require-equal", action="store_true",
+                        help="exit 1 unless outline, pins and model pins are equal")
     args = parser.parse_args()
 
     (size_a, pins_a), (size_b, pins_b) = read_lef(args.lef[0]), read_lef(args.lef[1])
@@ -73,6 +75,8 @@ def main():
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines[-1:]))
+    if args.require_equal and not same:
+        return 1
     return 0
 
 

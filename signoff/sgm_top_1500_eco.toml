@@ -16,6 +16,10 @@ gds = "build/grade_1500/sgm_top_eco/final/sgm_top.gds"
 start = "build/grade_1500/sgm_top/final/sgm_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a metal-only change on the spare cells of the released base layers"
+# The spare flip-flops that the change uses take the names of the registers
+# that they hold, so that the equivalence proof pairs them; their cells,
+# places and clock pins stay as in the base.
+except = ["spare_*_flop_*", "u_apb.zero$_SDFF_PP0_", "u_settings.zero$_SDFF_PP0_", "u_sequencer.g_settings*.zero_q$_SDFF_PP0_", "u_sequencer.zero$_SDFF_PP0_", "u_winner.zero_line*", "u_winner.threshold_zero$_SDFF_PP0_", "u_winner.zero_output_line*"]
 
 [[mode]]
 name = "func"
@@ -102,6 +106,6 @@ load_ff = 4.0
 # a change that resizes a cell of the base is not metal-only
 [[fault]]
 patch = "tests/faults/eco_resized_cell.patch"
-build = "make -o eco-source -o build/grade_1500/sgm_top_eco/patch/patch.txt eco-final-1500"
-needs = ["build/grade_1500/sgm_top/final/final.odb", "build/grade_1500/sgm_tile/views/sgm_tile_ss.lib", "build/grade_1500/sgm_tile/views/sgm_tile_ff.lib"]
+build = "make GRADE=1500 -o eco-source -o build/grade_1500/sgm_top_eco/patch/patch.txt -o build/grade_1500/sgm_top/final/final.odb eco-final"
+needs = ["build/grade_1500/sgm_top/final/final.odb", "build/grade_1500/sgm_top/final/sgm_top.spef", "build/grade_1500/sgm_top/final/sgm_top.v", "build/grade_1500/sgm_top/synth/synth.v", "build/grade_1500/sgm_tile/views/sgm_tile_ss.lib", "build/grade_1500/sgm_tile/views/sgm_tile_ff.lib"]
 fails = "frozen"

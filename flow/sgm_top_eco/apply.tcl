@@ -81,8 +81,12 @@ report_changed_paths $dir/changed_paths_before.rpt $moves {}
 # its cluster's gate, so the gate's enable selects between the new value
 # and the flip-flop's own state (QN inverted).
 dict for {name entry} $registers {
-    lassign $entry master port enable connections
-    if {$enable eq "-"} continue
+    lassign $entry master port gate connections
+    if {$gate eq "-"} continue
+    set gate_inst [$block findInst $gate]
+    if {$gate_inst eq "NULL" || [[$gate_inst findITerm ENA] getNet] eq "NULL"} { error "apply: the routed base has no clock gate $gate" }
+    set enable [[[$gate_inst findITerm ENA] getNet] getName]
+    dict set nets $enable [list base {}]
     set d [dict get $connections D]
     set qn [dict get $connections QN]
     set prefix [regsub -all {[^A-Za-z0-9]+} $name _]
@@ -121,18 +125,127 @@ proc base_cell {move} {
 # spare reads the nearest net of the buffer tree that carries the same value
 # (inverters counted), and a net that repair removed is found from its
 # driver's input.
+# every net reached from a root through buffers and inverters: {net parity point}
+set tap_cache {}
+proc taps_of {root} {
+    global tap_cache
+    set key [$root getName]
+    if {[dict exists $tap_cache $key]} { return [dict get $tap_cache $key] }
+    set found {}
+    set todo [list $root 0]
+    set seen {}
+    while {[llength $todo] && [llength $found] < 4000} {
+        set todo [lassign $todo net parity]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [driver_of_net $net]
+        set point [expr {$driver eq "NULL" ? {} : [centre_of $driver]}]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} continue
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} { set point [list $x $y] }
+        }
+        set strength [expr {$driver eq "NULL" ? 1.0 : [drive_strength [[$driver getMaster] getName]]}]
+        if {![$net isDoNotTouch] && $point ne ""} { lappend found [list $net $parity $point $strength] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] eq "BLOCK"} continue
+            set kind [repeater_kind [[$inst getMaster] getName]]
+            if {$kind eq "other"} continue
+            set next [[output_of $inst] getNet]
+            if {$next ne "NULL"} { lappend todo $next [expr {$parity ^ ($kind eq "inverter")}] }
+        }
+    }
+    dict set tap_cache $key $found
+    return $found
+}
+
+# A net of the routed base carries the synthesized net's value when it has
+# the same driver: the same cell on the same input nets, or a cell of the
+# same kind on the same input nets in any order (repair resizes, renames and
+# swaps pins). Repair also reorders inverter pairs, which leaves a name on
+# the opposite value, so a name alone is not enough.
+# the net that a net's value comes from through buffers and inverters:
+# {net parity}
+proc source_of {net} {
+    set parity 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver_of_net $net]
+        if {$driver eq "NULL"} break
+        set kind [repeater_kind [[$driver getMaster] getName]]
+        if {$kind eq "other"} break
+        set input [[lindex [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+        if {$input eq "NULL"} break
+        set parity [expr {$parity ^ ($kind eq "inverter")}]
+        set net $input
+    }
+    list [$net getName] $parity
+}
+
+proc same_net {name driver} {
+    global block cells registers
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { return 0 }
+    if {$driver eq ""} { return 1 }
+    if {[lindex $driver 0] eq "port"} {
+        return [expr {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] [lindex $driver 1]] >= 0}]
+    }
+    lassign $driver what inst pin master inputs
+    if {[dict exists $cells $inst] || [dict exists $registers $inst]} { return 1 }
+    if {[kind_of $master] in {BUF INV}} { return 0 }
+    lassign [source_of $net] source parity
+    if {$parity} { return 0 }
+    set found [driver_of_net [$block findNet $source]]
+    if {$found eq "NULL"} { return 0 }
+    # Repair keeps a gate's function under its name, whatever copies of its
+    # inputs it reads.
+    if {[$found getName] eq $inst} { return 1 }
+    if {[kind_of [[$found getMaster] getName]] ne [kind_of $master]} { return 0 }
+    set have {}
+    foreach iterm [$found getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend have [source_of [$iterm getNet]] }
+    }
+    # each input carries the synthesized input's value, through buffers and
+    # inverter pairs on either side
+    foreach {input input_net} $inputs {
+        set wanted [$block findNet $input_net]
+        if {$wanted eq "NULL" || [source_of $wanted] ni $have} { return 0 }
+    }
+    return 1
+}
+
+# How each synthesized net that the patch names stands in the routed base,
+# by simulation of both netlists on the same random states: the routed net
+# of its name carries its value (same) or the inverse (repair reordered an
+# inverter pair under the name), or it is missing or differs.
+set relations {}
+foreach line [split [string trim [read_file [required_setting NET_MATCH]]] \n] {
+    if {[llength $line] == 2} { dict set relations [lindex $line 0] [lindex $line 1] }
+}
+
 # A net behind a gate of another kind is made again on a spare of that kind.
+set complement {AND2 NAND2 NAND2 AND2 OR2 NOR2 AO22 AOI22 AOI22 AO22 OA22 OAI22 OAI22 OA22 XNOR2 XOR2}
 set roots {}
 set todo [dict keys $nets]
 while {[llength $todo]} {
     set todo [lassign $todo name]
     lassign [dict get $nets $name] kind driver
     if {$kind ne "base"} continue
+    # the registers' clock nets, which the spares do not take
+    if {[lindex $driver 0] eq "inst" && [string match ICG* [lindex $driver 3]]} continue
     set parity 0
     set current $name
     set current_driver $driver
     set rebuilt 0
-    while {[$block findNet $current] eq "NULL"} {
+    while {1} {
+        set relation [expr {[dict exists $relations $current] ? [dict get $relations $current] : "unknown"}]
+        if {$relation eq "same"} break
+        if {$relation eq "inverse"} {
+            set parity [expr {1 - $parity}]
+            break
+        }
+        if {$relation eq "unknown" && [same_net $current $current_driver]} break
         if {[lindex $current_driver 0] eq "port"} {
             set bterm [$block findBTerm [lindex $current_driver 1]]
             if {$bterm eq "NULL"} { error "apply: no port [lindex $current_driver 1]" }
@@ -145,11 +258,17 @@ while {[llength $todo]} {
             BUF { }
             INV { set parity [expr {1 - $parity}] }
             default {
+                # the gate, or its complement where inverters lie between it
+                # and the patch's net, on a spare
+                set wanted [kind_of $master]
+                if {$parity} {
+                    set wanted [expr {[dict exists $complement $wanted] ? [dict get $complement $wanted] : ""}]
+                }
                 set spare_master ""
                 foreach candidate [dict keys $spare_alternatives] {
-                    if {[kind_of $candidate] eq [kind_of $master]} { set spare_master $candidate }
+                    if {[kind_of $candidate] eq $wanted} { set spare_master $candidate }
                 }
-                if {$spare_master eq "" || $current ne $name} {
+                if {$spare_master eq ""} {
                     error "apply: the routed base lacks net $current, which $inst ($master) drove"
                 }
                 dict set cells ${name}_rebuilt [list $spare_master [concat $inputs [list $pin $name]]]
@@ -175,57 +294,40 @@ while {[llength $todo]} {
             set current_driver {}
         }
     }
-    if {!$rebuilt} { dict set roots $name [list [$block findNet $current] $parity] }
-}
-
-# every net reached from a root through buffers and inverters: {net parity point}
-set tap_cache {}
-proc taps_of {root} {
-    global tap_cache
-    set key [$root getName]
-    if {[dict exists $tap_cache $key]} { return [dict get $tap_cache $key] }
-    set found {}
-    set todo [list $root 0]
-    set seen {}
-    while {[llength $todo] && [llength $found] < 4000} {
-        set todo [lassign $todo net parity]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        set driver [driver_of_net $net]
-        set point [expr {$driver eq "NULL" ? {} : [centre_of $driver]}]
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] ne "INPUT"} continue
-            lassign [$bterm getFirstPinLocation] found x y
-            if {$found} { set point [list $x $y] }
-        }
-        if {![$net isDoNotTouch] && $point ne ""} { lappend found [list $net $parity $point] }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getType] eq "BLOCK"} continue
-            set kind [repeater_kind [[$inst getMaster] getName]]
-            if {$kind eq "other"} continue
-            set next [[output_of $inst] getNet]
-            if {$next ne "NULL"} { lappend todo $next [expr {$parity ^ ($kind eq "inverter")}] }
-        }
+    if {!$rebuilt} {
+        # taps count from the net that the value comes from, so that copies
+        # ahead of the named net serve too
+        lassign [source_of [$block findNet $current]] source source_parity
+        dict set roots $name [list [$block findNet $source] [expr {$parity ^ $source_parity}]]
     }
-    dict set tap_cache $key $found
-    return $found
 }
 
-# the nearest net of the patch's base net with its value, or ""
+# the net of the patch's base net with its value that a spare's pin and wire
+# load least, or ""
+# A spare's pin and wire slow the base paths through the net that it reads
+# by about its load over the driver's strength. Taken by distance alone, a
+# spare read a register's output at 1.4 GHz and slowed a base path by 78 ps,
+# and then the output of a BUFx3 ahead of a BUFx12f (a loss of 62 ps). Each
+# net is weighed by its distance over its driver's drive strength (the x
+# figure of its cell), so that a strong buffer further off is taken first.
+proc drive_strength {master} {
+    if {[regexp {x(p?)(\d+)} $master -> fraction figure]} {
+        return [expr {$fraction eq "p" ? double("0.$figure") : double($figure)}]
+    }
+    return 1.0
+}
 proc tap_near {name point} {
     global roots
     lassign [dict get $roots $name] root parity
     set best ""
-    set best_distance 0
+    set best_cost 0
     foreach tap [taps_of $root] {
-        lassign $tap net tap_parity place
+        lassign $tap net tap_parity place strength
         if {$tap_parity != $parity} continue
-        set d [distance $place $point]
-        if {$best eq "" || $d < $best_distance} {
+        set cost [expr {([distance $place $point] + 1.0) / $strength}]
+        if {$best eq "" || $cost < $best_cost} {
             set best $net
-            set best_distance $d
+            set best_cost $cost
         }
     }
     return $best
@@ -256,6 +358,30 @@ dict for {name entry} $roots {
     dict set nets $name [list new [list inst ${name}_restored Y]]
     dict unset roots $name
     puts "apply: $name comes back from an inverter of [$root getName]"
+}
+
+# An input port that the base left unread has no buffer, and each port that
+# switches must meet a buffer before logic: it gets a spare one.
+foreach name [dict keys $nets] {
+    lassign [dict get $nets $name] kind driver
+    if {$kind ne "base" || [lindex $driver 0] ne "port"} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 0} continue
+    set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]_buffered
+    dict for {cell entry} $cells {
+        set connections [lindex $entry 1]
+        foreach {pin net_name} $connections { if {$net_name eq $name} { dict set connections $pin $label } }
+        dict set cells $cell [list [lindex $entry 0] $connections]
+    }
+    dict for {register entry} $registers {
+        set connections [lindex $entry 3]
+        foreach {pin net_name} $connections { if {$net_name eq $name} { dict set connections $pin $label } }
+        dict set registers $register [lreplace $entry 3 3 $connections]
+    }
+    set moves [lmap move $moves { if {[lindex $move 2] eq $name} { lreplace $move 2 2 $label } else { set move } }]
+    dict set cells ${label}_cell [list $port_buffer [list A $name Y $label]]
+    dict set nets $label [list new [list inst ${label}_cell Y]]
+    puts "apply: $name gets a spare buffer"
 }
 
 # every patch cell and register, with its connections, in one table
@@ -478,8 +604,11 @@ proc target {name} {
     global nets net_map block
     if {[dict exists $net_map $name]} { return [dict get $net_map $name] }
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
+    # a new net never takes over a net of the base that has its name
+    if {$net eq "NULL" || [lindex [dict get $nets $name] 0] eq "new"} {
+        set net_name $name
+        while {[$block findNet $net_name] ne "NULL"} { append net_name _eco }
+        set net [odb::dbNet_create $block $net_name]
     }
     dict set net_map $name $net
     return $net

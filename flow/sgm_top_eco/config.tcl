@@ -29,6 +29,9 @@ set split_fanout 6
 # left is routed again in the next round
 set release_reach 0.3
 
+# the buffer of an input port that the base left unread
+set port_buffer BUFx2_ASAP7_75t_L
+
 # the hold of a register behind a clock gate
 set hold_inverter INVx2_ASAP7_75t_L
 set hold_mux AO22x1_ASAP7_75t_L

@@ -86,11 +86,10 @@ foreach inst [$block getInsts] {
     }
     if {[$master isSequential] && [$inst findITerm GCLK] eq "NULL"} {
         lassign [register_clock $inst] port gate
+        # a gated register's enable goes by its gate, whose name the routed
+        # base keeps while repair may rename or invert the net
         set enable -
-        if {$gate ne ""} {
-            set enable [[[$gate findITerm ENA] getNet] getName]
-            dict set used_nets $enable 1
-        }
+        if {$gate ne ""} { set enable [$gate getName] }
         puts $out [list register $name [$master getName] $port $enable $connections]
         incr flops
     } else {

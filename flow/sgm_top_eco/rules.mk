@@ -35,13 +35,19 @@ $(ECO_BUILD)/patch/patch.txt: $(ECO_BUILD)/patch/inputs.sha
 
 # the patch on the spares of the routed base
 $(ECO_BUILD)/apply/inputs.sha: FORCE | $(ECO_BUILD)/patch/patch.txt $(BUILD)/sgm_top/final/final.odb
-	@$(call stamp,flow/sgm_top_eco/apply.tcl flow/sgm_top_eco/paths.tcl $(ECO_FLOW) $(ECO_BUILD)/patch/patch.txt \
-	  $(BUILD)/sgm_top/final/final.odb $(BUILD)/sgm_top/final/sgm_top.spef,$(LAYOUT_SETTINGS))
+	@$(call stamp,flow/sgm_top_eco/apply.tcl flow/sgm_top_eco/paths.tcl scripts/net_match.py $(ECO_FLOW) \
+	  $(ECO_BUILD)/patch/patch.txt $(BUILD)/sgm_top/final/final.odb $(BUILD)/sgm_top/final/sgm_top.spef \
+	  $(BUILD)/sgm_top/final/sgm_top.v $(BUILD)/sgm_top/synth/synth.v $(TOP_TILE_FILES),$(LAYOUT_SETTINGS))
 
 $(ECO_BUILD)/apply/apply.odb: $(ECO_BUILD)/apply/inputs.sha
 	@echo "== sgm_top_eco: patch on the spares"
+	@awk '$$1 == "net" && $$3 == "base" || $$1 == "context" { print $$2 }' $(ECO_BUILD)/patch/patch.txt \
+	  | tr -d '{}' | sort -u > $(@D)/named_nets.txt
+	$(PYTHON) scripts/net_match.py --lib $(SS_LIBS) $(MACRO_SS_LIBS_sgm_top) --synth $(BUILD)/sgm_top/synth/synth.v \
+	  --routed $(BUILD)/sgm_top/final/sgm_top.v --nets $(@D)/named_nets.txt -o $(@D)/net_match.txt
 	@$(eco_env) BASE_DB=$(BUILD)/sgm_top/final/final.odb BASE_SPEF=$(BUILD)/sgm_top/final/sgm_top.spef \
-	  PATCH_FILE=$(ECO_BUILD)/patch/patch.txt $(call run_pnr,flow/sgm_top_eco/apply.tcl) 2>&1 | tee $(@D)/apply.log
+	  PATCH_FILE=$(ECO_BUILD)/patch/patch.txt NET_MATCH=$(@D)/net_match.txt \
+	  $(call run_pnr,flow/sgm_top_eco/apply.tcl) 2>&1 | tee $(@D)/apply.log
 
 # the changed nets alone, spliced into the base's wiring
 $(ECO_BUILD)/route/inputs.sha: FORCE | $(ECO_BUILD)/apply/apply.odb
@@ -67,7 +73,7 @@ $(ECO_BUILD)/route/sgm_top.def: $(ECO_BUILD)/route/inputs.sha
 
 $(ECO_BUILD)/final/inputs.sha: FORCE | $(ECO_BUILD)/route/sgm_top.def
 	@$(call stamp,flow/sgm_top_eco/final.tcl flow/sgm_top_eco/paths.tcl $(ECO_FLOW) $(ECO_BUILD)/route/sgm_top.def \
-	  $(ECO_BUILD)/patch/patch.txt $(TILE_CHAIN_REPORT),$(LAYOUT_SETTINGS))
+	  $(ECO_BUILD)/patch/patch.txt $(TILE_CHAIN_REPORT) $(TOP_TILE_FILES),$(LAYOUT_SETTINGS))
 
 $(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/final/inputs.sha
 	@echo "== sgm_top_eco: final"

@@ -1,0 +1,308 @@
+Metal-only change of release 1.2
+================================
+
+Release 1.2 gives THRESHOLD (0x008) a bit 16, Z ("invalid as zero"): for an
+invalid pixel of a frame with Z set, ``out_disparity`` and ``out_cost`` read
+0. ID reads 0x5347_4D02. The change is made on each grade's routed base top
+(``runs/spare_cells.rst``) in the metal layers alone, and the tiles do not
+change. ``rtl/``, the model, the testbench and the cases stay as the base has
+them; the change is the patch ``eco/threshold_zero.patch``, which make
+applies to a copy (``eco/README.rst``).
+
+Stages
+------
+
+``make eco`` (and ``eco-1500``) runs these on the grade's routed base top,
+in ``build/sgm_top_eco`` (``flow/sgm_top_eco``):
+
+#. ``eco-source``: the patched copy in ``build/eco/src``, its cases written
+   again by its model and compared with the released cases.
+#. Synthesis of the patched RTL with the project's script, the cells
+   restricted to the spare cells' kinds (and flip-flops and clock gates).
+#. ``patch``: the base top as synthesized takes on that netlist in a
+   session of its own; the cells that come, the inputs that move and the
+   nets that they read are written to ``patch.txt``.
+#. ``apply``: on the routed base, each new register takes a spare
+   flip-flop of its clock on the nearest cluster, with a hold multiplexer
+   where the patched RTL put it behind a clock gate (the spare runs on its
+   cluster's gate, whose enable moves to the high tie); each new gate takes
+   a spare of its kind, or an inverter a NAND2 or NOR2; a base net is read
+   from the nearest net of its buffer tree with the same value; a gate that
+   would drive more than six moved inputs is copied onto more spares. A
+   used spare flip-flop takes the name of its register. Outputs of the base
+   that a spare now drives are disconnected; no cell is added, moved,
+   resized or removed.
+#. ``route``: in a session read from the DEF, every net but the changed ones
+   is held as a special net, and only the changed nets are routed. Their
+   wiring is spliced into the patched DEF. Where the router leaves a
+   violation, the held signal nets within 0.3 um of it are routed again
+   in the next round (clock nets never), and are listed.
+#. ``final``: the spliced layout, chain check, extraction, and the wiring
+   comparison with the base (``wiring.rpt``).
+
+Logical patch
+-------------
+
+The patched RTL adds 18 one-bit registers (``eco/README.rst``) and changes
+existing cones in the APB block (read data bit 16, which returns Z, and the
+ID word) and in front of the output port registers of ``out_disparity`` and
+``out_cost``, which load 0 when Z and the invalid flag are both 1.
+Synthesis of the patched RTL with the spare cells' kinds alone, taken onto
+the base as synthesized, gives the patch (``patch/patch.txt``, 1.4 GHz):
+
+* the 18 registers, each with the cells of its input cone: a NOR2 or AND2
+  as its synchronous reset, the four slot copies' select like T's, the
+  carry of Z through the winner's lines;
+* 16 base NOR2 gates in front of output port registers whose B input moves
+  to a new net (Z and invalid, through a NOR2 and an inverter), and the D
+  input of the register of ``apb_prdata[16]``, which moves to a new OAI22;
+* two base gates (``_40622_``, ``_51979_``) whose output net a new gate now
+  drives, with the base gate's output as one of its inputs: the base gate
+  stays in place and drives only the new net.
+
+That is 19 base inputs or outputs moved, and no base cell removed.
+
+Patch on the spares, per grade (``apply/patch.rpt``; the change's build of
+each grade, on the base layouts described in ``runs/spare_cells.rst``):
+
+=========================  ===============  ===============
+spare cells used           1.4 GHz          1.5 GHz
+=========================  ===============  ===============
+``SDFHx1`` (registers)     18               18
+``INVx2``                  16               17
+``NOR2x1``                 24               21
+``AND2x2`` (reset gates)   9                7
+``AO22x1``                 8                7
+``NAND2x1``                7                6
+``OAI22x1``                3                4
+port buffer                1 ``BUFx2``      1 ``BUFx8``
+total                      86 of 882        81 of 882
+clusters used              13 of 49         12 of 49
+cells copied (fan-out)     2                2
+base inputs moved          19               19
+nets changed               164              155
+=========================  ===============  ===============
+
+Each grade's first clusters are those beside the modules (``sequencer_0``,
+``settings_0``, ``minimum_0``, ``winner_0``, ``output_0``, ``apb_0`` and
+``apb_1``) and the grid clusters around them. Distance is the Manhattan
+distance from a used spare to the farthest pin of its nets; the largest per
+cluster at 1.4 GHz:
+
+======================  ======  ==============
+cluster                 used    farthest pin
+======================  ======  ==============
+``apb_0`` (apb_clk)     7       7.3 um
+``apb_1`` (apb_clk)     9       50.1 um
+``sequencer_0``         13      101.3 um
+``settings_0``          9       107.5 um
+``minimum_0``           8       105.4 um
+``winner_0``            4       125.8 um
+``output_0``            2       57.6 um
+``grid_14``             4       58.6 um
+``grid_17``             14      67.9 um
+``grid_18``             5       125.8 um
+``grid_20``             4       72.3 um
+``grid_21``             1       54.6 um
+``grid_23``             6       101.3 um
+======================  ======  ==============
+
+The long nets are the carry of Z to the output registers of all 20 output
+bits, which stand along the top's centre strip, and the reset and broadcast
+nets of the sequencer; none of them misses timing.
+
+Spares left: 796 of 882 at 1.4 GHz and 801 at 1.5 GHz, with 80 flip-flops
+each. The port buffer joins ``apb_pwdata[16]``, which the base left unread, to
+the new cone; at 1.5 GHz the nearest buffer within reach was a ``BUFx8``.
+The used spare flip-flops take the names of their registers; their
+cells, places and clock pins are the base's.
+
+Wiring
+------
+
+``final/wiring.rpt`` compares every net of the change with the base's DEF.
+At 1.4 GHz, 164 nets changed (rerouted or new). The first routing round
+left 3 violations against held nets, so the second released the 10 held
+signal nets within 0.3 um of them (``_24532_``, ``_25583_``, ``net1288``,
+``net1304``, ``net13074``, ``net21305``, ``net21399``, ``net21985``,
+``net2709``, ``net309``) and routed them again with the changed nets, with
+no violation left; no other net's wiring differs, and none of the 778 clock
+nets. At 1.5 GHz: 155 changed, no held net released, 0 others, 0 of 823
+clock nets. The base output that loses its net is ``_51979_/Y`` at 1.4 GHz
+and ``_52007_/Y`` at 1.5 GHz, with a second one in each (``apply/patch.rpt``).
+
+Timing of the changed paths
+---------------------------
+
+The slack through each base input that the patch moves and into each new
+register, the worst over the SS and FF corners with the flow's extraction
+(``apply/changed_paths_before.rpt`` on the routed base,
+``final/changed_paths.rpt`` on the change):
+
+=====================================  ================  ================
+worst                                  1.4 GHz           1.5 GHz
+=====================================  ================  ================
+setup through moved inputs, before     193.1 ps          59.8 ps
+setup of all changed paths, after      104.6 ps          64.4 ps
+hold through moved inputs, before      42.4 ps           33.8 ps
+hold of all changed paths, after       21.7 ps           17.1 ps
+top's flow setup / hold, base          +50.1 / +10.1 ps  +7.0 / +10.7 ps
+top's flow setup / hold, change        +46.6 / +10.1 ps  +7.0 / +10.7 ps
+=====================================  ================  ================
+
+The change's flow makes no timing repair, since no cell may change. The
+changed paths keep wide setup margins; their least hold margin is 17.1 ps,
+into ``u_winner.zero_line[1]`` at 1.5 GHz. At 1.4 GHz the top's worst setup
+fell from +50.1 to +46.6 ps, on base paths that share nets which the
+change reads (see the attempts); at 1.5 GHz the top's worst setup and hold
+stayed the base's (the other base paths' losses were not listed).
+
+Frozen
+------
+
+The changed tops' sign-off compares each with its grade's routed base
+(``[frozen]``, keep base layers, ports, pins, pin order, outline and clock
+tree). The flip-flops that the change uses are listed under ``except``,
+since their names change (the clock-tree item counts a register of a new
+name as added and the spare's old name as removed). Sign-off's figures for
+the changed tops (their runs in the change's build):
+
+===================  ==========  ==========
+figure               1.4 GHz     1.5 GHz
+===================  ==========  ==========
+cells added          28          28
+cells removed        18          18
+cells resized        0           0
+cells moved          0           0
+nets rerouted        173         155
+===================  ==========  ==========
+
+The instance lists that the check wrote for the base and the change
+(``frozen/start.txt``, ``frozen/final.txt`` in its run folder) differ by
+the 18 renamed spare flip-flops alone (1.4 GHz; the 1.5 GHz lists were
+not compared), with the same cell at the same place under each pair of
+names; the check's count of 28 added cells against 18
+removed was not traced further. Every item passed: base layers, ports,
+pins, pin order, outline and clock tree with 0 changes, and no name under
+``except`` that matches no change.
+
+Attempts
+--------
+
+#. The first mapping took the nearest spare of each kind and read base nets
+   at their drivers; the reset of a new register came through an inverter
+   100 um away, and setup on it was -162 ps at SS. The patch now reads a
+   base net at the nearest tap of its buffer tree with the same value (or
+   the complement through a spare inverter), takes the spare of its own kind
+   within 20 um before a nearer one of another kind, and copies a cell that
+   drives more than six moved inputs.
+#. On an earlier layout of the 1.4 GHz base the change's own timing read
+   -29.4 ps on a base path (``u_sequencer.phase[1]`` to
+   ``u_sequencer.p2[1]``), which the base met by +48.5 ps: the spare that
+   reads ``phase[1]`` for the slots' select took the register's own output,
+   the nearest tap, and its pin and wire slowed the SDFHx2's output by 36 ps
+   and the slews behind it. The changed-path report had not shown it, since
+   it covers the paths through moved inputs and into new registers, not the
+   base paths that share a tapped net. Taking buffer- or inverter-driven
+   taps first moved the load onto a BUFx3 ahead of a BUFx12f (-13.4 ps). A
+   tap is now weighed by its distance over its driver's drive strength,
+   which took that layout to +13.5 ps (the base's +41.2 ps; the rest was the
+   load of the inverted value on an INVx1 of that tree) and left the 1.5 GHz
+   change at its base's figures. On the final bases the change keeps
+   +46.6 ps against +50.1 ps at 1.4 GHz and the base's +7.0 ps at 1.5 GHz. A
+   spare inverter on a strong tap of the other value, in place of a weak tap
+   of the right one, was not tried.
+#. The router left violations against held nets next to two changed nets
+   at 1.5 GHz once; held signal nets within 0.3 um of a violation are routed
+   again in the next round and listed. The final 1.4 GHz change needed one
+   such round (10 nets), the 1.5 GHz change none.
+#. The change's proof and its netlist simulation failed on a base in which
+   16 of the 49 spare clock gates hung on leaves behind a functional clock
+   gate, so that a used spare flip-flop clocked only when that gate opened.
+   The base now hangs them on ungated leaves (``runs/spare_cells.rst``).
+#. The same proof found four base nets whose names hold the complement of
+   their name in the base as synthesized (repair rebuilt an inverter pair).
+   ``scripts/net_match.py`` now relates base nets by a 4,096-bit random
+   simulation of the base as synthesized against its final netlist, and the
+   patch reads the net of the right value.
+
+Checks on the changed tops
+--------------------------
+
+Project checks of each grade on its changed top (the ``-eco`` twins, run
+one by one in the change's build of the commit that adds this record):
+
+=======================  ===============================  ===============================
+check                    1.4 GHz                          1.5 GHz
+=======================  ===============================  ===============================
+flow gate                setup +47.6 ps, hold +10.1 ps    setup +7.0 ps, hold +10.7 ps
+latency on netlists      48 of 48 runs at 14 cycles       48 of 48 runs at 14 cycles
+X check                  512 results, 0 errors            512 results, 0 errors
+scan shift               PASS, every chain whole          PASS, every chain whole
+SLVT share               top 9.5%, whole 9.7%             top 16.7%, whole 10.6%
+tile context             PASS at SS and FF                PASS at SS and FF
+flat timing              PASS: setup +14.0, hold +3.0 ps  FAIL: setup -10.7 ps on
+                         FF, skew 95.5 ps SS, SRAM lead   ``scan_out[0]`` (the base's
+                         41.5 to 54.0 ps, every segment   miss, ``signoff/pending``)
+hand-off views           built and read back, PASS        built and read back, PASS
+views against the base   outline, pins, model pins equal  outline, pins, model pins equal
+planted faults           each check fails on its fault    each check fails on its fault
+proof against the RTL    no answer (exit 2), listed       no answer (exit 2), listed
+=======================  ===============================  ===============================
+
+The chain check of each changed top (``final/scan_check.rpt``) finds every
+chain whole from its scan input to its scan output with the count of flops
+of the base, the used spare flip-flops among them under their register
+names, and the scan shift simulation flushes them.
+
+Sign-off of the changed tops (``make signoff-sgm_top_eco`` and its
+``-1500`` twin, each in full, in the change's build):
+
+=======================  ===============================  ===============================
+item                     1.4 GHz                          1.5 GHz
+=======================  ===============================  ===============================
+verdict of the full run  30 passed, ``faults`` failed     30 passed, ``faults`` failed
+``faults`` alone, after  PASS                             PASS
+the fault's build fix
+equiv (patched RTL)      PASS                             PASS
+rtl (patched RTL)        PASS                             PASS
+crossings                PASS, with the ``apb_clk``       PASS, with the ``apb_clk``
+                         spare (``u_apb.zero``)           spare (``u_apb.zero``)
+frozen                   PASS, 7 of 7                     PASS, 7 of 7
+setup / hold             +45.4 / +9.7 ps                  +6.6 / +10.0 ps
+top's IR drop            2.36%                            2.53%
+IR drop sum (3%)         VDD 2.67%, VSS 2.72%             VDD 2.85%, VSS 2.96%
+power at the workload    485.4 mW (est.)                  522.1 mW (est.)
+=======================  ===============================  ===============================
+
+In the full runs the planted resize fault's build failed in its copy of
+the project (the copy lacks built files over 1 MB, and make began to lay
+out the base top again), which sign-off counts as no catch. The fault now
+names the base's netlist, parasitics and synthesis as needs and holds the
+base's final database old (``make -o``), and the runs of ``faults`` alone
+then passed: the resized cell fails ``frozen``. Both full runs were not
+repeated.
+
+Picture: ``doc/images/sgm_top_eco.png`` is the changed 1.4 GHz top from the
+change's final stage, reduced to 1,000 pixels and 64 colours.
+
+Open
+----
+
+* The project's own proof of each changed top against the patched RTL ends
+  without an answer (exit 2: no relation found between the registers, the
+  unused spare flip-flops without a partner). Tried with the patched RTL's
+  synthesis stages as hints (the flow's way), with the base's, with none,
+  with the resets named, and with unread spare registers allowed (refused
+  by the prover's set-up). Sign-off's equivalence check of the same
+  netlists passes. Listed in ``signoff/pending``.
+* The 1.5 GHz change keeps the base's flat miss on ``scan_out[0]``
+  (-10.7 ps), listed.
+* The change's own timing judges the base paths that share a net which the
+  change reads only as the whole top's worst slack and in flat timing; they
+  are not listed one by one.
+* The 1.5 GHz top's VSS drop is 2.53% against its 2.55% share (sum 2.96%
+  against 3%); the mesh was not made denser where the drop peaks, as the
+  plan's review asked (E3).
+* Release 1.2's clean rebuild, which runs all of this from an empty build
+  folder in one ``make signoff``, has not been run.

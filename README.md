@@ -15,6 +15,33 @@ the other.
 
 ![routed top](doc/images/sgm_top.png)
 
+Release 1.2 is under way and is not signed off as a whole. It gives
+THRESHOLD (0x008) a bit 16, Z: an invalid pixel of a frame with Z set leaves
+with disparity and cost 0, and ID reads 0x5347_4D02. It comes in two steps.
+The base (commit e09193f) puts spare cells into both levels of both grades
+and is closed again with release 1.1's function, RTL and testbench
+(`runs/spare_cells.rst`). The change (the commit after it, which adds
+`runs/eco_1_2.rst`) is made on each
+grade's routed base top in the metal layers alone (`make eco`, `make
+eco-1500`): the RTL, model, testbench and case changes are the patch in
+`eco/`, which make applies to a copy, and the changed tops sign off under
+`sgm_top_eco` and `sgm_top_1500_eco` (`runs/eco_1_2.rst`). RTL freeze: `rtl/`
+is the base (release 1.1's RTL, unchanged); the change lives in `eco/`.
+In the working build of these commits, sign-off passes for
+`sgm_tile`, `sgm_top`, `sgm_tile_1500` and `sgm_top_1500`, each run on its
+own, and for the changed tops `sgm_top_eco` and `sgm_top_1500_eco` in every
+check: their full runs failed only `faults`, since the planted resize
+fault's build broke in its copy of the project, and a run of `faults` alone
+passed once that build was mended. Every project check of both grades
+passes on the base and on the change except those in `signoff/pending`:
+flat timing at 1.5 GHz (setup -10.0 ps on `scan_out[0]` in the base,
+-10.7 ps in the change) and the project's own proofs of the changed tops,
+which end without an answer (sign-off's equivalence check passes).
+Sign-off setup and hold: base 1.4 GHz top +45.1 / +9.7 ps, change
++45.4 / +9.7 ps; 1.5 GHz base +8.6 / +10.0 ps, change +6.6 / +10.0 ps. The
+figures in the table below are still release 1.1's; release 1.2's clean
+rebuild has not been run.
+
 Release 1.1 is commit f9c2f4b. A clean rebuild of that commit (a fresh
 clone, `build/` linked to an empty folder, an empty home folder, `make
 signoff`) gave SIGNOFF PASS for `sgm_tile`, `sgm_top`, `sgm_tile_1500` and
@@ -81,6 +108,28 @@ on a clean clone with an empty home folder took 24 minutes 34 seconds on commit 
 
 Open and unchecked:
 
+- Release 1.2 (`signoff/pending` lists each row): the 1.5 GHz base's flat
+  timing misses by 10.0 ps on tile 0's chain end to `scan_out[0]`, where the
+  top's own timing with the tile's model meets it, and so does the 1.5 GHz
+  change; the project's own proof of each changed top against the patched RTL
+  ends without an answer (sign-off's equivalence check of the same netlist
+  passes). Release 1.2's clean rebuild (six configurations) has not been
+  run: the base and change figures are from sign-off and project runs in the
+  working build of the commits named above, and the base's layouts changed
+  three times after the clean rebuild of the first base commit (b7066bf)
+  found a tile flow gate miss, a port skew and a clock slew failure. The
+  change reads base nets at taps weighed by their drivers' strength; the
+  base paths that share a tapped net are judged by the change's flow gate
+  and flat timing, not listed one by one.
+- Release 1.2's power grid: the 1.5 GHz top's VSS drop is 2.53% against
+  its 2.55% share in the base and in the change (sum with the tile 2.96%
+  against 3%), and loop stage 3 keeps +2.9 ps at 1.5 GHz. The mesh was not
+  made denser where the drop peaks, so the review's call for real margin on
+  that share (E3 in the design review) is open.
+- The top's spare cells are 3.0% of its placed cells against the plan's
+  1.5%, because the rule's 60 um grid and its module clusters need 49
+  clusters over the top's strips (`runs/spare_cells.rst`).
+
 - The 1.5 GHz top's static drop on VSS is 0.013% under its 2.55% share,
   with the 1.4 GHz mesh, and its loop stages 2 and 3 keep +3.9 and +4.9 ps.
   Both pass, but neither leaves room for more power or a longer wire
@@ -99,8 +148,7 @@ Open and unchecked:
 - The chain check failures of two 1.0.1 trials were reproduced four times
   and were the check's fault; two of the logged failures (chain 4, and the
   run with a 30 ps setup margin) were not reproduced, since their settings
-  were not kept. `scripts/netlist_fault.py` still tells buffers by name when
-  it plants the missing reset.
+  were not kept.
 - Antenna stands N/A: ASAP7's LEFs carry no antenna rules. Sign-off's drc ran
   on a sample of the top's windows (434 of 2,170). ASAP7 has no LVS deck, so
   the GDS's metal and vias were traced to the cells' pins.
@@ -130,7 +178,12 @@ and every target has a twin with the suffix `-1500` (`make tile-1500`,
 congestion map. `make signoff-record` runs `make signoff` and renews `runs/signoff.csv`, which every later run is compared with. `make
 handoff` builds the views that chip integration receives into `build/handoff/`
 (`build/grade_1500/handoff/` for `make handoff-1500`), `make handoff-check`
-reads them back, and `make grade-views` compares the two grades' views. The flow needs the installed sign-off command `signoff` and the tools named in
+reads them back, and `make grade-views` compares the two grades' views.
+`make eco` makes the change of release 1.2 on the routed base top (the
+patched copy, synthesis of the patched RTL, the logical patch, the spares,
+the changed nets' routing and the comparison of every other net's wiring
+with the base), and `CHANGE=eco` or the suffix `-eco` runs a top-level check
+on the changed top (`make flat-timing-eco`, `make signoff-sgm_top_eco-1500`). The flow needs the installed sign-off command `signoff` and the tools named in
 `tools/README.rst`, which also says which tool runs each step.
 
 | folder | contents |
@@ -138,6 +191,7 @@ reads them back, and `make grade-views` compares the two grades' views. The flow
 | `rtl/` | SystemVerilog of the tile, the top and the wrappers |
 | `tb/`, `tests/cases/`, `tests/illegal/` | testbench, its generated cases and the illegal stream case |
 | `model/` | bit-exact reference model and the case generator |
+| `eco/` | the change of release 1.2 as a patch on a copy of RTL, model, testbench and documents |
 | `constraints/` | SDC of each level, both modes in one file |
 | `flow/` | layout scripts and settings of each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
