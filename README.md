@@ -164,14 +164,23 @@ Open and unchecked:
 `make` rebuilds every result from the committed files into `build/`: synthesis,
 layout stages, views and GDS of each level (`make tile`, `make top`, or a
 single stage such as `make top-place`). `make ci` runs what continuous
-integration runs, and `.ci/run` installs what it needs and calls it.
+integration runs, and `.ci/run` installs what it needs and calls it: the
+model and testbench, the base of both grades to its final stage with the
+flow gates, floorplan, flat timing, tile context, SLVT share and top scan,
+and the 1.4 GHz change to its final stage with its flow gate, its source
+checks and its equivalence proof, which ends without an answer and stands
+in `signoff/pending` (19 min 35 s on a clean clone of this
+release's change commit). The sign-off runs, the changed tops' other checks
+and the 1.5 GHz change run only in `make signoff`.
 `make signoff` builds every level of both grades to GDS, runs the sign-off
 command on the tile and then the top of each grade, and then the project's own
 checks of each grade (flat timing, the
 tile ports' context in the routed top, latency, X and scan simulations,
 equivalence, SLVT share, floorplan, flow gates, the IR drop of both levels,
 the hand-off views, the testbench on an illegal stream and each check on a bad
-input), and names the steps that failed; `make signoff-grade GRADE=1500` runs
+input), then the change of release 1.2 on each grade's base (its patched
+copy and checks, its sign-off and the -eco twins of the top's checks), and
+names the steps that failed; `make signoff-grade GRADE=1500` runs
 one grade's steps alone. Each 1.5 GHz result lies under `build/grade_1500/`,
 and every target has a twin with the suffix `-1500` (`make tile-1500`,
 `make flat-timing-1500`). `make top-congestion` draws the placed top's
