@@ -25,7 +25,7 @@ HOOK_DIR := tools/hooks
 
 # each tool must be installed before a build starts
 tools-present:
-	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) yosys yosys-abc; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 .PHONY: tools-present
@@ -34,5 +34,6 @@ tools-present:
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
 
 include tools/equiv.mk
+include tools/open_equiv.mk
 include tools/bench.mk
 include tools/netlist_sim.mk
