@@ -43,10 +43,15 @@ grade's views into ``build/grade_1500/handoff`` with the same file names, and
 ``make handoff-check-1500`` reads them back. ``make grade-views`` compares the
 two grades' abstracts and models.
 
-The grades are drop-ins for each other. The tile's and the top's outlines,
-pins (names, layers and shapes), supply straps and bump pattern are the
-same; ``make grade-views`` compares the hand-off abstracts and the slow
-models' pins and reports them equal. The top replays the 1.4 GHz release's
+The grades are drop-ins for each other in outline, signal pins (names,
+layers and shapes) and the 50 um bump grid of each rail; ``make
+grade-views`` compares the hand-off abstracts and the slow models' pins and
+reports them equal. From release 1.2 the 1.5 GHz top's M8 and M9 supply
+straps are wider and at another pitch (see `Power`_), so a bump lands on
+that grade's M9 straps at positions of its own
+(``signoff/sgm_top_1500.bumps.toml`` against ``signoff/sgm_top.bumps.toml``),
+and a chip's bump connection is made for one grade. The tile's supply pins
+are the same in both grades. The top replays the 1.4 GHz release's
 pin positions in both grades. The constraints differ in the ``clk`` period
 alone: the port delays are the same picoseconds at both grades (``in_*``
 320 ps, ``out_*`` 285 ps, APB 5 ns each way), measured from the same
@@ -95,8 +100,9 @@ step               what changed against release 1.1                    views
 =================  ==================================================  ==================================
 base               spare cells in both blocks of both grades, the      ``make handoff``,
                    layouts closed again; function, ports, register     ``make handoff-1500``
-                   map and ID as release 1.1                           (``build/handoff``,
-                                                                       ``build/grade_1500/handoff``)
+                   map and ID as release 1.1; at 1.5 GHz the tile's    (``build/handoff``,
+                   scan output paths in SLVT and the top's M8/M9       ``build/grade_1500/handoff``)
+                   straps 2.0 um at 6.0 um
 change             the top's metal layers alone, on the spare cells    ``make handoff-eco``,
                    of the base top; the tile is the base's             ``make handoff-eco-1500``
                                                                        (``build/handoff/eco``,
@@ -298,11 +304,14 @@ to the top on M9:
 ==================  ===================================================
 item                sgm_top
 ==================  ===================================================
-supply pins         ``VDD`` and ``VSS``, 114 M9 straps each
-strap               1.6 um wide, vertical, from y 1.071 to 341.289 um
+supply pins         ``VDD`` and ``VSS``, 114 M9 straps each (1.5 GHz:
+                    102 ``VDD`` and 103 ``VSS``)
+strap               1.6 um wide (1.5 GHz: 2.0 um), vertical, from y 1.071
+                    to 341.289 um
 pitch               5.4 um for each rail, ``VDD`` and ``VSS`` alternating
                     2.7 um apart, the first ``VSS`` strap centred 2.43 um
-                    from the west edge
+                    from the west edge (1.5 GHz: 6.0 um, 3.0 um apart,
+                    the first ``VSS`` strap at 2.58 um)
 below M9            M8 straps of the same width and pitch, M7 straps
                     0.544 um every 10.8 um, M6 straps 0.576 um every
                     5.4 um over the tiles' M5 supply pins, M5 straps over

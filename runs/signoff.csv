@@ -30,7 +30,7 @@ sgm_tile_1500,exceptions,3
 sgm_tile_1500,hold_slack_ns,0.005614
 sgm_tile_1500,max_delays_ns,21.332
 sgm_tile_1500,period_ns,0.666
-sgm_tile_1500,power_mw,15.9382
+sgm_tile_1500,power_mw,15.9388
 sgm_tile_1500,setup_slack_ns,0.00377
 sgm_tile_1500,synth_cells,11116
 sgm_tile_1500,timed_endpoints,16356
@@ -60,21 +60,21 @@ sgm_top_1500,bench_latency_cycles,14
 sgm_top_1500,bench_pixels_per_cycle,1
 sgm_top_1500,bench_window_end_ns,3176.49
 sgm_top_1500,bench_window_start_ns,465.201
-sgm_top_1500,cell_area_um2,5926.81
+sgm_top_1500,cell_area_um2,5912
 sgm_top_1500,core_area_um2,100844
 sgm_top_1500,die_area_um2,211053
 sgm_top_1500,excepted_endpoints,15144
 sgm_top_1500,exceptions,11
-sgm_top_1500,hold_slack_ns,0.010008
+sgm_top_1500,hold_slack_ns,0.009229
 sgm_top_1500,latency_spread_cycles,0
 sgm_top_1500,max_delays_ns,10.666
 sgm_top_1500,period_ns,0.666
-sgm_top_1500,power_mw,522.023
-sgm_top_1500,setup_slack_ns,0.008567
+sgm_top_1500,power_mw,521.787
+sgm_top_1500,setup_slack_ns,0.026366
 sgm_top_1500,synth_cells,23609
 sgm_top_1500,throughput_gpixel_per_s,1.5015
 sgm_top_1500,timed_endpoints,64794
-sgm_top_1500,wire_length_um,1.49455e+06
+sgm_top_1500,wire_length_um,1.49781e+06
 sgm_top_1500_eco,bench_cycles,4847
 sgm_top_1500_eco,bench_latency_cycles,14
 sgm_top_1500_eco,bench_pixels_per_cycle,1

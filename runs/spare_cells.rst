@@ -230,22 +230,88 @@ output delay in the 1.5 GHz grade's layout stages was tried and taken back:
 the top's repair could not buy it (the path is the tile's chain end, its
 ``scan_out`` pin, a buffer and the port), flat timing still read -7.7 ps on
 ``scan_out[0]``, and stage 3 came out -4.5 ps at ``u_tile_15/min_in[5]``.
-The 1.5 GHz base keeps the one miss on ``scan_out[0]``; the row stands in
-``signoff/pending``. Mending it needs the tile's scan output faster or its
-chain end nearer its pin, which changes the tile.
+Mending it needs the tile's scan output faster or its chain end nearer its
+pin, which changes the tile.
+
+Scan outputs and supply mesh at 1.5 GHz
+---------------------------------------
+
+Flat timing of that layout gave the path in full (func at SS): tile 0's
+chain end ``chain[977]`` (``SDFHx1`` in LVT, 90.5 ps from clock to QN into
+4.9 fF), a ``BUFx2`` in RVT at the tile's ``scan_out`` pin (46.5 ps), then
+the top's pin buffer, six SLVT inverters and a ``BUFx12f`` over the 180 ps
+from tile 0 to the port, arriving 10.0 ps after the port's required time.
+In the tile alone the same path keeps 150 ps against its budget of half a
+period, so the tile's repair never touched it. The 1.5 GHz tile's ``eco``
+stage now gives the cells of each ``scan_out`` path their SLVT twins
+whatever their slack (``fast_port_paths`` in
+``flow/sgm_tile/grade_1500.tcl``): the chain end and its buffer, on the
+same outline and pins, so no wire moves. The 1.4 GHz tile is unchanged,
+byte for byte. On the new tile the top's layout came out different
+throughout (its synthesis reads the tile's views), and flat timing passed
+at +7.1 ps with the top's part of stage 2 at +4.0 ps.
+
+The same run set the 1.5 GHz top's supply mesh. The top's drop peaks at the
+tiles of the lower row (tile 12 read 17.7 mV on VSS, the die's average
+1.3 mV): each tile draws about 23 mA over 56 um square, and the VSS bumps
+stand at its corners. An estimate put most of that drop in the spread
+through the M8/M9 mesh, which carries no signal, so its straps went from
+1.6 um at a 5.4 um pitch to 2.0 um (the layers' largest width) at 6.0 um,
+which keeps the 1.0 um that long edges need; the bump feed points were
+written again for the new straps (``signoff/sgm_top_1500.bumps.toml``).
+The change moved the top's layout once more, and its sign-off read the VSS
+drop at 2.44% against the 2.55% share (2.53% before), VDD at 2.38%. The
+mesh is 12% more conductive and the drop fell by 3.6%, so less of the drop
+lies in M8/M9 than the estimate said. The run's node voltages show where it
+lies: standard cells 10 um below tile 12 read about 3 mV on VSS, the tile
+16.9 mV. The analysis draws a tile's current at its centre, on the tile's
+0.12 um M5 supply straps, and the current runs along them to the nearest
+M6 strap of the rail, so a tile's drop follows that distance: 1.89 um for
+VSS in the lower row (16.9 mV) and 0.81 um in the upper row (12 mV), with
+the opposite for VDD. At a 5.4 um pitch no offset brings both rails of both
+rows nearer than 1.89 um, since the rows stand 85.32 um apart. M6 straps at
+half the pitch (within 0.95 um of every centre) were tried on the 1.5 GHz
+top and taken back: the new layout put two SRAMs of column 6 at a lead of
+67.1 and 61.2 ps in flat timing, and the change's patch stopped on a base
+gate that repair had rebuilt (its flow gate passed at +12.2 ps). The same
+M8/M9 mesh on the 1.4 GHz top moved two SRAMs of column 4 to a lead of
+37.3 and 37.7 ps (window 40 to 60 ps), so the 1.4 GHz grade keeps its mesh
+and layout (rebuilt byte for byte), with its VSS drop at 2.36% against its
+2.5% share.
+
+The grades therefore differ in their M8 and M9 straps and so in where the
+chip's bumps land on the top's M9 supply pins: the 1.5 GHz top's straps are
+2.0 um wide at a 6.0 um pitch for each rail, the 1.4 GHz top's 1.6 um at
+5.4 um, and a bump placed for one grade's straps can stand over the other
+rail's strap in the other grade. Outline, signal pins, timing views and the
+bump grid of 50 um for each rail are the same (``doc/integration.rst``).
+
+=========================================  ==================  ==================
+1.5 GHz top                                base before         base now
+=========================================  ==================  ==================
+flat setup (SS), worst path                -10.0 ps,           +14.5 ps, in the
+                                           ``scan_out[0]``     winner
+loop budget, worst segment (flat)          stage 3 +2.9 ps     stage 2 +18.1 ps
+sign-off setup / hold                      +8.6 / +10.0 ps     +26.4 / +9.2 ps
+SRAM lead at FF (flat)                     43.2 to 55.5 ps     46.5 to 57.9 ps
+top's static drop VDD / VSS (share 2.55%)  2.48% / 2.53%       2.38% / 2.44%
+IR drop sum VDD / VSS (3%)                 2.85% / 2.96%       2.76% / 2.86%
+=========================================  ==================  ==================
 
 Results
 -------
 
-The base's layouts are those of the commit that adds this record. Their
-figures come from the working build of that commit: sign-off of each
+The base's layouts are those of the commit that adds the section on scan
+outputs and the supply mesh (the 1.4 GHz grade's are those of e09193f,
+which first added this record). Their figures come from the working build
+of those commits: sign-off of each
 configuration run on its own (``make signoff-sgm_tile``, ``signoff-sgm_top``
 and the ``-1500`` twins, with ``--record``) and the project's checks run
 one by one (``make flat-timing``, ``tile-context``, ``latency``, ``xcheck``,
 ``tile-scan``, ``top-scan``, ``tile-equiv``, ``top-equiv``, ``vt-share``,
 ``check-faults``, ``handoff``, ``handoff-check`` and the ``-1500`` twins).
-A clean rebuild of the base commit was not run; the clean rebuild of the
-first base commit (b7066bf, started at 14:53 on 25 December and stopped in the
+Release 1.2's clean rebuild (``runs/release_1_2.rst``) runs the base
+again from an empty build folder; the clean rebuild of the first base commit (b7066bf, started at 14:53 on 25 December and stopped in the
 1.5 GHz top's sign-off) is the one that found the tile's flow gate miss and
 the record's cell area, and a sign-off run of ``clocks`` alone on its
 1.5 GHz top found the port skew.
@@ -256,25 +322,27 @@ check                                     1.4 GHz             1.5 GHz
 sign-off ``sgm_tile``                     PASS, 28 items      PASS, 28 items
 sign-off ``sgm_top``                      PASS, 30 items      PASS, 30 items
 tile sign-off setup / hold                +2.7 / +3.0 ps      +3.8 / +5.6 ps
-top sign-off setup / hold                 +45.1 / +9.7 ps     +8.6 / +10.0 ps
-flat setup / hold (SS, FF)                +14.1 / +3.0 ps     -10.0 / +6.9 ps
-loop budget, worst segment                output +19.6 ps     stage 3 +2.9 ps
-skew (SS)                                 95.5 ps             86.1 ps
-abutting tiles' clock pins                8.9 ps              6.8 ps
-SRAM lead at FF                           41.5 to 54.0 ps     43.2 to 55.5 ps
+top sign-off setup / hold                 +45.1 / +9.7 ps     +26.4 / +9.2 ps
+flat setup / hold (SS, FF)                +14.1 / +3.0 ps     +14.5 / +6.9 ps
+loop budget, worst segment                output +19.6 ps     stage 2 +18.1 ps
+skew (SS)                                 95.5 ps             96.6 ps
+abutting tiles' clock pins                8.9 ps              9.7 ps
+SRAM lead at FF                           41.5 to 54.0 ps     46.5 to 57.9 ps
 tile context at SS and FF                 PASS                PASS
 latency on netlists                       PASS                PASS
 X check, tile and top scan                PASS                PASS
 equivalence, tile and top                 PASS                PASS
-SLVT share (tile, top, whole)             9.8%, 9.5%, 9.7%    9.5%, 16.7%, 10.6%
-IR drop sum (3%)                          VDD 2.67%, VSS      VDD 2.85%, VSS
-                                          2.72%               2.96%
+SLVT share (tile, top, whole)             9.8%, 9.5%, 9.7%    9.5%, 17.3%, 10.8%
+IR drop sum (3%)                          VDD 2.67%, VSS      VDD 2.76%, VSS
+                                          2.72%               2.86%
 flow gates                                PASS                PASS
 hand-off views built and read back        PASS                PASS
 ========================================  ==================  ==================
 
-The 1.5 GHz grade's flat setup miss is listed in ``signoff/pending``; every
-other check above passes.
+Every check above passes. The 1.5 GHz column is the layout of the section
+before, in the working build of its commit (sign-off of ``sgm_tile_1500``
+and ``sgm_top_1500`` run again with ``--record``, and the grade's project
+checks one by one); the 1.4 GHz layouts did not change.
 
 Cost
 ----
@@ -288,19 +356,19 @@ figure                                    1.4 GHz             1.5 GHz
 tile cell area                            2,187.8 -> 2,217.4  2,221.8 -> 2,252.8
                                           um2 (+1.4%)         um2 (+1.4%)
 tile utilization                          76.2% -> 77.3%      77.4% -> 78.5%
-tile leakage                              27.1 -> 27.9 uW     29.1 -> 28.6 uW
+tile leakage                              27.1 -> 27.9 uW     29.1 -> 28.7 uW
 tile power at the workload                14.80 -> 14.86 mW   15.96 -> 15.94 mW
 tile IR drop                              0.357% -> 0.363%    0.389% -> 0.422%
 tile sign-off setup / hold                +1.9 / +6.2 ->      +1.8 / +2.1 ->
                                           +2.7 / +3.0 ps      +3.8 / +5.6 ps
-top cell area (own cells)                 5,630.8 -> 6,037.1  5,931.2 -> 5,926.8
-                                          um2 (+7.2%)         um2 (-0.1%)
-top placed cells (sign-off count)         38,307 -> 42,454    41,112 -> 39,974
-top leakage                               4.206 -> 4.214 mW   4.279 -> 4.260 mW
-top power at the workload (est.)          483.1 -> 485.3 mW   522.5 -> 522.0 mW
-top IR drop (its own, worst rail)         2.35% -> 2.36%      2.54% -> 2.53%
+top cell area (own cells)                 5,630.8 -> 6,037.1  5,931.2 -> 5,912.0
+                                          um2 (+7.2%)         um2 (-0.3%)
+top placed cells (sign-off count)         38,307 -> 42,454    41,112 -> 40,785
+top leakage                               4.206 -> 4.214 mW   4.279 -> 4.262 mW
+top power at the workload (est.)          483.1 -> 485.3 mW   522.5 -> 521.8 mW
+top IR drop (its own, worst rail)         2.35% -> 2.36%      2.54% -> 2.44%
 top sign-off setup / hold                 +46.6 / +8.3 ->     +9.0 / +10.4 ->
-                                          +45.1 / +9.7 ps     +8.6 / +10.0 ps
+                                          +45.1 / +9.7 ps     +26.4 / +9.2 ps
 ========================================  ==================  ==================
 
 The spare flip-flops sit behind their own gates, whose enables close after

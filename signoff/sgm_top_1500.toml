@@ -1,5 +1,5 @@
 # the 1.5 GHz grade (core clock 666 ps) of sgm_top: the same RTL, closed in build/grade_1500
-include = ["signoff/sgm_top_1500.limits.toml", "signoff/sgm_top.bumps.toml"]
+include = ["signoff/sgm_top_1500.limits.toml", "signoff/sgm_top_1500.bumps.toml"]
 design = "designs/sgm_top_1500.json"
 patience = 4
 

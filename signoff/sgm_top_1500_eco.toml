@@ -1,6 +1,6 @@
 # the top of the 1.5 GHz grade after the change of release 1.2, made by metal alone on the
 # grade's routed base top (the RTL, model and bench as eco/ patches them)
-include = ["signoff/sgm_top_1500_eco.limits.toml", "signoff/sgm_top.bumps.toml"]
+include = ["signoff/sgm_top_1500_eco.limits.toml", "signoff/sgm_top_1500.bumps.toml"]
 design = "designs/sgm_top_1500_eco.json"
 patience = 4
 

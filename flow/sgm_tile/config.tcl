@@ -122,6 +122,9 @@ set eco_hold_margin 2
 # The miss sat on a port register's clock and a path of the largest cells, so
 # the repair keeps rounds of small gain and may move a late register's clock.
 set eco_small_gains 1
+# Ports whose paths out of the tile take SLVT twins in the eco stage whatever
+# their slack in the tile (see grade_1500.tcl)
+set fast_port_paths {}
 
 # speed grade
 # The settings in which the 1.5 GHz grade differs stand in grade_1500.tcl,
