@@ -240,7 +240,7 @@ ci-early: tile-place top-place
 # its floorplan, and timed flat with its tile context; its sign-off, netlist
 # simulations and proofs run in make signoff.
 CI_STEPS := ci-model ci-bench sim bench-illegal ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck \
-	eco-source-fault eco-designs ci-gate-sgm_top_eco top-equiv-eco \
+	eco-source-fault eco-designs ci-gate-sgm_top_eco top-equiv-eco top-equiv-open-eco \
 	tile-scan top-scan vt-share tile-spef flat-timing tile-context tile-context-fault \
 	ci-gate-sgm_tile-1500 ci-gate-sgm_top-1500 ci-floorplan-1500 tile-spef-1500 flat-timing-1500 tile-context-1500 \
 	vt-share-1500 top-scan-1500
@@ -334,7 +334,8 @@ SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing tile-co
 # own checks, the changed top's sign-off, and every check of the top level
 # again on the changed top (the -eco twins).
 ECO_STEPS := eco-source-fault eco-designs eco-designs-fault eco-model eco-sim eco ci-gate-sgm_top_eco \
-	signoff-sgm_top_eco $(addsuffix -eco,ir-sum flat-timing tile-context latency xcheck top-scan top-equiv vt-share \
+	signoff-sgm_top_eco $(addsuffix -eco,ir-sum flat-timing tile-context latency xcheck top-scan top-equiv top-equiv-open \
+	top-equiv-open-fault vt-share \
 	check-faults vt-share-fault flat-timing-fault tile-context-fault handoff handoff-check handoff-check-fault) \
 	change-views change-views-fault
 

@@ -319,7 +319,7 @@ rebuild has not been run.
 id    result
 ====  ========================================================================
 E1    ``u_apb.zero`` took ``spare_apb_1_flop_1`` at 1.4 GHz and
-      ``spare_apb_0_flop_1`` at 1.5 GHz, both on ``apb_clk``. Sign-off's ``crossings``
+      ``spare_apb_1_flop_0`` at 1.5 GHz, both on ``apb_clk``. Sign-off's ``crossings``
       of both changed tops passes, and ``frozen`` passes with its clock_tree
       item at 0 changes.
 E2    ``make eco-source``: only ID words differ, in ``apb`` (2),
@@ -328,20 +328,23 @@ E2    ``make eco-source``: only ID words differ, in ``apb`` (2),
       planted words. ``make xcheck-eco``: 512 results and no error at both
       grades.
 E3    The spares' power is in each run (their gates close after the first
-      edge). The 1.5 GHz change's top reads 2.53% on VSS against its 2.55%
-      share (sum 2.96% against 3%), as does the base's (2.53%, 2.96%); the
-      mesh was not made denser,
-      so the share has no real margin yet: open.
-E4    Only the changed nets were routed; at 1.4 GHz one more round routed 10
+      edge). The 1.5 GHz top's M8/M9 straps went to 2.0 um at a 6.0 um
+      pitch, the layers' largest width at the spacing that long edges need;
+      its VSS drop fell from 2.53% to 2.44% against the 2.55% share (sum
+      with the tile 2.86% against 3%), VDD 2.38%. The margin is 0.11% of the
+      share; the drop fell by less than the mesh's conductance rose, and
+      the rest of it was not located. The 1.4 GHz top keeps its mesh (2.36%
+      against 2.5%).
+E4    Only the changed nets were routed; at 1.4 GHz one more round routed 9
       held signal nets within 0.3 um of the router's violations again, and
-      no clock net's wiring differs at either grade (0 of 778 and 0 of 823).
+      no clock net's wiring differs at either grade (0 of 778 and 0 of 647).
       Tile context passes on both changed tops; skew and SRAM lead pass in
-      flat timing of both (skew 95.5 and 86.1 ps at SS, SRAM lead 41.5 to
-      54.0 and 43.2 to 55.6 ps at FF).
-      Sign-off's ``frozen``: 0 cells resized or moved, 173 and 155 nets
-      rerouted.
-E5    86 spares at 1.4 GHz and 81 at 1.5 GHz from 13 and 12 of the 49
-      clusters, the farthest pin 125.8 and 135.4 um away; the changed paths
-      keep at least +104.6 and +64.4 ps of setup and +21.7 and +17.1 ps of
-      hold.
+      flat timing of both (skew 95.5 and 96.6 ps at SS, SRAM lead 41.5 to
+      54.0 and 46.5 to 57.9 ps at FF).
+      Sign-off's ``frozen``: 0 cells resized or moved.
+E5    100 spares at 1.4 GHz and 95 at 1.5 GHz from 13 of the 49 clusters,
+      the farthest pin 126.4 and 108.5 um away; the long patch wires take
+      spare ``BUFx8`` drivers (11 and 10) and four new registers at most a
+      spare ``BUFx2`` for hold. The changed paths keep at least +68.5 and
+      +36.9 ps of setup and +29.1 and +24.6 ps of hold.
 ====  ========================================================================

@@ -27,11 +27,15 @@ in ``build/sgm_top_eco`` (``flow/sgm_top_eco``):
    where the patched RTL put it behind a clock gate (the spare runs on its
    cluster's gate, whose enable moves to the high tie); each new gate takes
    a spare of its kind, or an inverter a NAND2 or NOR2; a base net is read
-   from the nearest net of its buffer tree with the same value; a gate that
-   would drive more than six moved inputs is copied onto more spares. A
-   used spare flip-flop takes the name of its register. Outputs of the base
-   that a spare now drives are disconnected; no cell is added, moved,
-   resized or removed.
+   from the net of its buffer tree with the same value that the spare loads
+   least; a gate that would drive more than four moved inputs is copied
+   onto more spares. Inputs that the patch joins more than 40 um from a
+   weak driver (a spare gate or a register's QN) move to a spare ``BUFx8``
+   beside that driver, and a new register whose D keeps less than 10 ps of
+   hold before routing takes a spare ``BUFx2`` in front of D. A used spare
+   flip-flop takes the name of its register. Outputs of the base that a
+   spare now drives are disconnected; no cell is added, moved, resized or
+   removed.
 #. ``route``: in a session read from the DEF, every net but the changed ones
    is held as a special net, and only the changed nets are routed. Their
    wiring is spliced into the patched DEF. Where the router leaves a
@@ -65,23 +69,26 @@ That is 19 base inputs or outputs moved, and no base cell removed.
 Patch on the spares, per grade (``apply/patch.rpt``; the change's build of
 each grade, on the base layouts described in ``runs/spare_cells.rst``):
 
-=========================  ===============  ===============
-spare cells used           1.4 GHz          1.5 GHz
-=========================  ===============  ===============
-``SDFHx1`` (registers)     18               18
-``INVx2``                  16               17
-``NOR2x1``                 24               21
-``AND2x2`` (reset gates)   9                7
-``AO22x1``                 8                7
-``NAND2x1``                7                6
-``OAI22x1``                3                4
-port buffer                1 ``BUFx2``      1 ``BUFx8``
-total                      86 of 882        81 of 882
-clusters used              13 of 49         12 of 49
-cells copied (fan-out)     2                2
-base inputs moved          19               19
-nets changed               164              155
-=========================  ===============  ===============
+=============================  ===============  ===============
+spare cells used               1.4 GHz          1.5 GHz
+=============================  ===============  ===============
+``SDFHx1`` (registers)         18               18
+``INVx2``                      16               15
+``NOR2x1``                     24               22
+``AND2x2`` (reset gates)       9                5
+``AO22x1``                     8                7
+``NAND2x1``                    8                9
+``OAI22x1``                    3                4
+``BUFx2`` (port, hold)         3                5
+``BUFx8`` (long wires, hold)   11               10
+total                          100 of 882       95 of 882
+clusters used                  13 of 49         13 of 49
+cells copied (fan-out)         3                3
+long wires on a spare driver   11               10
+hold buffers                   2                4
+base inputs moved              19               19
+nets changed                   178              169
+=============================  ===============  ===============
 
 Each grade's first clusters are those beside the modules (``sequencer_0``,
 ``settings_0``, ``minimum_0``, ``winner_0``, ``output_0``, ``apb_0`` and
@@ -92,28 +99,29 @@ cluster at 1.4 GHz:
 ======================  ======  ==============
 cluster                 used    farthest pin
 ======================  ======  ==============
-``apb_0`` (apb_clk)     7       7.3 um
-``apb_1`` (apb_clk)     9       50.1 um
-``sequencer_0``         13      101.3 um
-``settings_0``          9       107.5 um
-``minimum_0``           8       105.4 um
-``winner_0``            4       125.8 um
-``output_0``            2       57.6 um
-``grid_14``             4       58.6 um
-``grid_17``             14      67.9 um
-``grid_18``             5       125.8 um
+``apb_0`` (apb_clk)     8       49.0 um
+``apb_1`` (apb_clk)     11      50.8 um
+``sequencer_0``         14      101.9 um
+``settings_0``          10      107.5 um
+``minimum_0``           10      105.4 um
+``winner_0``            5       126.4 um
+``output_0``            3       58.3 um
+``grid_14``             5       63.4 um
+``grid_17``             15      57.7 um
+``grid_18``             6       126.4 um
 ``grid_20``             4       72.3 um
-``grid_21``             1       54.6 um
-``grid_23``             6       101.3 um
+``grid_21``             2       50.8 um
+``grid_23``             7       101.9 um
 ======================  ======  ==============
+
 
 The long nets are the carry of Z to the output registers of all 20 output
 bits, which stand along the top's centre strip, and the reset and broadcast
 nets of the sequencer; none of them misses timing.
 
-Spares left: 796 of 882 at 1.4 GHz and 801 at 1.5 GHz, with 80 flip-flops
+Spares left: 782 of 882 at 1.4 GHz and 787 at 1.5 GHz, with 80 flip-flops
 each. The port buffer joins ``apb_pwdata[16]``, which the base left unread, to
-the new cone; at 1.5 GHz the nearest buffer within reach was a ``BUFx8``.
+the new cone.
 The used spare flip-flops take the names of their registers; their
 cells, places and clock pins are the base's.
 
@@ -121,15 +129,14 @@ Wiring
 ------
 
 ``final/wiring.rpt`` compares every net of the change with the base's DEF.
-At 1.4 GHz, 164 nets changed (rerouted or new). The first routing round
-left 3 violations against held nets, so the second released the 10 held
-signal nets within 0.3 um of them (``_24532_``, ``_25583_``, ``net1288``,
-``net1304``, ``net13074``, ``net21305``, ``net21399``, ``net21985``,
-``net2709``, ``net309``) and routed them again with the changed nets, with
-no violation left; no other net's wiring differs, and none of the 778 clock
-nets. At 1.5 GHz: 155 changed, no held net released, 0 others, 0 of 823
-clock nets. The base output that loses its net is ``_51979_/Y`` at 1.4 GHz
-and ``_52007_/Y`` at 1.5 GHz, with a second one in each (``apply/patch.rpt``).
+At 1.4 GHz, 178 nets changed (rerouted or new). The first routing round
+left violations against held nets, so the second released the 9 held
+signal nets within 0.3 um of them and routed them again with the changed
+nets, with no violation left (``route/released_nets.txt``); no other net's
+wiring differs, and none of the 778 clock nets. At 1.5 GHz: 169 changed,
+no held net released, 0 others, 0 of 647 clock nets. Two base outputs lose
+their nets in each grade (``_46539_/Y`` and ``_52017_/Y`` at 1.5 GHz,
+``apply/patch.rpt``).
 
 Timing of the changed paths
 ---------------------------
@@ -142,20 +149,22 @@ register, the worst over the SS and FF corners with the flow's extraction
 =====================================  ================  ================
 worst                                  1.4 GHz           1.5 GHz
 =====================================  ================  ================
-setup through moved inputs, before     193.1 ps          59.8 ps
-setup of all changed paths, after      104.6 ps          64.4 ps
-hold through moved inputs, before      42.4 ps           33.8 ps
-hold of all changed paths, after       21.7 ps           17.1 ps
-top's flow setup / hold, base          +50.1 / +10.1 ps  +7.0 / +10.7 ps
-top's flow setup / hold, change        +46.6 / +10.1 ps  +7.0 / +10.7 ps
+setup through moved inputs, before     184.5 ps          100.7 ps
+setup of all changed paths, after      68.5 ps           36.9 ps
+hold through moved inputs, before      42.0 ps           49.9 ps
+hold of all changed paths, after       29.1 ps           24.6 ps
+top's flow setup / hold, base          +52.5 / +10.4 ps  +25.2 / +10.4 ps
+top's flow setup / hold, change        +47.6 / +10.1 ps  +25.1 / +10.4 ps
 =====================================  ================  ================
 
-The change's flow makes no timing repair, since no cell may change. The
-changed paths keep wide setup margins; their least hold margin is 17.1 ps,
-into ``u_winner.zero_line[1]`` at 1.5 GHz. At 1.4 GHz the top's worst setup
-fell from +50.1 to +46.6 ps, on base paths that share nets which the
-change reads (see the attempts); at 1.5 GHz the top's worst setup and hold
-stayed the base's (the other base paths' losses were not listed).
+The change's flow makes no timing repair by cells, since no cell may
+change; it spends spare drivers and buffers where its own timing before
+routing asks for them. The worst changed path at 1.5 GHz is the carry of Z
+and the invalid flag from ``u_winner.output_line[20]`` to
+``u_output.out_cost[8]``. At 1.4 GHz the top's worst setup fell from +52.5
+to +47.6 ps, on base paths that share nets which the change reads (see the
+attempts); at 1.5 GHz the top's worst setup and hold stayed the base's
+(the other base paths' losses were not listed).
 
 Frozen
 ------
@@ -174,7 +183,7 @@ cells added          28          28
 cells removed        18          18
 cells resized        0           0
 cells moved          0           0
-nets rerouted        173         155
+nets rerouted        187         169
 ===================  ==========  ==========
 
 The instance lists that the check wrote for the base and the change
@@ -225,6 +234,19 @@ Attempts
    ``scripts/net_match.py`` now relates base nets by a 4,096-bit random
    simulation of the base as synthesized against its final netlist, and the
    patch reads the net of the right value.
+#. On the 1.5 GHz base with faster scan outputs and the wider mesh
+   (``runs/spare_cells.rst``), whose layout differs throughout, the change's
+   own timing read -12.7 ps of setup on the carry of Z into
+   ``u_output.out_cost[8]`` and -3.7 ps of hold at FF into
+   ``u_winner.zero_line[2]``. On the setup path a spare ``NAND2x1`` drove
+   six moved inputs 30 to 80 um apart (17 fF, 223 ps of slew) behind two
+   ``NOR2x1`` over 100 um each; ``zero_line[1]`` and ``[2]`` had taken the
+   two flip-flops of one cluster, with only the reset gate between them.
+   The hold buffers alone (a spare ``BUFx2`` in front of D below 10 ps)
+   mended the hold; a split at four inputs left the setup at -12.5 ps;
+   with the long wires moved onto spare ``BUFx8`` drivers beside their
+   weak drivers the path keeps +36.9 ps. The 1.4 GHz change was made again
+   with the same rules, which keeps its worst setup at +47.6 ps.
 
 Checks on the changed tops
 --------------------------
@@ -290,19 +312,24 @@ Open
 ----
 
 * The project's own proof of each changed top against the patched RTL ends
-  without an answer (exit 2: no relation found between the registers, the
-  unused spare flip-flops without a partner). Tried with the patched RTL's
-  synthesis stages as hints (the flow's way), with the base's, with none,
-  with the resets named, and with unread spare registers allowed (refused
-  by the prover's set-up). Sign-off's equivalence check of the same
-  netlists passes. Listed in ``signoff/pending``.
-* The 1.5 GHz change keeps the base's flat miss on ``scan_out[0]``
-  (-10.7 ps), listed.
+  without an answer (exit 2: no relation found between the registers). With
+  the patched RTL's synthesis stages as hints every compare point is settled
+  but the next states of the six new registers that the RTL puts behind its
+  clock gates (``u_apb.zero``, ``u_settings.zero`` and the four
+  ``g_settings[k].zero_q``), which the change holds with a multiplexer on an
+  ungated spare; with the base's stages none is. Also tried: no hints, the
+  resets named, clock gates as enables, registers chosen after reset, and a
+  copy without the unused spare cells (each attempt capped at 14 minutes).
+  An open-tool proof stands in for this step (``make top-equiv-open-eco``
+  and its ``-1500`` twin, ``scripts/open_equiv.sh``): Yosys reads the same
+  reference and netlist, and ABC's ``dprove`` proves them equal, with ideal
+  clocks, the tiles and SRAMs compared at their pins, ``scan_en`` held low
+  and any power-up of the netlist for runs that begin with 8 ticks of both
+  resets. Its verdict rests on ABC's induction, which nothing checks again.
+  ``make top-equiv-open-fault-eco`` inverts one input of the patch ahead of
+  ``u_winner.zero_output_line[0]`` through an unused spare inverter, and the
+  proof finds it (disproved in frame 21). The rows stay in
+  ``signoff/pending``; sign-off's equivalence check passes.
 * The change's own timing judges the base paths that share a net which the
   change reads only as the whole top's worst slack and in flat timing; they
   are not listed one by one.
-* The 1.5 GHz top's VSS drop is 2.53% against its 2.55% share (sum 2.96%
-  against 3%); the mesh was not made denser where the drop peaks, as the
-  plan's review asked (E3).
-* Release 1.2's clean rebuild, which runs all of this from an empty build
-  folder in one ``make signoff``, has not been run.

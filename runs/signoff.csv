@@ -80,21 +80,21 @@ sgm_top_1500_eco,bench_latency_cycles,14
 sgm_top_1500_eco,bench_pixels_per_cycle,1
 sgm_top_1500_eco,bench_window_end_ns,3176.49
 sgm_top_1500_eco,bench_window_start_ns,465.201
-sgm_top_1500_eco,cell_area_um2,5926.81
+sgm_top_1500_eco,cell_area_um2,5912
 sgm_top_1500_eco,core_area_um2,100844
 sgm_top_1500_eco,die_area_um2,211053
 sgm_top_1500_eco,excepted_endpoints,15148
 sgm_top_1500_eco,exceptions,11
-sgm_top_1500_eco,hold_slack_ns,0.010008
+sgm_top_1500_eco,hold_slack_ns,0.009259
 sgm_top_1500_eco,latency_spread_cycles,0
 sgm_top_1500_eco,max_delays_ns,10.666
 sgm_top_1500_eco,period_ns,0.666
-sgm_top_1500_eco,power_mw,522.085
-sgm_top_1500_eco,setup_slack_ns,0.006574
-sgm_top_1500_eco,synth_cells,29821
+sgm_top_1500_eco,power_mw,521.85
+sgm_top_1500_eco,setup_slack_ns,0.026388
+sgm_top_1500_eco,synth_cells,29819
 sgm_top_1500_eco,throughput_gpixel_per_s,1.5015
 sgm_top_1500_eco,timed_endpoints,64810
-sgm_top_1500_eco,wire_length_um,1.49595e+06
+sgm_top_1500_eco,wire_length_um,1.4994e+06
 sgm_top_eco,bench_cycles,4802
 sgm_top_eco,bench_latency_cycles,14
 sgm_top_eco,bench_pixels_per_cycle,1
@@ -109,9 +109,9 @@ sgm_top_eco,hold_slack_ns,0.009673
 sgm_top_eco,latency_spread_cycles,0
 sgm_top_eco,max_delays_ns,10.714
 sgm_top_eco,period_ns,0.714
-sgm_top_eco,power_mw,485.399
+sgm_top_eco,power_mw,485.4
 sgm_top_eco,setup_slack_ns,0.045358
 sgm_top_eco,synth_cells,29636
 sgm_top_eco,throughput_gpixel_per_s,1.40056
 sgm_top_eco,timed_endpoints,64810
-sgm_top_eco,wire_length_um,1.49112e+06
+sgm_top_eco,wire_length_um,1.49118e+06

@@ -630,6 +630,7 @@ proc editable {iterm target body} {
     foreach object $held { $object setDoNotTouch 1 }
 }
 
+set attached {}
 proc attach {iterm net} {
     editable $iterm $net {
         if {[$iterm getNet] ne "NULL"} {
@@ -639,6 +640,7 @@ proc attach {iterm net} {
         $iterm connect $net
     }
     touch $net
+    lappend ::attached $iterm
 }
 
 # an output onto a net, whose other drivers go dead
@@ -738,6 +740,67 @@ foreach move $moves {
     incr moved
 }
 
+# Long patch wires. Spares sit up to 60 um apart, and a patch net from a
+# weak driver (a spare NAND2x1 or NOR2x1, or a register's QN) to inputs
+# that the patch joined far off took over 100 ps at 1.5 GHz. Those inputs
+# move to a spare driver (BUFx8) taken next to the driver, so that the base
+# loads of a register keep their wire and the long wire gets a strong one.
+set long_wires {}
+set patched_inputs {}
+foreach iterm $attached {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { dict lappend patched_inputs [[$iterm getNet] getName] $iterm }
+}
+dict for {net_name loads} $patched_inputs {
+    set net [$block findNet $net_name]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [driver_of_net $net]
+    if {$driver eq "NULL" || [drive_strength [[$driver getMaster] getName]] > $long_wire_strength} continue
+    set place [centre_of $driver]
+    set far [lmap iterm [lsort -unique $loads] {
+        if {[$iterm getNet] eq $net && [distance $place [centre_of [$iterm getInst]]] > $long_wire_reach * $dbu} { set iterm } else continue
+    }]
+    if {![llength $far]} continue
+    set spare [nearest_spare $place [list $long_wire_driver]]
+    if {$spare eq "" || [distance $place [lindex [dict get $spares $spare] 2]] > $spare_reach * $dbu} continue
+    set buffer [$block findInst $spare]
+    set long_net [odb::dbNet_create $block eco_long_wire[llength $long_wires]]
+    attach [$buffer findITerm A] $net
+    drive [$buffer findITerm Y] $long_net
+    foreach iterm $far { attach $iterm $long_net }
+    dict set used $spare "$net_name (long wire)"
+    lappend long_wires [format "%s from %s: %s takes %d inputs" $net_name [$driver getName] $spare [llength $far]]
+}
+puts "apply: [llength $long_wires] long patch wires take a spare driver"
+
+# Hold of the new registers. Two flip-flops of one cluster share its clock
+# gate, so a register loaded from its neighbour through the reset gate alone
+# can miss hold at FF. One whose D keeps less than hold_pad_margin here (base
+# parasitics, the changed wires estimated) takes a spare buffer in front of D,
+# if its setup can spare setup_pad_margin.
+set pads {}
+dict for {name entry} $registers {
+    set d_pin [get_pins -quiet $name/D]
+    if {![llength $d_pin]} { error "apply: no D pin on $name" }
+    set hold_path [lindex [find_timing_paths -path_delay min -to $d_pin] 0]
+    set setup_path [lindex [find_timing_paths -path_delay max -to $d_pin] 0]
+    if {$hold_path eq "" || $setup_path eq ""} { error "apply: no timed path into $name/D" }
+    set hold [get_property $hold_path slack]
+    set setup [get_property $setup_path slack]
+    if {$hold >= $hold_pad_margin || $setup < $setup_pad_margin} continue
+    set register [$block findInst $name]
+    set d_iterm [$register findITerm D]
+    set spare [nearest_spare [centre_of $register] [list $pad_buffer]]
+    if {$spare eq ""} { error "apply: no spare buffer left for the hold of $name" }
+    set buffer [$block findInst $spare]
+    set pad_net [odb::dbNet_create $block eco_hold_pad[llength $pads]]
+    attach [$buffer findITerm A] [$d_iterm getNet]
+    drive [$buffer findITerm Y] $pad_net
+    attach $d_iterm $pad_net
+    dict set used $spare "$name (hold)"
+    lappend pads [format "%s %s hold %.1f ps setup %.1f ps" $name $spare $hold $setup]
+}
+puts "apply: [llength $pads] new registers take a spare buffer for hold"
+
 # report
 set out [open $dir/patch.rpt w]
 set by_master {}
@@ -767,6 +830,10 @@ dict for {cluster list} $by_cluster {
         puts $out [format "  %-40s %-48s farthest pin %.1f um" $spare [dict get $used $spare] [expr {double($farthest) / $dbu}]]
     }
 }
+puts $out "spare drivers on long patch wires: [llength $long_wires]"
+foreach entry $long_wires { puts $out "  $entry" }
+puts $out "hold buffers in front of new registers: [llength $pads]"
+foreach entry $pads { puts $out "  $entry" }
 puts $out "outputs disconnected from nets that spares now drive: [llength $dead]"
 foreach entry $dead { puts $out "  $entry" }
 puts $out "nets changed: [dict size $changed]"
