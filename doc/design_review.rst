@@ -311,9 +311,9 @@ fail sign-off, sign off wrongly or be impossible as planned.
 Status of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~
 
-Results of the base and the change in their working builds (the runs named
-in ``runs/spare_cells.rst`` and ``runs/eco_1_2.rst``); release 1.2's clean
-rebuild has not been run.
+Results of the base and the change in release 1.2's clean rebuild
+(``runs/release_1_2.rst``), with the attempts in ``runs/spare_cells.rst``
+and ``runs/eco_1_2.rst``.
 
 ====  ========================================================================
 id    result

@@ -124,13 +124,13 @@ a setup and a hold arc on ``apb_clk`` (compared on the 1.4 GHz slow models
 of the change's build). ``make handoff-check-eco`` reads the changed views back against
 the changed layout, and ``make change-views`` compares the changed top's
 abstract and slow model with the base top's of the same grade (outline, pins
-and model pins equal). Power at the workload (sign-off runs in the working
-build; the top's figures est.): the 1.4 GHz top 485.3 mW for the base and
-485.4 mW for the change (483.1 mW in release 1.1), the 1.5 GHz top 522.0
-mW for the base and 522.1 mW for the change (522.5 mW), the tile 14.86 and
-15.94 mW (14.80 and 15.96 mW). The drop of the 1.5 GHz change's top on VSS
-is 2.53% against its 2.55% share; its sum with the tile is 2.96% against
-3%.
+and model pins equal). Power at the workload (sign-off runs of release
+1.2's clean rebuild; the top's figures est.): the 1.4 GHz top 485.3 mW for
+the base and 485.4 mW for the change (483.1 mW in release 1.1), the 1.5 GHz
+top 521.8 mW for the base and 521.9 mW for the change (522.5 mW), the tile
+14.86 and 15.94 mW (14.80 and 15.96 mW). The drop of the 1.5 GHz top on VSS
+is 2.44% against its 2.55% share in the base and the change (2.53% before
+its M8/M9 straps were widened); its sum with the tile is 2.86% against 3%.
 
 
 Views

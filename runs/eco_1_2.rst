@@ -251,25 +251,27 @@ Attempts
 Checks on the changed tops
 --------------------------
 
-Project checks of each grade on its changed top (the ``-eco`` twins, run
-one by one in the change's build of the commit that adds this record):
+Project checks of each grade on its changed top (the ``-eco`` twins) in
+release 1.2's clean rebuild (``runs/release_1_2.rst``):
 
 =======================  ===============================  ===============================
 check                    1.4 GHz                          1.5 GHz
 =======================  ===============================  ===============================
-flow gate                setup +47.6 ps, hold +10.1 ps    setup +7.0 ps, hold +10.7 ps
+flow gate                setup +47.6 ps, hold +10.1 ps    setup +25.1 ps, hold +10.4 ps
 latency on netlists      48 of 48 runs at 14 cycles       48 of 48 runs at 14 cycles
 X check                  512 results, 0 errors            512 results, 0 errors
 scan shift               PASS, every chain whole          PASS, every chain whole
-SLVT share               top 9.5%, whole 9.7%             top 16.7%, whole 10.6%
+SLVT share               top 9.6%, whole 9.7%             top 17.3%, whole 10.8%
 tile context             PASS at SS and FF                PASS at SS and FF
-flat timing              PASS: setup +14.0, hold +3.0 ps  FAIL: setup -10.7 ps on
-                         FF, skew 95.5 ps SS, SRAM lead   ``scan_out[0]`` (the base's
-                         41.5 to 54.0 ps, every segment   miss, ``signoff/pending``)
+flat timing              PASS: setup +13.9 ps, hold       PASS: setup +14.5 ps, hold
+                         +3.0 ps FF, skew 95.5 ps SS,     +6.9 ps FF, skew 96.5 ps SS,
+                         SRAM lead 41.5 to 54.0 ps,       SRAM lead 46.5 to 57.9 ps,
+                         every segment                    every segment
 hand-off views           built and read back, PASS        built and read back, PASS
 views against the base   outline, pins, model pins equal  outline, pins, model pins equal
 planted faults           each check fails on its fault    each check fails on its fault
 proof against the RTL    no answer (exit 2), listed       no answer (exit 2), listed
+open-tool proof          EQUIVALENT; planted fault found  EQUIVALENT; planted fault found
 =======================  ===============================  ===============================
 
 The chain check of each changed top (``final/scan_check.rpt``) finds every
@@ -277,36 +279,29 @@ chain whole from its scan input to its scan output with the count of flops
 of the base, the used spare flip-flops among them under their register
 names, and the scan shift simulation flushes them.
 
-Sign-off of the changed tops (``make signoff-sgm_top_eco`` and its
-``-1500`` twin, each in full, in the change's build):
+Sign-off of the changed tops in the same rebuild (``make
+signoff-sgm_top_eco`` and its ``-1500`` twin):
 
 =======================  ===============================  ===============================
 item                     1.4 GHz                          1.5 GHz
 =======================  ===============================  ===============================
-verdict of the full run  30 passed, ``faults`` failed     30 passed, ``faults`` failed
-``faults`` alone, after  PASS                             PASS
-the fault's build fix
+verdict                  SIGNOFF PASS, 31 passed          SIGNOFF PASS, 31 passed
 equiv (patched RTL)      PASS                             PASS
 rtl (patched RTL)        PASS                             PASS
 crossings                PASS, with the ``apb_clk``       PASS, with the ``apb_clk``
                          spare (``u_apb.zero``)           spare (``u_apb.zero``)
 frozen                   PASS, 7 of 7                     PASS, 7 of 7
-setup / hold             +45.4 / +9.7 ps                  +6.6 / +10.0 ps
-top's IR drop            2.36%                            2.53%
-IR drop sum (3%)         VDD 2.67%, VSS 2.72%             VDD 2.85%, VSS 2.96%
-power at the workload    485.4 mW (est.)                  522.1 mW (est.)
+faults                   PASS (the resize fault fails     PASS
+                         ``frozen``)
+setup / hold             +45.4 / +9.7 ps                  +26.4 / +9.3 ps
+top's IR drop            2.36%                            2.44%
+IR drop sum (3%)         VDD 2.67%, VSS 2.72%             VDD 2.76%, VSS 2.86%
+power at the workload    485.4 mW (est.)                  521.9 mW (est.)
 =======================  ===============================  ===============================
 
-In the full runs the planted resize fault's build failed in its copy of
-the project (the copy lacks built files over 1 MB, and make began to lay
-out the base top again), which sign-off counts as no catch. The fault now
-names the base's netlist, parasitics and synthesis as needs and holds the
-base's final database old (``make -o``), and the runs of ``faults`` alone
-then passed: the resized cell fails ``frozen``. Both full runs were not
-repeated.
-
-Picture: ``doc/images/sgm_top_eco.png`` is the changed 1.4 GHz top from the
-change's final stage, reduced to 1,000 pixels and 64 colours.
+Pictures: ``doc/images/sgm_top_eco.png`` and ``sgm_top_1500_eco.png`` are
+the changed tops from the change's final stage, reduced to 1,000 pixels and
+64 colours.
 
 Open
 ----
@@ -333,3 +328,9 @@ Open
 * The change's own timing judges the base paths that share a net which the
   change reads only as the whole top's worst slack and in flat timing; they
   are not listed one by one.
+* On two trial layouts of the 1.5 GHz base (faster scan outputs alone, and
+  M6 at half pitch) the patch stopped: repair had rebuilt a base gate
+  (``_40688_``, ``_40682_``) so that neither the gate nor a driver of its
+  output net was left for the change to move an input on. The released
+  bases do not meet it, and ``flow/sgm_top_eco/apply.tcl`` was not taught to
+  find such a gate through the net match.
