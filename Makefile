@@ -43,12 +43,12 @@ design = designs/$(1)$(GRADE_SUFFIX).json
 %-1500:
 	@$(MAKE) --no-print-directory GRADE=1500 $*
 
-# the change of release 1.2
-# The base's RTL and flow stay as they are. The change is a patch in eco/
-# that make applies to a copy (ECO_SRC), and a metal-only ECO on each
-# grade's routed base top (sgm_top_eco). CHANGE=eco points the top-level
-# checks at the changed top, and every such target has a twin with the
-# suffix -eco (make flat-timing-eco, make flat-timing-eco-1500).
+# a later change by metal alone (the kit of release 1.2's change)
+# Release 1.2 made its change as a patch that make applied to a copy
+# (ECO_SRC) and a metal-only ECO on each grade's routed top. Since release
+# 1.3 that change is in rtl/, and the kit stays for a later change: given
+# ECO_PATCH, CHANGE=eco points the top-level checks at the changed top, and
+# every such target has a twin with the suffix -eco (eco/README.rst).
 ECO_SRC := build/eco/src
 CHANGE ?=
 ifeq ($(filter $(CHANGE),eco),)
@@ -172,6 +172,25 @@ $(BUILD)/sgm_tile/final/sgm_tile.spef: $(BUILD)/sgm_tile/final/final.odb flow/sg
 	@echo "== sgm_tile: parasitics"
 	@$(call layout_env,sgm_tile) $(call run_pnr,flow/sgm_tile/spef.tcl) > $(@D)/spef.log 2>&1 || { tail -20 $(@D)/spef.log; exit 1; }
 
+# The tiles' RTL, constraints and flow are release 1.2's, so both grades'
+# tile layouts and views must be byte-identical to that release's.
+# runs/tile_1_2.sha256 holds their hashes from release 1.2's build; its DEF
+# and GDS hashes equal those that the tiles' sign-off reports of release
+# 1.2's clean rebuild give. The fault changes one hash in a copy.
+TILE_RELEASED := runs/tile_1_2.sha256
+
+tile-unchanged:
+	sha256sum --check --strict $(TILE_RELEASED)
+
+tile-unchanged-fault:
+	@mkdir -p $(BUILD)/checks/faults
+	sed '1s/^./0/;1s/^00/01/' $(TILE_RELEASED) > $(BUILD)/checks/faults/tile_1_2.sha256
+	! cmp -s $(TILE_RELEASED) $(BUILD)/checks/faults/tile_1_2.sha256
+	! sha256sum --check --strict $(BUILD)/checks/faults/tile_1_2.sha256 > $(BUILD)/checks/faults/tile_unchanged.txt 2>&1
+	grep -q ': FAILED$$' $(BUILD)/checks/faults/tile_unchanged.txt
+	@echo "the tile comparison failed on the changed hash, as it must"
+.PHONY: tile-unchanged tile-unchanged-fault
+
 tile-views: $(TILE_VIEWS)
 tile-spef: $(BUILD)/sgm_tile/final/sgm_tile.spef
 tile: tile-views tile-gds tile-spef
@@ -189,7 +208,7 @@ FORCE:
 
 # continuous integration
 # The flow runs at full size as far as each level goes, and each level's last
-# stage is held to its gates; a miss fails unless signoff/pending lists it.
+# stage is held to its gates; a miss fails unless runs/open_steps lists it.
 CI_DIR = $(BUILD)/ci
 CI_STAGE_sgm_tile := final
 CI_STAGE_sgm_top := final
@@ -240,14 +259,13 @@ ci-early: tile-place top-place
 # its floorplan, and timed flat with its tile context; its sign-off, netlist
 # simulations and proofs run in make signoff.
 CI_STEPS := ci-model ci-bench sim bench-illegal ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck \
-	eco-source-fault eco-designs ci-gate-sgm_top_eco top-equiv-eco top-equiv-open-eco \
 	tile-scan top-scan vt-share tile-spef flat-timing tile-context tile-context-fault \
 	ci-gate-sgm_tile-1500 ci-gate-sgm_top-1500 ci-floorplan-1500 tile-spef-1500 flat-timing-1500 tile-context-1500 \
 	vt-share-1500 top-scan-1500
 
 # $(call run_steps,NAME,STEPS)
 # Every step runs, even after a failure, so that one run shows every miss.
-# A step that fails is open, not failed, while signoff/pending lists it under
+# A step that fails is open, not failed, while runs/open_steps lists it under
 # its own key (NAME_ and the step's name with underscores).
 define run_steps
 	@passed=0; failed=0; open=0; failures=""; for step in $(2); do \
@@ -255,12 +273,12 @@ define run_steps
 	  key=$(1)_$$(echo $$step | tr - _); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    echo "== $(1): $$step passed in $$(( $$(date +%s) - start )) s"; \
-	    if grep -q "^$$key " signoff/pending; then echo "== $(1): $$step passes, so its row $$key in signoff/pending can go"; fi; \
-	  elif grep -q "^$$key " signoff/pending; then open=$$((open + 1)); \
-	    echo "== $(1): $$step open: $$(grep "^$$key " signoff/pending | cut -d' ' -f2-)"; \
+	    if grep -q "^$$key " runs/open_steps; then echo "== $(1): $$step passes, so its row $$key in runs/open_steps can go"; fi; \
+	  elif grep -q "^$$key " runs/open_steps; then open=$$((open + 1)); \
+	    echo "== $(1): $$step open: $$(grep "^$$key " runs/open_steps | cut -d' ' -f2-)"; \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $(1): $$step FAILED"; fi; \
 	done; \
-	echo "$(1): $$open open steps listed in signoff/pending"; \
+	echo "$(1): $$open open steps listed in runs/open_steps"; \
 	echo "$(1): $$passed passed, $$failed failed$${failures:+:$$failures}"; test $$failed -eq 0
 endef
 
@@ -330,9 +348,9 @@ SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing tile-co
 	tile-equiv top-equiv vt-share ci-floorplan ci-gate-sgm_tile ci-gate-sgm_top check-faults vt-share-fault \
 	flat-timing-fault tile-context-fault bench-illegal handoff handoff-check handoff-check-fault
 
-# The change of release 1.2 on each grade's base: the patched copy and its
-# own checks, the changed top's sign-off, and every check of the top level
-# again on the changed top (the -eco twins).
+# A metal-only change on each grade's routed top (the kit of release 1.2):
+# the patched copy and its own checks, the changed top's sign-off, and every
+# check of the top level again on the changed top (the -eco twins).
 ECO_STEPS := eco-source-fault eco-designs eco-designs-fault eco-model eco-sim eco ci-gate-sgm_top_eco \
 	signoff-sgm_top_eco $(addsuffix -eco,ir-sum flat-timing tile-context latency xcheck top-scan top-equiv top-equiv-open \
 	top-equiv-open-fault vt-share \
@@ -341,11 +359,17 @@ ECO_STEPS := eco-source-fault eco-designs eco-designs-fault eco-model eco-sim ec
 
 # the steps of one grade, and of both (the 1.4 GHz grade first)
 signoff-grade:
-	$(call run_steps,signoff$(GRADE_SUFFIX),$(SIGNOFF_STEPS) $(ECO_STEPS))
+	$(call run_steps,signoff$(GRADE_SUFFIX),$(SIGNOFF_STEPS))
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(addsuffix -1500,$(SIGNOFF_STEPS)) grade-views \
-	  $(ECO_STEPS) $(addsuffix -1500,$(ECO_STEPS)))
+	  tile-unchanged tile-unchanged-fault)
+
+# A later change made by metal alone on a routed top runs these steps
+# (make signoff-change ECO_PATCH=...), once it has its own patch, design
+# descriptions and sign-off configurations; see eco/README.rst.
+signoff-change:
+	$(call run_steps,signoff_change$(GRADE_SUFFIX),$(ECO_STEPS))
 
 # what differs between the two grades' hand-off abstracts and models
 grade-views:
@@ -380,5 +404,5 @@ change-views-fault:
 # run's record.
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
-.PHONY: signoff signoff-grade grade-views signoff-record signoff-sgm_tile signoff-sgm_top signoff-sgm_top_eco vt-share vt-share-fault ir-sum signoff-excerpts
+.PHONY: signoff signoff-grade signoff-change grade-views signoff-record signoff-sgm_tile signoff-sgm_top signoff-sgm_top_eco vt-share vt-share-fault ir-sum signoff-excerpts
 include flow/handoff.mk

@@ -69,7 +69,9 @@
       "+test=race",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=zero",
+      "+test=threshold_z"
     ]
   },
   "spec": "doc/specification.rst",

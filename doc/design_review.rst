@@ -348,3 +348,45 @@ E5    100 spares at 1.4 GHz and 95 at 1.5 GHz from 13 of the 49 clusters,
       spare ``BUFx2`` for hold. The changed paths keep at least +68.5 and
       +36.9 ps of setup and +29.1 and +24.6 ps of hold.
 ====  ========================================================================
+
+The change in the RTL and the 2K derivative (release 1.3)
+---------------------------------------------------------
+
+The plan of release 1.3 (the change of release 1.2 taken into the RTL, and
+``sgm_top_2k`` for rows of up to 2,048 pixels) was reviewed before its first
+run against the requirements, the plans, the locked limits and testbench, the
+macro's views and release 1.2. P1 and P2 come from the review of a power
+plan that was withdrawn, and apply to the change in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The locked testbench becomes release 1.2's changed one (ID 0x5347_4D02
+       in ``xcheck_tb.sv`` and four cases, the new cases ``zero`` and
+       ``threshold_z``) before the tree holds it, so the lock and the bench
+       fail on every landing until the change is in the RTL, and the patch
+       of release 1.2 no longer applies to the locked files.
+     - high
+     - The change in the RTL lands in one piece with the project's copy of
+       the locked files, the design descriptions with twelve runs, the
+       configurations' entries and CI without the steps of release 1.2's
+       change.
+     - ``signoff lock`` and ``make ci`` on that landing.
+   * - P2
+     - With Z in the RTL, the planted fault of R7 (settings sampled per slot)
+       no longer applies, since Z's lines sit in its context in the
+       sequencer; ``crossings`` finds ``u_apb.zero`` unlisted, and the
+       ``unread_input`` entry still names ``apb_pwdata[16]``.
+     - high
+     - The fault is written again on the folded sequencer (slots 1 to 3 take
+       the pending settings, Z included), and both top configurations take
+       the crossing and unread-input entries of release 1.2's change.
+     - ``faults``, ``crossings`` and ``structure`` of ``sgm_top`` and
+       ``sgm_top_1500``, with the rewritten fault failing ``race``.

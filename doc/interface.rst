@@ -24,8 +24,10 @@ port                     dir    width  edge      description
 ``out_valid``            out    1      east      result present in this cycle
 ``out_frame_start``      out    1      east      ``in_frame_start`` of the pixel
 ``out_line_start``       out    1      east      ``in_line_start`` of the pixel
-``out_disparity``        out    7      east      winning disparity, 0 to 95
-``out_cost``             out    9      east      path sum of the winner, 0 to 444
+``out_disparity``        out    7      east      winning disparity, 0 to 95 (0 for an invalid
+                                                 pixel with Z = 1)
+``out_cost``             out    9      east      path sum of the winner, 0 to 444 (0 for an
+                                                 invalid pixel with Z = 1)
 ``out_invalid``          out    1      east      winning sum above the threshold
 ``apb_clk``              in     1      north     APB clock, asynchronous to ``clk``
 ``apb_rst_n``            in     1      north     APB reset, active low, asynchronous at the pin
@@ -64,9 +66,10 @@ responses. Addresses are byte addresses of 32-bit registers, and
 =======  =============  ======  ===============  ====================================================
 offset   name           access  reset            fields
 =======  =============  ======  ===============  ====================================================
-0x000    ``ID``         RO      0x5347_4D01      identification
+0x000    ``ID``         RO      0x5347_4D02      identification
 0x004    ``PENALTY``    RW      0x0000_280A      [5:0] P1, [13:8] P2
-0x008    ``THRESHOLD``  RW      0x0000_01FF      [8:0] T
+0x008    ``THRESHOLD``  RW      0x0000_01FF      [8:0] T; [16] Z: an invalid pixel is output with
+                                                 disparity 0 and cost 0
 0x00C    ``WIDTH``      RW      0x0000_0400      [10:0] W
 0x010    ``STATUS``     RO      0x0000_0001      [0] ``busy``: a settings transfer to the core is
                                                  pending or under way; [1] ``core_ready``: the core

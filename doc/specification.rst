@@ -80,6 +80,12 @@ pixel has a winner. The engine outputs the winner (``out_disparity``), its sum
 (``out_cost``) and ``out_invalid``, which is 1 when the sum is greater than the
 threshold T (0 to 511). The reset value T = 511 never marks a pixel invalid.
 
+When the setting Z (invalid as zero) is 1, an invalid pixel is output with
+``out_disparity`` = 0 and ``out_cost`` = 0 in place of its winner and sum.
+``out_invalid`` is still 1, so such a pixel is told apart from a valid winner
+at disparity 0 with sum 0. Valid pixels are not affected, and with Z = 0 every
+pixel is output as described above.
+
 Settings
 ~~~~~~~~
 
@@ -89,6 +95,7 @@ setting    range                  reset    use
 P1         0 to 62, P1 < P2       10       small-change penalty
 P2         1 to 63                40       large-change penalty
 T          0 to 511               511      invalid threshold on the winning sum
+Z          0 or 1                 0        invalid pixels output as 0
 W          128 to 1,024           1,024    row width in pixels
 =========  =====================  =======  ======================================
 
@@ -99,8 +106,8 @@ column 0, with ``in_frame_start``) is accepted. Each of the four rows of a band
 frame and keeps the previous frame's set until then, because the last band of a
 frame and the first band of the next one share the stream for up to six pixel
 groups. The set travels with every pixel to the stages that use it (P1 and P2 to
-the tiles, T to the threshold stage, W to the band sequencer), so that a change
-never alters the pipeline's timing.
+the tiles, T to the threshold stage, Z to the output port registers, W to the
+band sequencer), so that a change never alters the pipeline's timing.
 
 A settings write that reaches the core in the same clock cycle as a frame start
 is not seen by that frame. The APB side of the transfer is described under
@@ -179,7 +186,8 @@ cycle  level    register loaded at the end of the previous cycle
 11     top      threshold and invalid flag
 12     top      output pipeline towards the east edge
 13     top      output pipeline towards the east edge
-14     top      output port registers
+14     top      output port registers, disparity and cost cleared for an
+                invalid pixel with Z = 1
 =====  =======  ==========================================================
 
 The tile phase of a pixel is its top cycle minus 2: the tile sees the left
@@ -423,7 +431,8 @@ Winner tree
 The 16 local winners are reduced in two flat 4-way stages (cycles 9 and 10) by
 the lowest sum, ties to the lower tile, with tiles that report ``win_none``
 left out. The disparity is 6k plus the tile's index. The threshold stage
-(cycle 11) compares the sum with the pixel's T.
+(cycle 11) compares the sum with the pixel's T. The pixel's Z is carried
+beside the result from the threshold stage to the output stage.
 
 Stream register file
 ~~~~~~~~~~~~~~~~~~~~
@@ -493,7 +502,10 @@ Output stage
 ~~~~~~~~~~~~
 
 The threshold stage's result travels towards the east edge in two pipeline
-stages and leaves through the output port registers (cycle 14).
+stages and leaves through the output port registers (cycle 14). Where the
+pixel's Z and its invalid flag are both 1, the disparity and cost are cleared
+at the inputs of these registers, so that the zeroing adds no register stage
+and the latency stays 14 cycles.
 
 Clocks, resets, modes and scan
 ------------------------------
@@ -646,3 +658,22 @@ analysis feeds each rail through bump pads of about 16 um on the M9 straps, 50
 um apart for each rail, which stand for the camera chip's micro-bump array over
 the block. Every SRAM is charged 3 mW, the accessed figure, which bounds the 16
 accessed and 16 idle macros of any group.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the setting Z (invalid as zero) to the top, as bit 16 of the
+THRESHOLD register, and changes the ID register to 0x5347_4D02. Z is taken and
+carried like T (sections Settings and Settings transfer). The APB register, the
+core's copy, the four slot copies of the band sequencer, the broadcast register
+and every stage of the pixel pipeline from cycle 3 to cycle 13 hold one more
+bit, and the output port registers clear the disparity and cost of an invalid
+pixel when the pixel's Z is 1. The tile, the ports, the latency of 14 cycles, the other registers and the
+timing targets are those of release 1.1. With Z = 0 the engine is release
+1.1's, cycle for cycle.
+
+Release 1.2 made the change as an ECO on the release 1.1 database, with the
+RTL, model, testbench and cases kept unchanged and the change to them held as
+a patch. From release 1.3 the RTL, the model, the testbench and the cases
+hold the change, and the RTL freeze of release 1.3 is this RTL: the RTL is the
+database of record, and both tops are laid out again from it.

@@ -1,6 +1,7 @@
-# release 1.2 as a patch on the frozen sources of its base (release 1.1's function)
+# a later change as a patch on the released sources (the kit of release 1.2's
+# change, which rtl/ holds since release 1.3); ECO_PATCH names the patch
 
-ECO_PATCH := eco/threshold_zero.patch
+ECO_PATCH ?=
 # One patched copy serves both grades; the runs on it are the grade's.
 ECO_SRC := build/eco/src
 ECO_DIR := build/eco
@@ -17,6 +18,7 @@ ECO_INPUTS = $(ECO_PATCH) scripts/eco_source.py scripts/bench_files.py designs/s
 	$(sort $(shell find rtl model tb tests doc -type f -not -name '*.pyc'))
 
 eco-source:
+	@test -n "$(ECO_PATCH)" || { echo "eco-source: ECO_PATCH names no patch (see eco/README.rst)"; exit 1; }
 	@mkdir -p $(ECO_DIR)
 	@$(call stamp_to,$(ECO_DIR)/source.sha,$(ECO_INPUTS))
 	@if [ -f $(ECO_SRC)/case_diff.rpt ] && cmp -s $(ECO_DIR)/source.sha $(ECO_DIR)/source.done; then \

@@ -24,10 +24,11 @@ WIDTH = stream.WIDTH
 STATUS = 0x010
 UNMAPPED = 0x014
 
-ID_VALUE = 0x5347_4D01
+ID_VALUE = 0x5347_4D02
 RESET = dict(stream.RESET_SETTINGS)
 READY = 0x2
 BUSY = 0x1
+ZERO = 1 << 16
 
 # apb.hex bits above the model's fields
 EXPECT_WAIT = 1 << 51
@@ -47,6 +48,9 @@ APB_EDGES = 1 << 8
 
 # frames of the race run: idle lines between the aligning read and the frame start
 RACE_DELAYS = range(0, 44)
+
+# frames of the zero run's race, the later half of the race run's delays
+ZERO_RACE_DELAYS = range(24, 44)
 
 # core reset offsets, in core cycles after a settings write completes
 CORE_RESET_OFFSETS = (0, 1, 2, 3, 4, 5, 6, 8, 11, 14, 17, 21, 28, 35, 42, 56, 70, 98)
@@ -222,13 +226,13 @@ def longest_run(valid):
     return best
 
 
-def settings(p1, p2, threshold, width=128):
-    return {"p1": p1, "p2": p2, "threshold": threshold, "width": width}
+def settings(p1, p2, threshold, width=128, zero=0):
+    return {"p1": p1, "p2": p2, "threshold": threshold, "width": width, "zero": zero}
 
 
 def frame(values, bands=1, kind="scene", seed=1, idle=0):
     return stream.Frame(values["width"], bands, values["p1"], values["p2"], values["threshold"],
-                        kind=kind, seed=seed, idle=idle)
+                        kind=kind, seed=seed, idle=idle, zero=values.get("zero", 0))
 
 
 def threshold_at(values, fraction, kind="scene", seed=1, bands=1):
@@ -566,6 +570,135 @@ def reset_both():
     return case
 
 
+def zero():
+    # whole frames with Z set, with frames at Z = 0 between them, on scenes and
+    # random descriptors, and thresholds that mark from no pixel to nearly every
+    # pixel invalid
+    sets = [settings(10, 40, 0, zero=1), settings(10, 40, 0), settings(5, 30, 0, zero=1),
+            settings(5, 30, 0, zero=1), settings(20, 60, 0, zero=1), settings(20, 60, 511, zero=1),
+            settings(7, 35, 0, 200, zero=1), settings(7, 35, 0, 200)]
+    kinds = ["scene", "scene", "random", "random", "random", "random", "scene", "scene"]
+    fractions = [0.4, 0.4, 0.3, 1.0, 0.6, None, 0.2, 0.2]
+    seeds = [141, 141, 142, 143, 144, 145, 146, 146]
+    for values, kind, fraction, seed in zip(sets, kinds, fractions, seeds):
+        if fraction is not None:
+            values["threshold"] = threshold_at(values, fraction, kind, seed=seed)
+
+    # frames back to back, so that the last band of each frame and the first
+    # band of the next are in flight together with different Z
+    switch = [settings(10, 40, 0, 128, zero=1), settings(10, 40, 0, 128), settings(3, 24, 0, 128, zero=1),
+              settings(3, 24, 0, 200), settings(30, 31, 0, 128, zero=1), settings(30, 31, 0, 128, zero=1)]
+    bands = [2, 1, 2, 1, 1, 1]
+    for index, values in enumerate(switch):
+        values["threshold"] = threshold_at(values, 0.5, "random", seed=151 + index, bands=bands[index])
+
+    # THRESHOLD writes raced against the frame start as in the race run; the
+    # three sets differ in T, and two of every three changes also change Z
+    race = [settings(10, 40, 0, zero=1), settings(10, 40, 0), settings(10, 40, 0, zero=1)]
+    for item, fraction in zip(race, (0.5, 0.6, 0.7)):
+        item["threshold"] = threshold_at(item, fraction, "random", seed=181)
+
+    case = start_case("zero", sets[0])
+    following = sets[1:] + [switch[0]]
+    for index, (values, kind, seed) in enumerate(zip(sets, kinds, seeds)):
+        if index:
+            line = case.idle(4)
+            case.barrier(line, poll)
+        start, built = case.frames([frame(values, 1, kind, seed=seed)])
+        if values["threshold"] < 511 and values["zero"] and not built.invalid.any():
+            raise ValueError(f"zero: frame {index} has no invalid pixel")
+        poll = case.settings(start + 1, values, following[index])
+
+    line = case.idle(4)
+    case.barrier(line, poll)
+    base, built = case.frames([frame(values, count, "random", seed=151 + index)
+                               for index, (values, count) in enumerate(zip(switch, bands))])
+    starts = [base + start for start in built.frame_starts]
+    for index in range(1, len(switch)):
+        poll = case.settings(starts[index - 1] + 1, switch[index - 1], switch[index])
+        case.deadline(starts[index], poll)
+    overlap_has_invalid(built)
+
+    line = case.idle(4)
+    poll = case.settings(line, switch[-1], race[0])
+    for index, delay in enumerate(ZERO_RACE_DELAYS):
+        old = race[index % 3]
+        new = race[(index + 1) % 3]
+        line = case.idle(2 + delay)
+        align = case.read(line, ID, ID_VALUE)
+        case.barrier(line, poll)
+        case.barrier(line + 1, align)
+        case.write(line + 1, THRESHOLD, stream.register_values(new)[THRESHOLD])
+        poll = case.poll(line + 1)
+        start, built = case.frames([frame(old, 1, "random", seed=181)],
+                                   alternative=[frame(new, 1, "random", seed=181)])
+        differ_in_every_row(case, built, old, new)
+    return case
+
+
+def overlap_has_invalid(built):
+    """Each frame's pixels that enter after the next frame start, and the next
+    frame's pixels that enter before the frame's last one, hold an invalid result."""
+    starts = stream.band_starts(built.frames)
+    slot = np.arange(stream.SLOTS)[:, None]
+    for index, (current, following) in enumerate(zip(built.frames, built.frames[1:])):
+        x = np.arange(current.width)[None, :]
+        last = (stream.SLOTS * (starts[index][-1] + x + 2 * slot) + slot).ravel()
+        late = last[last > built.frame_starts[index + 1]]
+        x = np.arange(following.width)[None, :]
+        first = (stream.SLOTS * (starts[index + 1][0] + x + 2 * slot) + slot).ravel()
+        early = first[first < late.max(initial=-1)]
+        if not built.invalid[late].any() or not built.invalid[early].any():
+            raise ValueError(f"zero: frames {index} and {index + 1} overlap without invalid results")
+
+
+def threshold_z():
+    # ID and a refused write to it, then Z beside T in THRESHOLD: reset value,
+    # writes with every other bit set or clear, a frame that shows the written Z
+    # in the core, and an APB reset
+    case = Case("threshold_z")
+    case.idle(2)
+    case.read(0, ID, ID_VALUE)
+    case.write(0, ID, 0x5347_4D01, pslverr=True)
+    case.read(0, ID, ID_VALUE)
+    case.read(0, THRESHOLD, 0x1FF)
+    case.write(0, WIDTH, 128, wait_busy=True)
+    case.write(0, THRESHOLD, ZERO | 100, wait_busy=True)
+    case.read(0, THRESHOLD, ZERO | 100)
+    case.write(0, THRESHOLD, 0xFFFF_FFFF, wait_busy=True)
+    case.read(0, THRESHOLD, ZERO | 0x1FF)
+    case.write(0, THRESHOLD, 0xFFFE_FFFF, wait_busy=True)
+    case.read(0, THRESHOLD, 0x1FF)
+    case.write(0, THRESHOLD, ZERO, wait_busy=True)
+    case.read(0, THRESHOLD, ZERO)
+    case.write(0, THRESHOLD, 0xFFFE_0000, wait_busy=True)
+    case.read(0, THRESHOLD, 0)
+    case.read(0, PENALTY, 0x280A)
+    case.read(0, WIDTH, 128)
+
+    values = settings(10, 40, 0, zero=1)
+    values["threshold"] = threshold_at(values, 0.4, seed=161)
+    case.write(0, THRESHOLD, 0xABCD_0000 | values["threshold"], wait_busy=True)
+    case.read(0, THRESHOLD, ZERO | values["threshold"])
+    poll = case.poll(0)
+    case.barrier(1, poll)
+    start, built = case.frames([frame(values, 1, seed=161)])
+
+    # the APB reset clears Z, and a write of T alone then reaches the core with Z = 0
+    issue = start + 30
+    write = case.write(issue, PENALTY, 40 << 8 | 10, wait_busy=True)
+    case.reset(write, APB | AFTER_ACCESS | APB_EDGES, offset=2)
+    case.reads_after_reset(issue)
+    case.read(issue, STATUS, READY, flags=IGNORE_BUSY)
+    following = dict(values, zero=0, width=1024)
+    poll = case.settings(issue, RESET, following)
+    case.read(issue, THRESHOLD, values["threshold"])
+    line = case.idle(4)
+    case.barrier(line, poll)
+    case.frames([frame(following, 1, seed=162)])
+    return case
+
+
 def cut_frame():
     # a core reset in the last band of a frame, and the next frame's start in
     # the first accepted cycle while that band still enters in slots 1 to 3
@@ -579,7 +712,8 @@ def cut_frame():
     return case
 
 
-SCENARIOS = [workload, penalties, wide, idle, frames, apb, race, reset_core, reset_apb, reset_both]
+SCENARIOS = [workload, penalties, wide, idle, frames, apb, race, reset_core, reset_apb, reset_both,
+             zero, threshold_z]
 
 # streams that the specification does not allow, each of which the bench must refuse
 ILLEGAL_SCENARIOS = [cut_frame]

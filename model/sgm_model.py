@@ -12,6 +12,7 @@ ROWS_PER_BAND = 4
 P1_RESET = 10
 P2_RESET = 40
 THRESHOLD_RESET = 511
+ZERO_RESET = 0
 WIDTH_RESET = 1024
 
 # path name and predecessor column offset, all cross-row paths look one row up
@@ -81,14 +82,20 @@ def aggregate(costs, p1, p2, above=None):
     return paths
 
 
-def select_winner(sums, threshold):
+def select_winner(sums, threshold, zero=ZERO_RESET):
+    """Winner, its sum and the invalid flag. With zero set, an invalid pixel
+    reports disparity 0 and cost 0."""
     sums = np.asarray(sums)
     width, disparities = sums.shape[-2:]
     border = np.arange(disparities)[None, :] > np.arange(width)[:, None]
     candidates = np.where(border, np.iinfo(np.int32).max, sums.astype(np.int32))
     disparity = candidates.argmin(axis=-1)
     cost = np.take_along_axis(candidates, disparity[..., None], axis=-1)[..., 0]
-    return FrameResult(disparity, cost, cost > threshold)
+    invalid = cost > threshold
+    if zero:
+        disparity = np.where(invalid, 0, disparity)
+        cost = np.where(invalid, 0, cost)
+    return FrameResult(disparity, cost, invalid)
 
 
 def check_frame(left, right, settings):
@@ -105,6 +112,8 @@ def check_frame(left, right, settings):
         raise ValueError(f"penalties P1 {settings['p1']} P2 {settings['p2']}")
     if not 0 <= settings["threshold"] <= 511:
         raise ValueError(f"threshold {settings['threshold']}")
+    if settings.get("zero", ZERO_RESET) not in (0, 1):
+        raise ValueError(f"zero {settings['zero']}")
     for name, image in (("left", left), ("right", right)):
         if image.min() < 0 or int(image.max()) >> DESCRIPTOR_BITS:
             raise ValueError(f"{name} descriptor wider than 48 bits")
@@ -127,5 +136,5 @@ def compute_frame(left, right, settings):
                           settings["p1"], settings["p2"], above)
         above = {name: paths[name][-1] for name in CROSS_PATHS}
         sums = sum(paths[name] for name in PATHS)
-        results.append(select_winner(sums, settings["threshold"]))
+        results.append(select_winner(sums, settings["threshold"], settings.get("zero", ZERO_RESET)))
     return FrameResult(*(np.concatenate(part) for part in zip(*results)))

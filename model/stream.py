@@ -5,11 +5,12 @@ from typing import NamedTuple
 import numpy as np
 
 from .sgm_model import (DESCRIPTOR_BITS, DISPARITIES, DISPARITIES_PER_TILE, P1_RESET, P2_RESET,
-                        ROWS_PER_BAND, THRESHOLD_RESET, TILES, WIDTH_RESET, compute_frame)
+                        ROWS_PER_BAND, THRESHOLD_RESET, TILES, WIDTH_RESET, ZERO_RESET, compute_frame)
 
 SLOTS = ROWS_PER_BAND
 SETTINGS_MARGIN_CYCLES = 400
-RESET_SETTINGS = {"p1": P1_RESET, "p2": P2_RESET, "threshold": THRESHOLD_RESET, "width": WIDTH_RESET}
+RESET_SETTINGS = {"p1": P1_RESET, "p2": P2_RESET, "threshold": THRESHOLD_RESET, "width": WIDTH_RESET,
+                  "zero": ZERO_RESET}
 
 PENALTY = 0x004
 THRESHOLD = 0x008
@@ -72,6 +73,7 @@ class Frame:
     right: np.ndarray | None = None
     idle: int | list[int] = 0
     truth: np.ndarray | None = field(default=None, repr=False)
+    zero: int = RESET_SETTINGS["zero"]
 
     def __post_init__(self):
         height = self.bands * ROWS_PER_BAND
@@ -97,7 +99,8 @@ class Frame:
 
     @property
     def settings(self):
-        return {"p1": self.p1, "p2": self.p2, "threshold": self.threshold, "width": self.width}
+        return {"p1": self.p1, "p2": self.p2, "threshold": self.threshold, "width": self.width,
+                "zero": self.zero}
 
     @property
     def idle_groups(self):
@@ -223,7 +226,7 @@ def build(frames, gap_groups_between_frames=0, offset_groups=0, pad_cycles=0):
 def register_values(settings):
     return {
         PENALTY: settings["p1"] | settings["p2"] << 8,
-        THRESHOLD: settings["threshold"],
+        THRESHOLD: settings["threshold"] | settings.get("zero", ZERO_RESET) << 16,
         WIDTH: settings["width"],
     }
 

@@ -142,6 +142,22 @@ def test_threshold_equality_is_valid():
     assert compute_frame(left, right, dict(SETTINGS, threshold=cost - 1)).invalid[2, 100]
 
 
+def test_zero_clears_invalid_results():
+    sums = np.array([[[30, 40], [50, 20]]])
+    result = select_winner(sums, 25, zero=1)
+    assert result.invalid.tolist() == [[True, False]]
+    assert result.disparity.tolist() == [[0, 1]] and result.cost.tolist() == [[0, 20]]
+
+    left, right = random_frame(8, 128, seed=6)
+    plain = compute_frame(left, right, dict(SETTINGS, threshold=100))
+    zeroed = compute_frame(left, right, dict(SETTINGS, threshold=100, zero=1))
+    assert plain.invalid.any() and not plain.invalid.all()
+    assert np.array_equal(zeroed.invalid, plain.invalid)
+    for name in ("disparity", "cost"):
+        assert np.array_equal(getattr(zeroed, name), np.where(plain.invalid, 0, getattr(plain, name)))
+    assert stream.register_values(dict(SETTINGS, threshold=100, zero=1))[stream.THRESHOLD] == 0x1_0064
+
+
 @pytest.mark.parametrize("p1, p2", [(62, 63), (0, 1), (10, 40)])
 def test_normalization_bounds(p1, p2):
     left, right = random_frame(8, 256, seed=p1)
@@ -157,7 +173,7 @@ def test_normalization_bounds(p1, p2):
 
 def test_settings_out_of_range_are_rejected():
     left, right = random_frame(4, 128, seed=1)
-    for bad in ({"p1": 40, "p2": 40}, {"threshold": 512}, {"width": 256}):
+    for bad in ({"p1": 40, "p2": 40}, {"threshold": 512}, {"width": 256}, {"zero": 2}):
         with pytest.raises(ValueError):
             compute_frame(left, right, dict(SETTINGS, **bad))
     with pytest.raises(ValueError):

@@ -87,10 +87,12 @@ module sgm_top
   logic [PENALTY_BITS-1:0] apb_p1;
   logic [PENALTY_BITS-1:0] apb_p2;
   logic [SUM_BITS-1:0] apb_threshold;
+  logic apb_zero;
   logic [WIDTH_BITS-1:0] apb_width;
   logic [PENALTY_BITS-1:0] pending_p1;
   logic [PENALTY_BITS-1:0] pending_p2;
   logic [SUM_BITS-1:0] pending_threshold;
+  logic pending_zero;
   logic [WIDTH_BITS-1:0] pending_width;
 
   sgm_top_apb u_apb (
@@ -111,6 +113,7 @@ module sgm_top
     .p1         (apb_p1),
     .p2         (apb_p2),
     .threshold  (apb_threshold),
+    .zero       (apb_zero),
     .width      (apb_width)
   );
 
@@ -122,12 +125,14 @@ module sgm_top
     .apb_p1       (apb_p1),
     .apb_p2       (apb_p2),
     .apb_threshold(apb_threshold),
+    .apb_zero     (apb_zero),
     .apb_width    (apb_width),
     .acknowledge  (settings_acknowledge),
     .ready        (core_ready),
     .p1           (pending_p1),
     .p2           (pending_p2),
     .threshold    (pending_threshold),
+    .zero         (pending_zero),
     .width        (pending_width)
   );
 
@@ -139,6 +144,7 @@ module sgm_top
   logic [PENALTY_BITS-1:0] tile_p1;
   logic [PENALTY_BITS-1:0] tile_p2;
   logic [SUM_BITS-1:0] pixel_threshold;
+  logic pixel_zero;
   logic pixel_valid;
   logic pixel_frame_start;
   logic pixel_line_start;
@@ -157,6 +163,7 @@ module sgm_top
     .pending_p1       (pending_p1),
     .pending_p2       (pending_p2),
     .pending_threshold(pending_threshold),
+    .pending_zero     (pending_zero),
     .pending_width    (pending_width),
     .column           (tile_column),
     .slot             (tile_slot),
@@ -165,6 +172,7 @@ module sgm_top
     .p1               (tile_p1),
     .p2               (tile_p2),
     .threshold        (pixel_threshold),
+    .zero             (pixel_zero),
     .pixel_valid      (pixel_valid),
     .pixel_frame_start(pixel_frame_start),
     .pixel_line_start (pixel_line_start),
@@ -701,6 +709,7 @@ module sgm_top
   logic [DISPARITY_BITS-1:0] result_disparity;
   logic [SUM_BITS-1:0] result_cost;
   logic result_invalid;
+  logic result_zero;
 
   sgm_top_winner u_winner (
     .clk               (clk),
@@ -712,12 +721,14 @@ module sgm_top
     .frame_start       (pixel_frame_start),
     .line_start        (pixel_line_start),
     .threshold         (pixel_threshold),
+    .zero              (pixel_zero),
     .result_valid      (result_valid),
     .result_frame_start(result_frame_start),
     .result_line_start (result_line_start),
     .result_disparity  (result_disparity),
     .result_cost       (result_cost),
-    .result_invalid    (result_invalid)
+    .result_invalid    (result_invalid),
+    .result_zero       (result_zero)
   );
 
   // output stage
@@ -730,6 +741,7 @@ module sgm_top
     .result_disparity  (result_disparity),
     .result_cost       (result_cost),
     .result_invalid    (result_invalid),
+    .result_zero       (result_zero),
     .out_valid         (out_valid),
     .out_frame_start   (out_frame_start),
     .out_line_start    (out_line_start),

@@ -18,6 +18,7 @@ module sgm_top_apb
   output logic [PENALTY_BITS-1:0] p1,
   output logic [PENALTY_BITS-1:0] p2,
   output logic [SUM_BITS-1:0]     threshold,
+  output logic                    zero,
   output logic [WIDTH_BITS-1:0]   width
 );
 
@@ -26,7 +27,7 @@ module sgm_top_apb
   localparam logic [11:0] ADDRESS_THRESHOLD = 12'h008;
   localparam logic [11:0] ADDRESS_WIDTH = 12'h00C;
   localparam logic [11:0] ADDRESS_STATUS = 12'h010;
-  localparam logic [31:0] IDENTIFICATION = 32'h5347_4D01;
+  localparam logic [31:0] IDENTIFICATION = 32'h5347_4D02;
   localparam int WIDTH_MINIMUM = 128;
 
   // core state
@@ -109,6 +110,7 @@ module sgm_top_apb
     end
     if (hit_threshold) begin
       read_value[SUM_BITS-1:0] = threshold;
+      read_value[16] = zero;
     end
     if (hit_width) begin
       read_value[WIDTH_BITS-1:0] = width;
@@ -187,8 +189,10 @@ module sgm_top_apb
   always_ff @(posedge threshold_clk) begin
     if (reset) begin
       threshold <= SUM_BITS'(THRESHOLD_RESET);
+      zero <= 1'b0;
     end else begin
       threshold <= apb_pwdata[SUM_BITS-1:0];
+      zero <= apb_pwdata[16];
     end
   end
 

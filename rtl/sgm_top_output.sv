@@ -9,6 +9,7 @@ module sgm_top_output
   input  logic [DISPARITY_BITS-1:0] result_disparity,
   input  logic [SUM_BITS-1:0]       result_cost,
   input  logic                      result_invalid,
+  input  logic                      result_zero,
   output logic                      out_valid,
   output logic                      out_frame_start,
   output logic                      out_line_start,
@@ -16,6 +17,11 @@ module sgm_top_output
   output logic [SUM_BITS-1:0]       out_cost,
   output logic                      out_invalid
 );
+
+  // invalid results of a frame with Z set
+  logic clear;
+
+  assign clear = result_zero & result_invalid;
 
   // output port registers, cycle 14
   always_ff @(posedge clk) begin
@@ -30,8 +36,8 @@ module sgm_top_output
       out_valid <= result_valid;
       out_frame_start <= result_frame_start;
       out_line_start <= result_line_start;
-      out_disparity <= result_disparity;
-      out_cost <= result_cost;
+      out_disparity <= clear ? '0 : result_disparity;
+      out_cost <= clear ? '0 : result_cost;
       out_invalid <= result_invalid;
     end
   end

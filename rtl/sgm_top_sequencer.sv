@@ -10,6 +10,7 @@ module sgm_top_sequencer
   input  logic [PENALTY_BITS-1:0] pending_p1,
   input  logic [PENALTY_BITS-1:0] pending_p2,
   input  logic [SUM_BITS-1:0]     pending_threshold,
+  input  logic                    pending_zero,
   input  logic [WIDTH_BITS-1:0]   pending_width,
   output logic [COLUMN_BITS-1:0]  column,
   output logic [1:0]              slot,
@@ -18,6 +19,7 @@ module sgm_top_sequencer
   output logic [PENALTY_BITS-1:0] p1,
   output logic [PENALTY_BITS-1:0] p2,
   output logic [SUM_BITS-1:0]     threshold,
+  output logic                    zero,
   output logic                    pixel_valid,
   output logic                    pixel_frame_start,
   output logic                    pixel_line_start,
@@ -95,22 +97,26 @@ module sgm_top_sequencer
   logic [SLOTS-1:0][PENALTY_BITS-1:0] slot_p1;
   logic [SLOTS-1:0][PENALTY_BITS-1:0] slot_p2;
   logic [SLOTS-1:0][SUM_BITS-1:0] slot_threshold;
+  logic [SLOTS-1:0] slot_zero;
   logic [SLOTS-1:0][COLUMN_BITS-1:0] slot_last;
   logic [SLOTS-1:0][PENALTY_BITS-1:0] source_p1;
   logic [SLOTS-1:0][PENALTY_BITS-1:0] source_p2;
   logic [SLOTS-1:0][SUM_BITS-1:0] source_threshold;
+  logic [SLOTS-1:0] source_zero;
   logic [SLOTS-1:0][COLUMN_BITS-1:0] source_last;
   logic [COLUMN_BITS-1:0] penultimate;
 
   assign source_p1[0] = pending_p1;
   assign source_p2[0] = pending_p2;
   assign source_threshold[0] = pending_threshold;
+  assign source_zero[0] = pending_zero;
   assign source_last[0] = COLUMN_BITS'(pending_width - 1'b1);
 
   for (genvar s = 1; s < SLOTS; s++) begin : g_source
     assign source_p1[s] = slot_p1[0];
     assign source_p2[s] = slot_p2[0];
     assign source_threshold[s] = slot_threshold[0];
+    assign source_zero[s] = slot_zero[0];
     assign source_last[s] = slot_last[0];
   end
 
@@ -119,6 +125,7 @@ module sgm_top_sequencer
     logic [PENALTY_BITS-1:0] p1_q;
     logic [PENALTY_BITS-1:0] p2_q;
     logic [SUM_BITS-1:0] threshold_q;
+    logic zero_q;
     logic [COLUMN_BITS-1:0] last_q;
 
     sgm_clock_gate u_gate (
@@ -133,11 +140,13 @@ module sgm_top_sequencer
         p1_q <= PENALTY_BITS'(P1_RESET);
         p2_q <= PENALTY_BITS'(P2_RESET);
         threshold_q <= SUM_BITS'(THRESHOLD_RESET);
+        zero_q <= 1'b0;
         last_q <= COLUMN_BITS'(WIDTH_RESET - 1);
       end else begin
         p1_q <= source_p1[s];
         p2_q <= source_p2[s];
         threshold_q <= source_threshold[s];
+        zero_q <= source_zero[s];
         last_q <= source_last[s];
       end
     end
@@ -145,6 +154,7 @@ module sgm_top_sequencer
     assign slot_p1[s] = p1_q;
     assign slot_p2[s] = p2_q;
     assign slot_threshold[s] = threshold_q;
+    assign slot_zero[s] = zero_q;
     assign slot_last[s] = last_q;
 
     // W - 2 of the frame, for the reads at the end of row 0
@@ -168,11 +178,13 @@ module sgm_top_sequencer
   logic [PENALTY_BITS-1:0] pixel_p1;
   logic [PENALTY_BITS-1:0] pixel_p2;
   logic [SUM_BITS-1:0] pixel_threshold;
+  logic pixel_zero;
 
   assign later_load = |load[SLOTS-1:1];
   assign pixel_p1 = frame_begin ? pending_p1 : later_load ? slot_p1[0] : slot_p1[phase];
   assign pixel_p2 = frame_begin ? pending_p2 : later_load ? slot_p2[0] : slot_p2[phase];
   assign pixel_threshold = frame_begin ? pending_threshold : later_load ? slot_threshold[0] : slot_threshold[phase];
+  assign pixel_zero = frame_begin ? pending_zero : later_load ? slot_zero[0] : slot_zero[phase];
 
   // last column of each slot, compared before the slot is selected
   logic [SLOTS-1:0] at_last_column;
@@ -250,6 +262,7 @@ module sgm_top_sequencer
       p1 <= '0;
       p2 <= '0;
       threshold <= '0;
+      zero <= 1'b0;
       pixel_valid <= 1'b0;
       pixel_frame_start <= 1'b0;
       pixel_line_start <= 1'b0;
@@ -263,6 +276,7 @@ module sgm_top_sequencer
       p1 <= pixel_p1;
       p2 <= pixel_p2;
       threshold <= pixel_threshold;
+      zero <= pixel_zero;
       pixel_valid <= accept;
       pixel_frame_start <= accept & frame_start;
       pixel_line_start <= accept & line_start;

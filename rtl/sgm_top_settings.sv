@@ -8,12 +8,14 @@ module sgm_top_settings
   input  logic [PENALTY_BITS-1:0] apb_p1,
   input  logic [PENALTY_BITS-1:0] apb_p2,
   input  logic [SUM_BITS-1:0]     apb_threshold,
+  input  logic                    apb_zero,
   input  logic [WIDTH_BITS-1:0]   apb_width,
   output logic                    acknowledge,
   output logic                    ready,
   output logic [PENALTY_BITS-1:0] p1,
   output logic [PENALTY_BITS-1:0] p2,
   output logic [SUM_BITS-1:0]     threshold,
+  output logic                    zero,
   output logic [WIDTH_BITS-1:0]   width
 );
 
@@ -57,11 +59,13 @@ module sgm_top_settings
       p1 <= PENALTY_BITS'(P1_RESET);
       p2 <= PENALTY_BITS'(P2_RESET);
       threshold <= SUM_BITS'(THRESHOLD_RESET);
+      zero <= 1'b0;
       width <= WIDTH_BITS'(WIDTH_RESET);
     end else begin
       p1 <= apb_p1;
       p2 <= apb_p2;
       threshold <= apb_threshold;
+      zero <= apb_zero;
       width <= apb_width;
     end
   end

@@ -10,12 +10,14 @@ module sgm_top_winner
   input  logic                              frame_start,
   input  logic                              line_start,
   input  logic [SUM_BITS-1:0]               threshold,
+  input  logic                              zero,
   output logic                              result_valid,
   output logic                              result_frame_start,
   output logic                              result_line_start,
   output logic [DISPARITY_BITS-1:0]         result_disparity,
   output logic [SUM_BITS-1:0]               result_cost,
-  output logic                              result_invalid
+  output logic                              result_invalid,
+  output logic                              result_zero
 );
 
   localparam int GROUPS = TILES / 4;
@@ -29,6 +31,7 @@ module sgm_top_winner
   logic [CARRIED-1:0] frame_start_line;
   logic [CARRIED-1:0] line_start_line;
   logic [CARRIED-1:0][SUM_BITS-1:0] threshold_line;
+  logic [CARRIED-1:0] zero_line;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -36,11 +39,13 @@ module sgm_top_winner
       frame_start_line <= '0;
       line_start_line <= '0;
       threshold_line <= '0;
+      zero_line <= '0;
     end else begin
       valid_line <= {valid_line[CARRIED-2:0], valid};
       frame_start_line <= {frame_start_line[CARRIED-2:0], frame_start};
       line_start_line <= {line_start_line[CARRIED-2:0], line_start};
       threshold_line <= {threshold_line[CARRIED-2:0], threshold};
+      zero_line <= {zero_line[CARRIED-2:0], zero};
     end
   end
 
@@ -132,7 +137,8 @@ module sgm_top_winner
   end
 
   // threshold stage, cycle 11
-  // Every output but the valid flag is forced to 0 for an empty cycle.
+  // Every output but the valid and zero flags is forced to 0 for an empty
+  // cycle. Z needs no gate here, because it acts only with the invalid flag.
   logic pixel_valid;
   logic [DISPARITY_BITS-1:0] disparity;
 
@@ -145,6 +151,7 @@ module sgm_top_winner
   logic [DISPARITY_BITS-1:0] threshold_disparity;
   logic [SUM_BITS-1:0] threshold_cost;
   logic threshold_invalid;
+  logic threshold_zero;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -154,6 +161,7 @@ module sgm_top_winner
       threshold_disparity <= '0;
       threshold_cost <= '0;
       threshold_invalid <= 1'b0;
+      threshold_zero <= 1'b0;
     end else begin
       threshold_valid <= pixel_valid;
       threshold_frame_start <= pixel_valid & frame_start_line[CARRIED-1];
@@ -161,23 +169,30 @@ module sgm_top_winner
       threshold_disparity <= pixel_valid ? disparity : '0;
       threshold_cost <= pixel_valid ? best_sum : '0;
       threshold_invalid <= pixel_valid & (best_sum > threshold_line[CARRIED-1]);
+      threshold_zero <= zero_line[CARRIED-1];
     end
   end
 
   // output pipeline towards the east edge, cycles 12 and 13
+  // Z has a line of its own, because a wider output_line would renumber the
+  // release's registers once synthesis flattens it.
   localparam int OUTPUT_STAGES = LATENCY - THRESHOLD_STAGE - 1;
   localparam int OUTPUT_BITS = 3 + DISPARITY_BITS + SUM_BITS + 1;
 
   logic [OUTPUT_STAGES-1:0][OUTPUT_BITS-1:0] output_line;
+  logic [OUTPUT_STAGES-1:0] zero_output_line;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       output_line <= '0;
+      zero_output_line <= '0;
     end else begin
       output_line <= {output_line[OUTPUT_STAGES-2:0], {threshold_valid, threshold_frame_start, threshold_line_start, threshold_disparity, threshold_cost, threshold_invalid}};
+      zero_output_line <= {zero_output_line[OUTPUT_STAGES-2:0], threshold_zero};
     end
   end
 
   assign {result_valid, result_frame_start, result_line_start, result_disparity, result_cost, result_invalid} = output_line[OUTPUT_STAGES-1];
+  assign result_zero = zero_output_line[OUTPUT_STAGES-1];
 
 endmodule

@@ -9,6 +9,12 @@ change. ``rtl/``, the model, the testbench and the cases stay as the base has
 them; the change is the patch ``eco/threshold_zero.patch``, which make
 applies to a copy (``eco/README.rst``).
 
+This is the record of release 1.2 (commit 5b5297d). Release 1.3 takes the
+patch into ``rtl/`` and lays both tops out again from it
+(``runs/release_1_3.rst``), so the patch, the changed tops' configurations
+and their design descriptions are no longer in the tree; the scripts stay as
+the kit for a later metal-only change (``eco/README.rst``).
+
 Stages
 ------
 
@@ -188,12 +194,26 @@ nets rerouted        187         169
 
 The instance lists that the check wrote for the base and the change
 (``frozen/start.txt``, ``frozen/final.txt`` in its run folder) differ by
-the 18 renamed spare flip-flops alone (1.4 GHz; the 1.5 GHz lists were
-not compared), with the same cell at the same place under each pair of
-names; the check's count of 28 added cells against 18
-removed was not traced further. Every item passed: base layers, ports,
-pins, pin order, outline and clock tree with 0 changes, and no name under
-``except`` that matches no change.
+the 18 renamed spare flip-flops alone in both grades, with the same cell at
+the same place under each pair of names. Every item passed: base layers,
+ports, pins, pin order, outline and clock tree with 0 changes, and no name
+under ``except`` that matches no change.
+
+The count of 28 added cells against 18 removed was traced after the release
+in the check's own files of both grades' runs in the change's build (the
+instance lists, and the DEF and Verilog that it wrote beside them). Compared
+by name, cell and place, the lists give 18 added and 18 removed in each
+grade, the DEFs give the same 18 and 18, and the netlists give the same 18
+and 18 with no cell of another kind under a kept name. No cell of either
+layout stands behind the other 10. Their number equals the number of
+renamed registers whose names end in a bus index just before the cell
+suffix (``u_winner.zero_line[7:0]`` and ``u_winner.zero_output_line[1:0]``),
+while those with the index inside the name (``g_settings[0..3].zero_q``) and
+the names without one are not among them. This points at the figure counting
+each of those 10 names once more, escaped and unescaped, but the check's own
+code was not read, so the cause stays an inference from its files. The
+figure is the same in both grades because the same 18 registers were
+renamed.
 
 Attempts
 --------

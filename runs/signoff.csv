@@ -40,41 +40,41 @@ sgm_top,bench_latency_cycles,14
 sgm_top,bench_pixels_per_cycle,1
 sgm_top,bench_window_end_ns,3373.29
 sgm_top,bench_window_start_ns,466.599
-sgm_top,cell_area_um2,6037.07
+sgm_top,cell_area_um2,6005.47
 sgm_top,core_area_um2,100844
 sgm_top,die_area_um2,211053
-sgm_top,excepted_endpoints,15144
+sgm_top,excepted_endpoints,15184
 sgm_top,exceptions,11
-sgm_top,hold_slack_ns,0.009673
+sgm_top,hold_slack_ns,0.006733
 sgm_top,latency_spread_cycles,0
 sgm_top,max_delays_ns,10.714
 sgm_top,period_ns,0.714
-sgm_top,power_mw,485.338
-sgm_top,setup_slack_ns,0.045074
-sgm_top,synth_cells,23599
+sgm_top,power_mw,485.06
+sgm_top,setup_slack_ns,0.010945
+sgm_top,synth_cells,23635
 sgm_top,throughput_gpixel_per_s,1.40056
-sgm_top,timed_endpoints,64794
-sgm_top,wire_length_um,1.48942e+06
+sgm_top,timed_endpoints,64884
+sgm_top,wire_length_um,1.46725e+06
 sgm_top_1500,bench_cycles,4847
 sgm_top_1500,bench_latency_cycles,14
 sgm_top_1500,bench_pixels_per_cycle,1
 sgm_top_1500,bench_window_end_ns,3176.49
 sgm_top_1500,bench_window_start_ns,465.201
-sgm_top_1500,cell_area_um2,5912
+sgm_top_1500,cell_area_um2,5972.26
 sgm_top_1500,core_area_um2,100844
 sgm_top_1500,die_area_um2,211053
-sgm_top_1500,excepted_endpoints,15144
+sgm_top_1500,excepted_endpoints,15184
 sgm_top_1500,exceptions,11
-sgm_top_1500,hold_slack_ns,0.009229
+sgm_top_1500,hold_slack_ns,0.005291
 sgm_top_1500,latency_spread_cycles,0
 sgm_top_1500,max_delays_ns,10.666
 sgm_top_1500,period_ns,0.666
-sgm_top_1500,power_mw,521.787
-sgm_top_1500,setup_slack_ns,0.026366
-sgm_top_1500,synth_cells,23609
+sgm_top_1500,power_mw,521.09
+sgm_top_1500,setup_slack_ns,0.01927
+sgm_top_1500,synth_cells,23636
 sgm_top_1500,throughput_gpixel_per_s,1.5015
-sgm_top_1500,timed_endpoints,64794
-sgm_top_1500,wire_length_um,1.49781e+06
+sgm_top_1500,timed_endpoints,64884
+sgm_top_1500,wire_length_um,1.49718e+06
 sgm_top_1500_eco,bench_cycles,4847
 sgm_top_1500_eco,bench_latency_cycles,14
 sgm_top_1500_eco,bench_pixels_per_cycle,1

@@ -17,14 +17,14 @@ def read_pending(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="hold a level's last flow stage to its gates, allowing what signoff/pending lists")
+    parser = argparse.ArgumentParser(description="hold a level's last flow stage to its gates, allowing what runs/open_steps lists")
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--report", required=True, help="figures written by scripts/flow_gate.tcl")
     parser.add_argument("--log", required=True, help="log of that session, for constraints that match nothing")
     parser.add_argument("--check-setup", required=True)
     parser.add_argument("--drc", help="the router's violation report, for a routed stage")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="runs/open_steps")
     parser.add_argument("--bounded", required=True,
                         help="endpoints that the gate session found bounded by a set_max_delay alone")
     args = parser.parse_args()
@@ -87,7 +87,7 @@ def main():
         failing["unrouted_nets"] = figures["unrouted_nets"] > 0
         failing["router_violations"] = figures["router_violations"] > 0
 
-    pending = read_pending(args.pending) if Path(args.pending).exists() else {}
+    pending = read_pending(args.pending)
     result = 0
     for item, bad in failing.items():
         key = f"flow_{args.level}_{item}"

@@ -38,13 +38,13 @@ reason = "the settings handshake and the core's ready flag each pass a two-flop 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.p1", "u_apb.p2", "u_apb.width", "u_apb.threshold"]
-reason = "the APB copies of the settings stay stable while request is high, and the core loads them only on its synchronized request"
+from = ["u_apb.p1", "u_apb.p2", "u_apb.width", "u_apb.threshold", "u_apb.zero"]
+reason = "the APB copies of the settings, Z of THRESHOLD among them, stay stable while request is high, and the core loads them only on its synchronized request"
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register field reaches above bit 13 (P2 of PENALTY), so write data bits 31 to 14 are reserved and ignored"
+names = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field reaches bits 14, 15 or 17 and above (bit 16 is Z of THRESHOLD), so those write data bits are reserved and ignored"
 
 # The stitched chains drive each tile's scan_in from a top flip-flop, where the
 # RTL ties it low. The tile's own run proves that its outputs ignore scan_in

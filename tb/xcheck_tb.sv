@@ -27,7 +27,7 @@ module xcheck_tb;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_WIDTH = 12'h00C;
   localparam logic [11:0] ADDRESS_STATUS = 12'h010;
-  localparam logic [31:0] IDENTIFICATION = 32'h5347_4D01;
+  localparam logic [31:0] IDENTIFICATION = 32'h5347_4D02;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

@@ -1,26 +1,24 @@
-# the top after its metal-only change, 1.5 GHz grade: the limits of sgm_top_1500
-# 1.5 GHz speed grade of the top: the 1.4 GHz top's limits with the core
-# clock at 0.666 ns (1.5015 GHz); the neighbours' port budgets stay in ps,
-# the SRAM access power scales with the clock (3 mW at 1.4 GHz)
+# derivative for rows up to 2,048 pixels: the 1.4 GHz top's limits, with
+# the register file twice as deep (64 SRAMs, each charged 3 mW) on the same
+# 16 hardened tiles; its outline is its own and is added at its RTL freeze
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 62000
 
-# the 3% per rail is split 0.45% tile and 2.55% top at this grade
 [limits]
-ir_drop_pct = 2.55
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram7_256x256 = 3.25
+macro_mw.fakeram7_256x256 = 3.0
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.666
+period_ns = 0.714
 uncertainty_ns = [0.008, 0.021]
 
 [[timing.clock]]
@@ -69,10 +67,4 @@ max = 0
 [[goal]]
 figure = "throughput_gpixel_per_s"
 value = "bench_pixels_per_cycle / period_clk_ns"
-min = 1.5
-
-# drop-in grade: the outline of the 1.4 GHz top, 1.8:1
-[[goal]]
-figure = "die_area_um2"
-min = 210000.0
-max = 211100.0
+min = 1.4

@@ -16,6 +16,15 @@ its bump landing, are its own (`doc/integration.rst`).
 
 ![routed top](doc/images/sgm_top.png)
 
+RTL freeze: `rtl/` holds the change of release 1.2 (Z of THRESHOLD, ID
+0x5347_4D02) from release 1.3 on, because the RTL is the database of record
+and the metal-only patch of release 1.2 was meant to be taken into it. The
+model, the testbench, the cases and the specification hold it as well, and
+both grades' tops are laid out again from this RTL with release 1.2's flow
+and spare-cell rule; the tiles' RTL and layouts are release 1.2's, byte for
+byte. The scripts of the metal-only change stay as a kit for a later change
+(`eco/README.rst`). Release 1.3 is in progress; the figures below are
+release 1.2's until its rebuild.
 
 Release 1.2 is commit 5b5297d. It gives THRESHOLD (0x008) a bit 16, Z
 ("invalid as zero"): an invalid pixel of a frame with Z set leaves with
