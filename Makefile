@@ -57,11 +57,32 @@ $(error CHANGE is $(CHANGE), not eco)
 endif
 endif
 CHANGE_SUFFIX := $(if $(CHANGE),_$(CHANGE))
-TOP_BUILD = $(BUILD)/sgm_top$(CHANGE_SUFFIX)
 export CHANGE
 
 %-eco:
 	@$(MAKE) --no-print-directory CHANGE=eco $*
+
+# products
+# sgm_top_2k is the derivative for rows of up to 2,048 pixels on the same
+# tiles, at 1.4 GHz alone. TOP picks the top that the top-level targets build
+# and check, and every such target has a twin with the suffix -2k (make
+# top-2k, make flat-timing-2k).
+TOPS := sgm_top sgm_top_2k
+TOP ?= sgm_top
+ifeq ($(filter $(TOP),$(TOPS)),)
+$(error TOP is $(TOP), not one of $(TOPS))
+endif
+ifeq ($(TOP)$(GRADE),sgm_top_2k1500)
+$(error sgm_top_2k has no 1.5 GHz grade)
+endif
+ifeq ($(TOP)$(CHANGE),sgm_top_2keco)
+$(error sgm_top_2k has no metal-only change)
+endif
+TOP_BUILD = $(BUILD)/$(TOP)$(CHANGE_SUFFIX)
+export TOP
+
+%-2k:
+	@$(MAKE) --no-print-directory TOP=sgm_top_2k $*
 
 # A stage runs again when the content of its inputs changes. Each stage keeps
 # a stamp with the hashes of its inputs and settings, and the stamp file is
@@ -90,7 +111,7 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
 # MACRO_LIBS_<level> (slow views, read last) and MACRO_LEFS_<level>
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	@$$(call stamp,$$(RTL_$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT) scripts/vt_share.py $$(MACRO_LIBS_$(1)),$$(SS_LIBS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(SYNTH_THREADS) grade=$(GRADE) period=$(CORE_PERIOD_PS))
+	@$$(call stamp,$$(RTL_$(1)) $$(RTL_INCLUDES_$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT) scripts/vt_share.py $$(MACRO_LIBS_$(1)),$$(SS_LIBS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(SYNTH_THREADS) grade=$(GRADE) period=$(CORE_PERIOD_PS))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "== $(1): synthesis"
@@ -107,15 +128,17 @@ endef
 
 # one layout stage: $(call layout_stage,LEVEL,STAGE,FILE IT READS,FURTHER INPUTS)
 # The script flow/LEVEL/STAGE.tcl writes build/LEVEL/STAGE/STAGE.odb, and a
-# picture is drawn from the DEF where it writes one.
+# picture is drawn from the DEF where it writes one. A level whose scripts are
+# another's names that level in FLOW_DIR_<level>.
+flow_dir = $(or $(FLOW_DIR_$(1)),$(1))
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: FORCE | $(3)
-	@$$(call stamp,flow/$(1)/$(2).tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/grade_$(GRADE).tcl flow/$(1)/pins_placed.tcl) $$(FLOW_COMMON) constraints/$(1).sdc $$(wildcard $$(HOOK_DIR)/*.tcl) $(3) $(4) $$(MACRO_LEFS_$(1)) $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)),$$(LAYOUT_SETTINGS))
+	@$$(call stamp,flow/$(call flow_dir,$(1))/$(2).tcl flow/$(call flow_dir,$(1))/config.tcl $$(wildcard flow/$(call flow_dir,$(1))/grade_$(GRADE).tcl flow/$(call flow_dir,$(1))/pins_placed.tcl) $$(FLOW_COMMON) constraints/$(1).sdc $$(wildcard $$(HOOK_DIR)/*.tcl) $(3) $(4) $$(MACRO_LEFS_$(1)) $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)),$$(LAYOUT_SETTINGS))
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	@echo "== $(1): $(2)"
 	@rm -f $$(@D)/$(2).def
-	@$$(call layout_env,$(1)) $$(call run_pnr,flow/$(1)/$(2).tcl) 2>&1 | tee $$(@D)/$(2).log
+	@$$(call layout_env,$(1)) $$(call run_pnr,flow/$(call flow_dir,$(1))/$(2).tcl) 2>&1 | tee $$(@D)/$(2).log
 	@if [ -f $$(@D)/$(2).def ]; then $$(call picture,$$(@D)/$(2).def,$$(@D)/$(2).png); fi
 
 $(TAG_$(1))-$(2): $(BUILD)/$(1)/$(2)/$(2).odb
@@ -214,6 +237,8 @@ CI_STAGE_sgm_tile := final
 CI_STAGE_sgm_top := final
 CI_ROUTE_sgm_tile := $(BUILD)/sgm_tile/route/drc.rpt
 CI_ROUTE_sgm_top := $(BUILD)/sgm_top/route/drc.rpt
+CI_STAGE_sgm_top_2k := final
+CI_ROUTE_sgm_top_2k := $(BUILD)/sgm_top_2k/route/drc.rpt
 
 define ci_gate
 ci-gate-$(1): $(TAG_$(1))-$(CI_STAGE_$(1))
@@ -228,13 +253,14 @@ ci-gate-$(1): $(TAG_$(1))-$(CI_STAGE_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_gate,$(level))))
 
+# the tile, and the top that TOP names
 ci-floorplan: tile-place top-place
 	$(PYTHON) scripts/check_floorplan.py --level sgm_tile --def $(BUILD)/sgm_tile/place/place.def \
 	  --config flow/sgm_tile/config.tcl --netlist $(BUILD)/sgm_tile/synth/synth.v \
 	  --lef $(TECH_LEF) $(CELL_LEFS) --limits $(call limits,sgm_tile)
-	$(PYTHON) scripts/check_floorplan.py --level sgm_top --def $(BUILD)/sgm_top/place/place.def \
-	  --config flow/sgm_top/config.tcl --netlist $(BUILD)/sgm_top/synth/synth.v \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_sgm_top) --limits $(call limits,sgm_top)
+	$(PYTHON) scripts/check_floorplan.py --level $(TOP) --def $(BUILD)/$(TOP)/place/place.def \
+	  --config flow/$(call flow_dir,$(TOP))/config.tcl --netlist $(BUILD)/$(TOP)/synth/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(TOP)) --limits $(call limits,$(TOP))
 .PHONY: ci-floorplan
 
 SIGNOFF := signoff
@@ -245,15 +271,16 @@ SIGNOFF_DIR := build/signoff
 ci-model:
 	$(PYTHON) -m pytest model -q
 
-# the testbench, coverage and mutants judged by the sign-off command
+# The testbench, coverage and mutants judged by the sign-off command. The
+# derivative's runs leave out the tile, which the released top's runs judge.
 ci-bench:
-	$(SIGNOFF) run $(call config,sgm_tile) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ci_sgm_tile$(GRADE_SUFFIX)
-	$(SIGNOFF) run $(call config,sgm_top) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ci_sgm_top$(GRADE_SUFFIX)
+	$(if $(TOP_SUFFIX),,$(SIGNOFF) run $(call config,sgm_tile) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ci_sgm_tile$(GRADE_SUFFIX))
+	$(SIGNOFF) run $(call config,$(TOP)) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ci_$(TOP)$(GRADE_SUFFIX)
 
 # constraints and taps of each placed level
 ci-early: tile-place top-place
-	$(SIGNOFF) run $(call config,sgm_tile) --early $(BUILD)/sgm_tile/place/place.def --out $(SIGNOFF_DIR)/ci_early_sgm_tile$(GRADE_SUFFIX)
-	$(SIGNOFF) run $(call config,sgm_top) --early $(BUILD)/sgm_top/place/place.def --out $(SIGNOFF_DIR)/ci_early_sgm_top$(GRADE_SUFFIX)
+	$(if $(TOP_SUFFIX),,$(SIGNOFF) run $(call config,sgm_tile) --early $(BUILD)/sgm_tile/place/place.def --out $(SIGNOFF_DIR)/ci_early_sgm_tile$(GRADE_SUFFIX))
+	$(SIGNOFF) run $(call config,$(TOP)) --early $(BUILD)/$(TOP)/place/place.def --out $(SIGNOFF_DIR)/ci_early_$(TOP)$(GRADE_SUFFIX)
 
 # The 1.5 GHz grade is built to its final stage, held to the flow gates and
 # its floorplan, and timed flat with its tile context; its sign-off, netlist
@@ -283,8 +310,36 @@ define run_steps
 endef
 
 ci:
-	$(call run_steps,ci,$(CI_STEPS))
+	$(call run_steps,ci,$(CI_STEPS) $(CI_STEPS_2K))
 .PHONY: ci ci-model ci-bench ci-early
+
+# The derivative runs in CI through synthesis, its testbench and its placed
+# floorplan, after the released top's steps.
+CI_STEPS_2K := ci-bench-2k sim-2k top-synth-2k ci-floorplan-2k ci-early-2k derived-benches derived-constraints
+
+# the derivative's benches, which must be the locked benches with the top's
+# name and ID alone changed
+derived-benches:
+	$(PYTHON) scripts/derive_benches.py --check
+.PHONY: derived-benches
+
+# The derivative's constraints repeat the top's but for their head and the
+# period check, which the comparison maps back; the fault adds a line.
+DERIVED_SDC_MAP := -e 's/sgm_top_2k\.sdc: unknown mode/sgm_top.sdc: unknown mode/' \
+	-e 's/ne "714"} {$$/ni {714 666}} {/' \
+	-e 's/sgm_top_2k\.sdc: the derivative runs at 714 ps (CORE_PERIOD_PS)/sgm_top.sdc: CORE_PERIOD_PS must be 714 or 666/'
+derived_sdc = tail -n +6 $(1) | sed $(DERIVED_SDC_MAP) | diff - constraints/sgm_top.sdc
+
+derived-constraints:
+	$(call derived_sdc,constraints/sgm_top_2k.sdc)
+
+derived-constraints-fault:
+	@mkdir -p $(BUILD)/checks/faults
+	{ cat constraints/sgm_top_2k.sdc; echo 'set_max_delay 100 -from [get_ports in_valid]'; } > $(BUILD)/checks/faults/sgm_top_2k.sdc
+	! $(call derived_sdc,$(BUILD)/checks/faults/sgm_top_2k.sdc) > $(BUILD)/checks/faults/derived_constraints.txt
+	grep -q '^< set_max_delay 100' $(BUILD)/checks/faults/derived_constraints.txt
+	@echo "the constraints comparison failed on the added line, as it must"
+.PHONY: derived-constraints derived-constraints-fault
 
 # sign-off
 # Every level is built to GDS, the sign-off command runs on each in full, and
@@ -297,8 +352,9 @@ SIGNOFF_FLAGS ?=
 signoff-sgm_tile: tile
 	$(SIGNOFF) run $(call config,sgm_tile) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)
 
+# the top that TOP names (sgm_top_2k under its own configuration)
 signoff-sgm_top: top tile
-	$(SIGNOFF) run $(call config,sgm_top) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)
+	$(SIGNOFF) run $(call config,$(TOP)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP)$(GRADE_SUFFIX)
 
 # the changed top, under its own configuration (sgm_top_eco, sgm_top_1500_eco)
 signoff-sgm_top_eco: eco tile
@@ -307,46 +363,60 @@ signoff-sgm_top_eco: eco tile
 
 vt-share:
 	@mkdir -p $(CHECK_DIR)
-	$(PYTHON) scripts/vt_share.py $(TOP_BUILD)/final/sgm_top.v --block sgm_tile=$(BUILD)/sgm_tile/final/sgm_tile.v \
+	$(PYTHON) scripts/vt_share.py $(TOP_BUILD)/final/$(TOP).v --block sgm_tile=$(BUILD)/sgm_tile/final/sgm_tile.v \
 	  --report $(CHECK_DIR)/vt_share.rpt
 
 # the same count on a tile netlist whose LVT cells are all made SLVT
+VT_FAULT_DIR = $(BUILD)/checks$(TOP_SUBDIR)/faults
 vt-share-fault:
-	@mkdir -p $(BUILD)/checks/faults
-	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/sgm_tile/final/sgm_tile.v > $(BUILD)/checks/faults/sgm_tile_slvt.v
-	! $(PYTHON) scripts/vt_share.py $(BUILD)/sgm_top/final/sgm_top.v \
-	  --block sgm_tile=$(BUILD)/checks/faults/sgm_tile_slvt.v > $(BUILD)/checks/faults/vt_share.txt
-	grep -q 'whole design: SLVT share .*: fail' $(BUILD)/checks/faults/vt_share.txt
+	@mkdir -p $(VT_FAULT_DIR)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/sgm_tile/final/sgm_tile.v > $(VT_FAULT_DIR)/sgm_tile_slvt.v
+	! $(PYTHON) scripts/vt_share.py $(BUILD)/$(TOP)/final/$(TOP).v \
+	  --block sgm_tile=$(VT_FAULT_DIR)/sgm_tile_slvt.v > $(VT_FAULT_DIR)/vt_share.txt
+	grep -q 'whole design: SLVT share .*: fail' $(VT_FAULT_DIR)/vt_share.txt
 	@echo "SLVT share failed on the tile made SLVT, as it must"
 
 ir-sum:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/ir_sum.py $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)/report.json \
-	  $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)$(CHANGE_SUFFIX)/report.json --out $(CHECK_DIR)/ir_sum.rpt
+	  $(SIGNOFF_DIR)/$(TOP)$(GRADE_SUFFIX)$(CHANGE_SUFFIX)/report.json --out $(CHECK_DIR)/ir_sum.rpt
 
-# short excerpts of both levels' reports in this grade, committed under runs/signoff
-EXCERPT = runs/signoff/$(1)$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt
+# Short excerpts of both levels' reports in this grade, committed under
+# runs/signoff. The derivative's carry its suffix (flat_timing_2k.txt,
+# sgm_top_2k.txt), and the tile's are the released top's.
+EXCERPT = runs/signoff/$(1)$(TOP_SUFFIX)$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt
+# the make target that wrote a report, as a twin
+EXCERPT_TARGET = $(1)$(if $(TOP_SUFFIX),-2k)$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))
 # with CHANGE=eco, the changed top's sign-off and checks (the tile is the base's)
 signoff-excerpts:
 	@mkdir -p runs/signoff
-	$(if $(CHANGE),,$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)/report.json -o $(call EXCERPT,sgm_tile))
-	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_top$(GRADE_SUFFIX)$(CHANGE_SUFFIX)/report.json -o $(call EXCERPT,sgm_top)
-	{ echo "# written by scripts/flat_timing.py (make flat-timing$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	$(if $(CHANGE)$(TOP_SUFFIX),,$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/sgm_tile$(GRADE_SUFFIX)/report.json -o $(call EXCERPT,sgm_tile))
+	$(PYTHON) scripts/signoff_excerpt.py $(SIGNOFF_DIR)/$(TOP)$(GRADE_SUFFIX)$(CHANGE_SUFFIX)/report.json -o $(call EXCERPT,sgm_top)
+	{ echo "# written by scripts/flat_timing.py (make $(call EXCERPT_TARGET,flat-timing)); copied by make signoff-excerpts"; \
 	  cat $(CHECK_DIR)/flat/flat_timing.rpt; } > $(call EXCERPT,flat_timing)
-	{ echo "# written by scripts/tile_context.py (make tile-context$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	{ echo "# written by scripts/tile_context.py (make $(call EXCERPT_TARGET,tile-context)); copied by make signoff-excerpts"; \
 	  grep -v '^MISS' $(CHECK_DIR)/context/tile_context.rpt; } > $(call EXCERPT,tile_context)
-	{ echo "# written by scripts/ir_sum.py (make ir-sum$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	{ echo "# written by scripts/ir_sum.py (make $(call EXCERPT_TARGET,ir-sum)); copied by make signoff-excerpts"; \
 	  cat $(CHECK_DIR)/ir_sum.rpt; } > $(call EXCERPT,ir_sum)
-	{ echo "# written by scripts/vt_share.py (make vt-share$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
+	{ echo "# written by scripts/vt_share.py (make $(call EXCERPT_TARGET,vt-share)); copied by make signoff-excerpts"; \
 	  cat $(CHECK_DIR)/vt_share.rpt; } > $(call EXCERPT,vt_share)
-	for pair in latency:latency xcheck:xcheck $(if $(CHANGE),,scan_sgm_tile:tile-scan) scan_sgm_top:top-scan; do \
-	  { echo "# written by scripts/netlist_sim.py (make $${pair#*:}$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))); copied by make signoff-excerpts"; \
-	    grep -v '^simulator:' $(CHECK_DIR)/$${pair%:*}.txt; } > runs/signoff/$${pair%:*}$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt || exit 1; \
+	for pair in latency:latency xcheck:xcheck $(if $(CHANGE)$(TOP_SUFFIX),,scan_sgm_tile:tile-scan) scan_sgm_top:top-scan; do \
+	  { echo "# written by scripts/netlist_sim.py (make $(call EXCERPT_TARGET,$${pair#*:})); copied by make signoff-excerpts"; \
+	    grep -v '^simulator:' $(CHECK_DIR)/$(if $(TOP_SUFFIX),$$(echo $${pair%:*} | sed 's/^scan_sgm_top$$/scan_$(TOP)/'),$${pair%:*}).txt; } > runs/signoff/$${pair%:*}$(TOP_SUFFIX)$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt || exit 1; \
 	done
 
 SIGNOFF_STEPS := all signoff-sgm_tile signoff-sgm_top ir-sum flat-timing tile-context latency xcheck tile-scan top-scan \
 	tile-equiv top-equiv vt-share ci-floorplan ci-gate-sgm_tile ci-gate-sgm_top check-faults vt-share-fault \
 	flat-timing-fault tile-context-fault bench-illegal handoff handoff-check handoff-check-fault
+
+# The derivative sgm_top_2k, after both grades of the released top: its own
+# build and sign-off, every check of the top level on it (the -2k twins),
+# its hand-off, and its benches against the locked ones they are made from.
+# Its tile is the released top's, which the steps above check.
+SIGNOFF_STEPS_2K := top-2k signoff-sgm_top-2k ir-sum-2k flat-timing-2k tile-context-2k latency-2k xcheck-2k top-scan-2k \
+	top-equiv-2k vt-share-2k ci-floorplan-2k ci-gate-sgm_top_2k check-faults-2k vt-share-fault-2k flat-timing-fault-2k \
+	tile-context-fault-2k handoff-2k handoff-check-2k handoff-check-fault-2k derived-benches derived-constraints \
+	derived-constraints-fault
 
 # A metal-only change on each grade's routed top (the kit of release 1.2):
 # the patched copy and its own checks, the changed top's sign-off, and every
@@ -363,7 +433,7 @@ signoff-grade:
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(addsuffix -1500,$(SIGNOFF_STEPS)) grade-views \
-	  tile-unchanged tile-unchanged-fault)
+	  tile-unchanged tile-unchanged-fault $(SIGNOFF_STEPS_2K))
 
 # A later change made by metal alone on a routed top runs these steps
 # (make signoff-change ECO_PATCH=...), once it has its own patch, design

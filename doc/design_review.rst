@@ -390,3 +390,53 @@ plan that was withdrawn, and apply to the change in the RTL.
        the crossing and unread-input entries of release 1.2's change.
      - ``faults``, ``crossings`` and ``structure`` of ``sgm_top`` and
        ``sgm_top_1500``, with the rewritten fault failing ``race``.
+   * - D1
+     - The locked bench instantiates ``sgm_top`` as ``dut`` and sign-off's
+       bench may neither override a parameter nor reach inside ``dut``, so a
+       derivative built as a parameterized ``sgm_top`` fails the bench's
+       ``dut`` item, and the locked cases expect ID 0x5347_4D02 and refuse
+       W = 2,047. A testbench assertion on the tiles' saturated column
+       cannot be written.
+     - high
+     - ``sgm_top_2k`` is a top module of its own on the shared body. Its
+       benches are copies of the locked ones that differ in the top's name
+       and the ID alone, written by ``scripts/derive_benches.py``, with their
+       own case folder. The saturation is an assertion in the RTL.
+     - ``signoff run`` of ``sgm_top_2k`` and of ``sgm_top`` with ``lock``,
+       ``design`` and ``bench``; ``make derived-benches``.
+   * - D2
+     - The project's X check reads ID first and fails unless it is
+       0x5347_4D02, and the X, scan and latency benches name ``sgm_top``, so
+       none of them elaborates on the derivative's netlists.
+     - high
+     - The derivative's copies of those benches come from the same
+       generator, and a planted fault makes the derivative read 0x5347_4D02,
+       which its X check must fail.
+     - ``make xcheck-2k``, ``top-scan-2k``, ``latency-2k`` on the
+       synthesized and final netlists, and the fault in ``check-faults-2k``.
+   * - D3
+     - The bench has twelve runs after the change, sign-off's maximum, so
+       W = 2,048 runs cannot be added; frames at 2,048 fit beside some runs
+       but not beside ``race`` or ``reset_core`` within 65,536 lines, and
+       ``wide`` would grow to 16,384 pixels at a 2,048 reset.
+     - medium
+     - The derivative keeps the twelve released names: ``wide`` carries
+       W = 2,048 and 2,047 across every bank boundary and the 1,023/1,024
+       column, ``frames`` changes W between frames, ``apb`` writes WIDTH at
+       127, 128, 2,047, 2,048 and 2,049 and reads the derivative's ID, and
+       runs that relied on the 1,024 reset write WIDTH.
+     - ``design`` (runs) and ``bench`` (time) of ``sgm_top_2k``; coverage of
+       banks 4 to 7 and the saturation.
+   * - D4
+     - The plan held every requirement for the derivative in about 616 by
+       530 um (1.16:1), while the requirements give the top 1.8:1, which with
+       the doubled register file needs about 954 by 530 um, a third of it
+       empty.
+     - high
+     - The 1.8:1 outline stays the target of ``sgm_top`` and
+       ``sgm_top_1500``, the block's place in the camera chip. The
+       derivative is for another chip, so its outline is its own, the
+       smallest that closes, long west to east, fixed in the specification
+       at its RTL freeze and then locked as a die-area goal.
+     - ``goals`` of ``sgm_top_2k`` once the outline is locked; ``make
+       ci-floorplan-2k``.

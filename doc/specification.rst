@@ -659,6 +659,101 @@ um apart for each rail, which stand for the camera chip's micro-bump array over
 the block. Every SRAM is charged 3 mW, the accessed figure, which bounds the 16
 accessed and 16 idle macros of any group.
 
+Derivative for 2,048-pixel rows
+-------------------------------
+
+``sgm_top_2k`` is the engine for sensors up to 2,048 pixels wide, for another
+camera chip. It is built from the same RTL on the same 16 hardened tiles of
+the 1.4 GHz grade, and differs from ``sgm_top`` in these items alone:
+
+====================  =================================  =================================
+item                  ``sgm_top``                        ``sgm_top_2k``
+====================  =================================  =================================
+row width W           128 to 1,024                       128 to 2,048
+WIDTH (0x00C)         [10:0] W, reset 1,024              [11:0] W, reset 2,048
+stream register file  32 ``fakeram7_256x256``,           64 ``fakeram7_256x256``,
+                      4 banks in each of 8 columns       8 banks in each of 8 columns
+ID (0x000)            0x5347_4D02                        0x5347_4B02
+====================  =================================  =================================
+
+Ports, the other registers, the latency of 14 cycles, one pixel a clock, the
+modes, scan and every timing target are ``sgm_top``'s. A WIDTH write outside
+128 to 2,048 is refused with ``apb_pslverr``, and bits above the field are
+ignored, as in ``sgm_top``.
+
+Both tops are modules of their own on one body (``rtl/sgm_top_body.svh``)
+with three parameters: the widest row, the banks of a column and the ID.
+``sgm_top`` sets them to the released values, and its synthesized netlists at
+714 and 666 ps are byte-identical to those of the RTL before the parameters.
+A column's bank is its column number's bits [10:8] and its address bits
+[7:0], and each column still makes at most one access a cycle, so one macro
+in eight of a column is enabled in any cycle. In the derivative each column's
+read word is the OR of two row words, one for banks 0 to 3 and one for banks
+4 to 7, each kept as a net of its own, and the read stage's clock gate takes
+its enable from a register of its own that equals the OR of the bank
+selects. The tiles' 10-bit ``column`` input serves only the left-border test
+below column 96, so the derivative gives the tiles its column saturated at
+1,023, which an assertion in the band sequencer checks on every clock.
+
+The derivative's own cells were estimated at 31,000. The first synthesis
+gave 28,010, and the RTL at the derivative's freeze gives 30,040 (the kept
+row words and the read gate's register add about 2,000), so the
+specification plans 30,000 top cells at synthesis. Its locked limit counts
+62,000 placed cells.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+                 north: APB pins, order and x as released
+   +--------------------------------------------------------------------+
+   |  SRAM row N outer: banks 4 to 7, clock ends south                  |
+   |  outer strip N: outer rows' buffers, both rows' clock ends         |
+   |  SRAM row N inner: banks 0 to 3, read data ends south              |
+   |  read and write stage N                                            |
+   W  T0 ... T7 / centre / T15 ... T8, as released                      E
+   |  read and write stage S                                            |
+   |  SRAM row S inner, outer strip S, SRAM row S outer                 |
+   +--------------------------------------------------------------------+
+
+The outline is the derivative's own, the smallest found that closes, long
+west to east: 616.464 um by 532.440 um (328,229 um2, 1.158 to 1). It keeps
+the released top's width, tile rows, centre strip and stage strips, and
+adds a second SRAM row outside the first on each side. Each outer row's band
+of 95.04 um (84 um of SRAM and an 11.04 um strip of cells between the rows)
+is a multiple of 8.64 um, so that everything between the bands stands as in
+``sgm_top``, moved up by one band, with its rows in the same orientation and
+its M4 and M6 tracks in the same places. Channels between tiles are
+8.208 um and pin channels between facing SRAMs 8.114 um, as released.
+
+Banks 0 to 3 stand in the inner row and banks 4 to 7 in the outer row, each
+macro over its inner twin, so that a column's bus stays inside its tile
+pair's span and reaches the outer row through the inner row's pin channels
+and over the inner macros on M5 to M7. The inner rows take the other side's
+orientations (north ``MY R0 MY R0``, south ``R180 MX R180 MX``) and the outer
+rows the released ones, so that the inner rows' read data ends face the
+stage strips and the clock and control ends of both rows face the strip
+between the rows. The macros' places follow from the floorplan script's
+rules and are listed in its macro report.
+
+Every pin stays on its released edge in the released order and on the same
+tracks: south pins at the released places, west and east pins 95.04 um
+higher with the centre strip, north pins 190.08 um higher. Each tile's scan
+chain starts on the top flop nearest its scan input and leaves its tile
+into a top flop beside its scan output, since the tiles stand 95 um further
+from the south edge.
+
+The power grid is ``sgm_top``'s over the whole die, with the M6 and M8
+straps' offsets moved by 3.24 um (the band's remainder on their 5.4 um
+pitch), so that they stand over the tiles where they stand in ``sgm_top``.
+The bumps keep the released density, 120 a rail on the 50 um grid, and every
+SRAM is charged 3 mW. The clock tree keeps every SRAM, the outer rows
+included, 40 to 60 ps ahead of its column's stage registers at FF.
+
+RTL freeze of the derivative: this RTL, outline, channel widths, pin order
+and macro places.
+
 Release 1.2
 -----------
 

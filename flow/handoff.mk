@@ -1,15 +1,17 @@
 # hand-off views for chip integration
 
-HANDOFF_DIR := $(BUILD)/handoff$(if $(CHANGE),/$(CHANGE))
-# the final layout that each level hands off: the changed top's with
-# CHANGE=eco, whose tile is the base's
+# The derivative's hand-off (build/handoff/2k) holds the tile's views beside
+# its own, so that it is complete without the released top's.
+HANDOFF_DIR := $(BUILD)/handoff$(if $(CHANGE),/$(CHANGE))$(TOP_SUBDIR)
+# the final layout that each level hands off: the top that TOP names, or the
+# changed top's with CHANGE=eco, whose tile is the base's
 FINAL_DIR_sgm_tile := $(BUILD)/sgm_tile/final
-FINAL_DIR_sgm_top := $(TOP_BUILD)/final
-HANDOFF_LEVELS := sgm_tile sgm_top
+FINAL_DIR_$(TOP) := $(TOP_BUILD)/final
+HANDOFF_LEVELS := sgm_tile $(TOP)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast typical
-MACRO_TT_LIBS_sgm_top := $(TOP_TILE_VIEWS)/sgm_tile_tt.lib $(SRAM_LIB)
-HANDOFF_MACRO_GDS_sgm_top := $(HANDOFF_DIR)/sgm_tile/sgm_tile.gds
+MACRO_TT_LIBS_$(TOP) := $(TOP_TILE_VIEWS)/sgm_tile_tt.lib $(SRAM_LIB)
+HANDOFF_MACRO_GDS_$(TOP) := $(HANDOFF_DIR)/sgm_tile/sgm_tile.gds
 
 # Each level's final layout is built first, and the tile's before the top.
 # Each session reads the final database through a link in a work folder of its
@@ -23,13 +25,14 @@ handoff_link = mkdir -p $(call handoff_work,$(1))/final && \
 	  [ -L $$link ] || ln -sn $(abspath $(FINAL_DIR_$(1)))/$$file $$link || [ -L $$link ] || exit 1; \
 	done
 
-# views, layout and constraints of one level
+# views, layout and constraints of one level; a level laid out by another's
+# scripts (FLOW_DIR_<level>) writes its views with them and its own settings
 define handoff_rules
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef _ss.lib _ff.lib _tt.lib .v .spef \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 $(HANDOFF_DIR)/$(1)/views.sha: FORCE
-	@$$(call stamp,flow/$(1)/views.tcl flow/$(1)/config.tcl $$(FLOW_COMMON) constraints/$(1).sdc \
+	@$$(call stamp,flow/$(call flow_dir,$(1))/views.tcl flow/$(call flow_dir,$(1))/config.tcl$(if $(FLOW_DIR_$(1)), flow/$(1)/config.tcl) $$(FLOW_COMMON) constraints/$(1).sdc \
 	  $(FINAL_DIR_$(1))/final.odb $(FINAL_DIR_$(1))/$(1).spef $$(MACRO_SS_LIBS_$(1)) $$(MACRO_FF_LIBS_$(1)) \
 	  $$(MACRO_TT_LIBS_$(1)),$$(LAYOUT_SETTINGS) $$(TT_LIBS) $(HANDOFF_CORNERS))
 
@@ -37,7 +40,7 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.lef _ss.lib _ff.lib _tt.lib) &: $(HANDOFF_
 	@echo "== $(1): hand-off views"
 	@$$(call handoff_link,$(1))
 	@for corner in $(HANDOFF_CORNERS); do \
-	  $$(call handoff_env,$(1)) VIEW_CORNER=$$$$corner $$(call run_pnr,flow/$(1)/views.tcl) \
+	  $$(call handoff_env,$(1)) VIEW_CORNER=$$$$corner $$(call run_pnr,flow/$(call flow_dir,$(1))/views.tcl) \
 	    > $(HANDOFF_DIR)/$(1)/views_$$$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 	cp $(call handoff_work,$(1))/views/$(1).lef $(call handoff_work,$(1))/views/$(1)_ss.lib \
@@ -92,8 +95,8 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST.txt
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 $(addprefix $(HANDOFF_DIR)/sgm_tile/,views.sha sdc.sha layout.sha gds.sha): | tile
-$(addprefix $(HANDOFF_DIR)/sgm_top/,views.sha sdc.sha layout.sha gds.sha): | tile top $(if $(CHANGE),eco)
-$(HANDOFF_DIR)/sgm_top/gds.sha: $(HANDOFF_MACRO_GDS_sgm_top)
+$(addprefix $(HANDOFF_DIR)/$(TOP)/,views.sha sdc.sha layout.sha gds.sha): | tile top $(if $(CHANGE),eco)
+$(HANDOFF_DIR)/$(TOP)/gds.sha: $(HANDOFF_MACRO_GDS_$(TOP))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 .PHONY: handoff
@@ -133,39 +136,39 @@ HANDOFF_FAULT_DIR := $(HANDOFF_CHECK_DIR)/fault
 
 # $(call handoff_fault_copy,FAULT,VIEW TO REPLACE)
 handoff_fault_copy = rm -rf $(HANDOFF_FAULT_DIR)/$(1) && mkdir -p $(HANDOFF_FAULT_DIR)/$(1)/views && \
-	for file in $(notdir $(HANDOFF_FILES_sgm_top)) MANIFEST.txt; do \
-	  ln -s $(abspath $(HANDOFF_DIR)/sgm_top)/$$file $(HANDOFF_FAULT_DIR)/$(1)/views/$$file || exit 1; \
+	for file in $(notdir $(HANDOFF_FILES_$(TOP))) MANIFEST.txt; do \
+	  ln -s $(abspath $(HANDOFF_DIR)/$(TOP))/$$file $(HANDOFF_FAULT_DIR)/$(1)/views/$$file || exit 1; \
 	done && rm $(HANDOFF_FAULT_DIR)/$(1)/views/$(2)
 
 handoff-check-fault-pin:
-	@$(call handoff_link,sgm_top)
-	$(call handoff_fault_copy,pin,sgm_top.lef)
-	sed '/^  PIN apb_pready$$/,/^  END apb_pready$$/d' $(HANDOFF_DIR)/sgm_top/sgm_top.lef > $(HANDOFF_FAULT_DIR)/pin/views/sgm_top.lef
-	! grep -q 'PIN apb_pready' $(HANDOFF_FAULT_DIR)/pin/views/sgm_top.lef
-	! $(call handoff_check,sgm_top,$(HANDOFF_FAULT_DIR)/pin/views,$(HANDOFF_FAULT_DIR)/pin)
+	@$(call handoff_link,$(TOP))
+	$(call handoff_fault_copy,pin,$(TOP).lef)
+	sed '/^  PIN apb_pready$$/,/^  END apb_pready$$/d' $(HANDOFF_DIR)/$(TOP)/$(TOP).lef > $(HANDOFF_FAULT_DIR)/pin/views/$(TOP).lef
+	! grep -q 'PIN apb_pready' $(HANDOFF_FAULT_DIR)/pin/views/$(TOP).lef
+	! $(call handoff_check,$(TOP),$(HANDOFF_FAULT_DIR)/pin/views,$(HANDOFF_FAULT_DIR)/pin)
 	grep -q '^FAIL  LEF pins: .* lacks 1: apb_pready$$' $(HANDOFF_FAULT_DIR)/pin/handoff_check.rpt
-	grep -q '^pass  Liberty pins sgm_top_ss: ' $(HANDOFF_FAULT_DIR)/pin/handoff_check.rpt
+	grep -q '^pass  Liberty pins $(TOP)_ss: ' $(HANDOFF_FAULT_DIR)/pin/handoff_check.rpt
 	@echo "hand-off check failed on the abstract without apb_pready, as it must"
 
 handoff-check-fault-corner:
-	@$(call handoff_link,sgm_top)
-	$(call handoff_fault_copy,corner,sgm_top_ff.lib)
-	sed 's/^library (sgm_top_ss)/library (sgm_top_ff)/' $(HANDOFF_DIR)/sgm_top/sgm_top_ss.lib \
-	  > $(HANDOFF_FAULT_DIR)/corner/views/sgm_top_ff.lib
-	grep -q '^library (sgm_top_ff)' $(HANDOFF_FAULT_DIR)/corner/views/sgm_top_ff.lib
-	! $(call handoff_check,sgm_top,$(HANDOFF_FAULT_DIR)/corner/views,$(HANDOFF_FAULT_DIR)/corner)
+	@$(call handoff_link,$(TOP))
+	$(call handoff_fault_copy,corner,$(TOP)_ff.lib)
+	sed 's/^library ($(TOP)_ss)/library ($(TOP)_ff)/' $(HANDOFF_DIR)/$(TOP)/$(TOP)_ss.lib \
+	  > $(HANDOFF_FAULT_DIR)/corner/views/$(TOP)_ff.lib
+	grep -q '^library ($(TOP)_ff)' $(HANDOFF_FAULT_DIR)/corner/views/$(TOP)_ff.lib
+	! $(call handoff_check,$(TOP),$(HANDOFF_FAULT_DIR)/corner/views,$(HANDOFF_FAULT_DIR)/corner)
 	grep -q '^FAIL  port arcs at FF: ' $(HANDOFF_FAULT_DIR)/corner/handoff_check.rpt
 	grep -q '^pass  port arcs at SS: ' $(HANDOFF_FAULT_DIR)/corner/handoff_check.rpt
 	@echo "hand-off check failed on the slow model in place of the fast one, as it must"
 
 handoff-check-fault-constraints:
-	@$(call handoff_link,sgm_top)
-	$(call handoff_fault_copy,constraints,sgm_top_func.sdc)
-	sed 's/\[get_ports {in_valid}\]$$/[get_ports {in_valid_gone}]/' $(HANDOFF_DIR)/sgm_top/sgm_top_func.sdc \
-	  > $(HANDOFF_FAULT_DIR)/constraints/views/sgm_top_func.sdc
-	grep -q 'in_valid_gone' $(HANDOFF_FAULT_DIR)/constraints/views/sgm_top_func.sdc
-	! $(call handoff_check,sgm_top,$(HANDOFF_FAULT_DIR)/constraints/views,$(HANDOFF_FAULT_DIR)/constraints)
-	grep -q '^FAIL  constraints sgm_top_func.sdc: ' $(HANDOFF_FAULT_DIR)/constraints/handoff_check.rpt
+	@$(call handoff_link,$(TOP))
+	$(call handoff_fault_copy,constraints,$(TOP)_func.sdc)
+	sed 's/\[get_ports {in_valid}\]$$/[get_ports {in_valid_gone}]/' $(HANDOFF_DIR)/$(TOP)/$(TOP)_func.sdc \
+	  > $(HANDOFF_FAULT_DIR)/constraints/views/$(TOP)_func.sdc
+	grep -q 'in_valid_gone' $(HANDOFF_FAULT_DIR)/constraints/views/$(TOP)_func.sdc
+	! $(call handoff_check,$(TOP),$(HANDOFF_FAULT_DIR)/constraints/views,$(HANDOFF_FAULT_DIR)/constraints)
+	grep -q '^FAIL  constraints $(TOP)_func.sdc: ' $(HANDOFF_FAULT_DIR)/constraints/handoff_check.rpt
 	@echo "hand-off check failed on the constraints that name a missing port, as it must"
 
 handoff-check-fault: handoff-check-fault-pin handoff-check-fault-corner handoff-check-fault-constraints

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Writes every testbench case folder under tests/cases/ and tests/illegal/ from the reference model."""
+"""Writes every testbench case folder of a product from the reference model:
+tests/cases/ and tests/illegal/ for sgm_top, tests/cases_2k/ for sgm_top_2k."""
 
+import argparse
 import os
 import shutil
 import sys
@@ -12,10 +14,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import stream  # noqa: E402
-from model.sgm_model import compute_frame, path_costs  # noqa: E402
+from model.sgm_model import PRODUCTS, RELEASED, WIDTH_MAX, compute_frame, path_costs  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 ILLEGAL = os.path.join(ROOT, "tests", "illegal")
+CASES_2K = os.path.join(ROOT, "tests", "cases_2k")
 
 ID = 0x000
 PENALTY = stream.PENALTY
@@ -24,8 +27,6 @@ WIDTH = stream.WIDTH
 STATUS = 0x010
 UNMAPPED = 0x014
 
-ID_VALUE = 0x5347_4D02
-RESET = dict(stream.RESET_SETTINGS)
 READY = 0x2
 BUSY = 0x1
 ZERO = 1 << 16
@@ -87,8 +88,9 @@ class Reset:
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, product):
         self.name = name
+        self.product = product
         self.parts = []
         self.expect = []
         self.alternative = []
@@ -123,8 +125,10 @@ class Case:
         return base
 
     def frames(self, frames, gap=0, alternative=None):
-        built = stream.build(frames, gap_groups_between_frames=gap)
-        other = None if alternative is None else stream.build(alternative, gap_groups_between_frames=gap)
+        width_max = self.product.width_max
+        built = stream.build(frames, gap_groups_between_frames=gap, width_max=width_max)
+        other = None if alternative is None else stream.build(alternative, gap_groups_between_frames=gap,
+                                                               width_max=width_max)
         return self.add(built, other), built
 
     # APB
@@ -153,8 +157,8 @@ class Case:
     def reads_after_reset(self, start, first_flags=AFTER_RESET):
         self.read(start, PENALTY, 0x280A, flags=first_flags)
         self.read(start, THRESHOLD, 0x1FF)
-        self.read(start, WIDTH, 0x400)
-        self.read(start, ID, ID_VALUE)
+        self.read(start, WIDTH, self.product.width_max)
+        self.read(start, ID, self.product.identification)
 
     # bench control
     def barrier(self, line, access):
@@ -167,7 +171,7 @@ class Case:
         self.resets.append(Reset(anchor, offset, resume, flags))
 
     # output
-    def write_folder(self, root=CASES):
+    def write_folder(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder)
         columns = np.concatenate(self.parts, axis=1) if self.parts else np.zeros((5, 0), dtype=object)
@@ -235,18 +239,18 @@ def frame(values, bands=1, kind="scene", seed=1, idle=0):
                         kind=kind, seed=seed, idle=idle, zero=values.get("zero", 0))
 
 
-def threshold_at(values, fraction, kind="scene", seed=1, bands=1):
+def threshold_at(values, fraction, kind="scene", seed=1, bands=1, width_max=WIDTH_MAX):
     """Threshold that leaves about the given fraction of a frame's pixels invalid."""
     probe = frame(dict(values, threshold=511), bands, kind, seed)
-    costs = compute_frame(probe.left, probe.right, probe.settings).cost
+    costs = compute_frame(probe.left, probe.right, probe.settings, width_max).cost
     return int(np.clip(np.quantile(costs, 1.0 - fraction), 0, 511))
 
 
-def start_case(name, values):
+def start_case(name, values, product):
     """A case whose first frame waits, after line 1, for its settings to reach the core."""
-    case = Case(name)
+    case = Case(name, product)
     case.idle(2)
-    poll = case.settings(0, RESET, values)
+    poll = case.settings(0, stream.reset_settings(product), values)
     if poll is not None:
         case.barrier(1, poll)
     return case
@@ -254,16 +258,16 @@ def start_case(name, values):
 
 # scenarios
 
-def workload():
+def workload(product):
     values = settings(7, 35, 0)
     values["threshold"] = threshold_at(values, 0.1, seed=11, bands=4)
-    case = start_case("workload", values)
+    case = start_case("workload", values, product)
     case.frames([frame(values, 4, seed=11), frame(values, 4, seed=12)])
     case.window = True
     return case
 
 
-def penalties():
+def penalties(product):
     # random descriptors make every disparity compete for the win, and small
     # penalties put most path costs on the P2 branch
     sets = [settings(0, 1, 0), settings(62, 63, 511), settings(10, 40, 0),
@@ -277,7 +281,7 @@ def penalties():
     sets.append(settings(10, 40, 511))
     kinds.append("border")
 
-    case = start_case("penalties", sets[0])
+    case = start_case("penalties", sets[0], product)
     for index, (values, kind) in enumerate(zip(sets, kinds)):
         if index:
             line = case.idle(4)
@@ -311,18 +315,33 @@ def border_frame(values, seed):
     return built
 
 
-def wide():
+def wide(product):
     # the frame starts in the first cycle at which the core accepts after the initial reset
-    case = Case("wide")
-    case.frames([frame(RESET, 2, seed=31)])
+    case = Case("wide", product)
+    case.frames([frame(stream.reset_settings(product), 2, seed=31)])
     return case
 
 
-def idle():
+def wide_2k(product):
+    # two frames of two bands back to back, at the full width and one pixel
+    # short of it, whose rows cross every bank boundary and column 1,023/1,024.
+    # The first starts at the reset settings in the first cycle at which the
+    # core accepts after the initial reset.
+    full = stream.reset_settings(product)
+    short = dict(full, width=product.width_max - 1)
+    case = Case("wide", product)
+    base, built = case.frames([frame(full, 2, seed=31), frame(short, 2, seed=32)])
+    starts = [base + start for start in built.frame_starts]
+    poll = case.settings(starts[0] + 1, full, short)
+    case.deadline(starts[1], poll)
+    return case
+
+
+def idle(product):
     # random descriptors, because on a scene the winner's path costs seldom
     # depend on the words that the register file holds over a gap
     values = settings(10, 40, 511)
-    case = start_case("idle", values)
+    case = start_case("idle", values, product)
     first = [frame(values, 4, "random", seed=41, idle=[1, 5, 0]),
              frame(values, 2, "random", seed=42, idle=[5])]
     case.frames(first, gap=1)
@@ -332,14 +351,13 @@ def idle():
     return case
 
 
-def frames():
+def frames(product, widths=(256, 128, 200, 128), bands=(2, 2, 1, 1)):
     # random descriptors, on which P1, P2 and T reach the results
-    sets = [settings(5, 60, 0, 256), settings(30, 31, 0, 128),
-            settings(0, 10, 0, 200), settings(20, 63, 0, 128)]
-    bands = [2, 2, 1, 1]
+    sets = [settings(p1, p2, 0, width) for (p1, p2), width in zip(((5, 60), (30, 31), (0, 10), (20, 63)), widths)]
     for index, values in enumerate(sets):
-        values["threshold"] = threshold_at(values, 0.3, "random", seed=50 + index, bands=bands[index])
-    case = start_case("frames", sets[0])
+        values["threshold"] = threshold_at(values, 0.3, "random", seed=50 + index, bands=bands[index],
+                                           width_max=product.width_max)
+    case = start_case("frames", sets[0], product)
     base, built = case.frames([frame(values, count, "random", seed=50 + index)
                                for index, (values, count) in enumerate(zip(sets, bands))])
     starts = [base + start for start in built.frame_starts]
@@ -349,34 +367,49 @@ def frames():
     return case
 
 
-def apb():
-    case = Case("apb")
+def frames_2k(product):
+    # W moves between the full width, 128 and one short of the full width, and
+    # each 128-pixel frame starts while the last band of a wider one still enters
+    full = product.width_max
+    return frames(product, widths=(full, 128, full - 1, 128), bands=(2, 2, 2, 1))
+
+
+def apb(product):
+    case = Case("apb", product)
     case.idle(2)
 
     # reset values and the first transfer
-    case.read(0, ID, ID_VALUE)
+    case.read(0, ID, product.identification)
     case.read(0, PENALTY, 0x280A)
     case.read(0, THRESHOLD, 0x1FF)
-    case.read(0, WIDTH, 0x400)
+    case.read(0, WIDTH, product.width_max)
     case.read(0, STATUS, READY, wait_busy=True)
 
     # legal writes, with bits outside the fields set
+    field_bits = product.width_max.bit_length()
     case.write(0, PENALTY, 0xFFFF_C0C0 | 30 << 8 | 5)
     case.read(0, STATUS, READY | BUSY)
     case.read(0, PENALTY, 30 << 8 | 5)
-    case.write(0, WIDTH, 0xFFFF_F880, wait_busy=True)
+    case.write(0, WIDTH, 0xFFFF_FFFF << field_bits & 0xFFFF_FFFF | 128, wait_busy=True)
     case.read(0, WIDTH, 128)
 
     # illegal values leave the registers alone
     for p1, p2 in ((30, 30), (40, 30), (0, 0), (63, 62)):
         case.write(0, PENALTY, p2 << 8 | p1, pslverr=True, wait_busy=True)
     case.read(0, PENALTY, 30 << 8 | 5)
-    for width in (127, 1025, 0, 2047):
-        case.write(0, WIDTH, width, pslverr=True)
+    for width in (127, product.width_max + 1, 0, (1 << field_bits) - 1):
+        case.write(0, WIDTH, width, pslverr=stream.width_refused(product, width))
     case.read(0, WIDTH, 128)
+
+    # the top of the derivative's range, which the released field cannot hold
+    if product.width_max > RELEASED.width_max:
+        for width in (product.width_max, product.width_max - 1):
+            case.write(0, WIDTH, width, pslverr=stream.width_refused(product, width), wait_busy=True)
+            case.read(0, WIDTH, width)
+
     case.write(0, ID, 0x1234_5678, pslverr=True)
     case.write(0, STATUS, 0, pslverr=True)
-    case.read(0, ID, ID_VALUE)
+    case.read(0, ID, product.identification)
     case.read(0, STATUS, READY, wait_busy=True)
 
     # unmapped addresses
@@ -388,7 +421,7 @@ def apb():
     case.write(0, THRESHOLD, 100, wait_busy=True)
     case.write(0, THRESHOLD, 200, flags=EXPECT_WAIT)
     case.read(0, THRESHOLD, 200)
-    case.write(0, WIDTH, 1024, wait_busy=True)
+    case.write(0, WIDTH, product.width_max, wait_busy=True)
     case.write(0, PENALTY, 62 << 8 | 61, flags=EXPECT_WAIT)
     case.write(0, WIDTH, 128, flags=EXPECT_WAIT)
     case.write(0, PENALTY, 62 << 8 | 62, pslverr=True)
@@ -409,11 +442,11 @@ def apb():
     return case
 
 
-def race():
+def race(product):
     values = [settings(10, 40, 0), settings(3, 24, 0), settings(20, 60, 0)]
     for item in values:
         item["threshold"] = threshold_at(values[0], 0.3, seed=71)
-    case = start_case("race", values[0])
+    case = start_case("race", values[0], product)
 
     poll = None
     for index, delay in enumerate(RACE_DELAYS):
@@ -422,7 +455,7 @@ def race():
         line = case.idle(2 + delay)
         # an aligning read holds the stream at the line after it, so that the
         # settings write always starts two APB cycles before its transfer begins
-        align = case.read(line, ID, ID_VALUE)
+        align = case.read(line, ID, product.identification)
         if poll is not None:
             case.barrier(line, poll)
         case.barrier(line + 1, align)
@@ -442,11 +475,11 @@ def differ_in_every_row(case, built, old, new):
             raise ValueError(f"{case.name}: row {row} gives the same results under both settings")
 
 
-def reset_core():
+def reset_core(product):
     values = settings(6, 28, 0)
     values["threshold"] = threshold_at(values, 0.2, seed=81, bands=2)
     late_threshold = threshold_at(values, 0.5, seed=83)
-    case = start_case("reset_core", values)
+    case = start_case("reset_core", values, product)
 
     # a core reset in mid-frame, then a frame in the first accepted cycle
     start, built = case.frames([frame(values, 2, seed=81)])
@@ -455,7 +488,7 @@ def reset_core():
     case.reset(anchor, CORE | AT_LINE, resume=resume)
     case.read(anchor + 45, STATUS, 0, flags=IGNORE_BUSY)
     case.write(anchor + 46, THRESHOLD, late_threshold)
-    first, built = case.frames([frame(RESET, 1, seed=82)])
+    first, built = case.frames([frame(stream.reset_settings(product), 1, seed=82)])
     assert first == resume
 
     # the APB side sends every register again after the core reset
@@ -485,10 +518,11 @@ def reset_core():
     return case
 
 
-def reset_apb():
+def reset_apb(product):
     values = settings(9, 33, 0)
     values["threshold"] = threshold_at(values, 0.25, seed=101, bands=2)
-    case = start_case("reset_apb", values)
+    case = start_case("reset_apb", values, product)
+    reset = stream.reset_settings(product)
     current = values
 
     points = [("after", offset) for offset in APB_RESET_OFFSETS] + [("waiting", 1), ("waiting", 5), ("last", 3)]
@@ -503,7 +537,7 @@ def reset_apb():
             # the reset catches a second write that waits for the first transfer
             second = case.write(issue, THRESHOLD, 77, flags=EXPECT_WAIT | MAY_ABORT)
             case.reset(second, APB | AFTER_SETUP | APB_EDGES, offset=offset)
-            case.read(issue, ID, ID_VALUE, flags=HELD)
+            case.read(issue, ID, product.identification, flags=HELD)
             case.reads_after_reset(issue, first_flags=0)
         else:
             case.reset(write, APB | AFTER_ACCESS | APB_EDGES, offset=offset)
@@ -512,12 +546,14 @@ def reset_apb():
 
         line = case.idle(4)
         if kind == "last":
-            poll = case.poll(issue)
+            # the released top's reset width, written where the derivative resets wider
+            last = dict(reset, width=RELEASED.width_max)
+            poll = case.settings(issue, reset, last)
             case.barrier(line, poll)
-            case.frames([frame(RESET, 1, seed=109)])
+            case.frames([frame(last, 1, seed=109)])
             break
         following = dict(current, p1=p1 + 1, p2=p1 + 20)
-        poll = case.settings(issue, RESET, following)
+        poll = case.settings(issue, reset, following)
         case.barrier(line, poll)
         current = following
     return case
@@ -530,7 +566,7 @@ def frame_in_apb_reset(case, current):
     the last transfer, while the APB registers already hold their reset values.
     """
     line = case.idle(2)
-    align = case.read(line, ID, ID_VALUE)
+    align = case.read(line, ID, case.product.identification)
     case.barrier(line + 1, align)
     case.reset(align, APB | AFTER_ACCESS | APB_EDGES, offset=0)
     # about 50 ns after the fall, well inside the 80 ns of the reset
@@ -538,16 +574,16 @@ def frame_in_apb_reset(case, current):
     case.reads_after_reset(line + 1)
     case.frames([frame(current, 1, seed=110)])
     following = dict(current, p1=current["p1"] + 2)
-    poll = case.settings(line + 1, RESET, following)
+    poll = case.settings(line + 1, stream.reset_settings(case.product), following)
     barrier = case.idle(4)
     case.barrier(barrier, poll)
     return following
 
 
-def reset_both():
+def reset_both(product):
     values = settings(12, 45, 0)
     values["threshold"] = threshold_at(values, 0.2, seed=121, bands=2)
-    case = start_case("reset_both", values)
+    case = start_case("reset_both", values, product)
 
     start, built = case.frames([frame(values, 2, seed=121)])
     anchor = start + 400
@@ -558,19 +594,20 @@ def reset_both():
     issue = anchor + 20
     case.read(issue, STATUS, BUSY, flags=AFTER_RESET | IGNORE_READY)
     case.reads_after_reset(issue, first_flags=0)
-    first, built = case.frames([frame(RESET, 1, seed=122)])
+    reset = stream.reset_settings(product)
+    first, built = case.frames([frame(reset, 1, seed=122)])
     assert first == resume
 
     following = settings(25, 50, 0)
     following["threshold"] = threshold_at(following, 0.4, seed=123)
-    poll = case.settings(first + 1, RESET, following)
+    poll = case.settings(first + 1, reset, following)
     line = case.idle(4)
     case.barrier(line, poll)
     case.frames([frame(following, 1, seed=123)])
     return case
 
 
-def zero():
+def zero(product):
     # whole frames with Z set, with frames at Z = 0 between them, on scenes and
     # random descriptors, and thresholds that mark from no pixel to nearly every
     # pixel invalid
@@ -598,7 +635,7 @@ def zero():
     for item, fraction in zip(race, (0.5, 0.6, 0.7)):
         item["threshold"] = threshold_at(item, fraction, "random", seed=181)
 
-    case = start_case("zero", sets[0])
+    case = start_case("zero", sets[0], product)
     following = sets[1:] + [switch[0]]
     for index, (values, kind, seed) in enumerate(zip(sets, kinds, seeds)):
         if index:
@@ -625,7 +662,7 @@ def zero():
         old = race[index % 3]
         new = race[(index + 1) % 3]
         line = case.idle(2 + delay)
-        align = case.read(line, ID, ID_VALUE)
+        align = case.read(line, ID, product.identification)
         case.barrier(line, poll)
         case.barrier(line + 1, align)
         case.write(line + 1, THRESHOLD, stream.register_values(new)[THRESHOLD])
@@ -652,15 +689,15 @@ def overlap_has_invalid(built):
             raise ValueError(f"zero: frames {index} and {index + 1} overlap without invalid results")
 
 
-def threshold_z():
+def threshold_z(product):
     # ID and a refused write to it, then Z beside T in THRESHOLD: reset value,
     # writes with every other bit set or clear, a frame that shows the written Z
     # in the core, and an APB reset
-    case = Case("threshold_z")
+    case = Case("threshold_z", product)
     case.idle(2)
-    case.read(0, ID, ID_VALUE)
-    case.write(0, ID, 0x5347_4D01, pslverr=True)
-    case.read(0, ID, ID_VALUE)
+    case.read(0, ID, product.identification)
+    case.write(0, ID, product.identification - 1, pslverr=True)
+    case.read(0, ID, product.identification)
     case.read(0, THRESHOLD, 0x1FF)
     case.write(0, WIDTH, 128, wait_busy=True)
     case.write(0, THRESHOLD, ZERO | 100, wait_busy=True)
@@ -691,7 +728,7 @@ def threshold_z():
     case.reads_after_reset(issue)
     case.read(issue, STATUS, READY, flags=IGNORE_BUSY)
     following = dict(values, zero=0, width=1024)
-    poll = case.settings(issue, RESET, following)
+    poll = case.settings(issue, stream.reset_settings(product), following)
     case.read(issue, THRESHOLD, values["threshold"])
     line = case.idle(4)
     case.barrier(line, poll)
@@ -699,13 +736,14 @@ def threshold_z():
     return case
 
 
-def cut_frame():
+def cut_frame(product):
     # a core reset in the last band of a frame, and the next frame's start in
     # the first accepted cycle while that band still enters in slots 1 to 3
-    case = Case("cut_frame")
+    case = Case("cut_frame", product)
     case.idle(2)
-    first = frame(RESET, 1, "random", seed=131)
-    second = frame(RESET, 1, "random", seed=132)
+    reset = stream.reset_settings(product)
+    first = frame(reset, 1, "random", seed=131)
+    second = frame(reset, 1, "random", seed=132)
     start, built = case.frames([first, second])
     resume = start + built.frame_starts[1]
     case.reset(resume - 200, CORE | AT_LINE, resume=resume)
@@ -718,6 +756,16 @@ SCENARIOS = [workload, penalties, wide, idle, frames, apb, race, reset_core, res
 # streams that the specification does not allow, each of which the bench must refuse
 ILLEGAL_SCENARIOS = [cut_frame]
 
+# the derivative's runs keep the released names, and only wide and frames change
+# beyond the reset width and ID
+SCENARIOS_2K = [workload, penalties, wide_2k, idle, frames_2k, apb, race, reset_core, reset_apb, reset_both,
+                zero, threshold_z]
+
+FOLDERS = {
+    "sgm_top": ((CASES, SCENARIOS), (ILLEGAL, ILLEGAL_SCENARIOS)),
+    "sgm_top_2k": ((CASES_2K, SCENARIOS_2K),),
+}
+
 
 def clear(root):
     if os.path.isdir(root):
@@ -729,10 +777,16 @@ def clear(root):
 
 
 def main():
-    for root, scenarios in ((CASES, SCENARIOS), (ILLEGAL, ILLEGAL_SCENARIOS)):
+    parser = argparse.ArgumentParser(description="writes the testbench cases of a product from the model")
+    parser.add_argument("--product", choices=sorted(FOLDERS), default=RELEASED.top,
+                        help="the top whose cases are written (default %(default)s)")
+    args = parser.parse_args()
+
+    product = PRODUCTS[args.product]
+    for root, scenarios in FOLDERS[product.top]:
         clear(root)
         for scenario in scenarios:
-            case = scenario()
+            case = scenario(product)
             lines, accesses, pixels = case.write_folder(root)
             print(f"{case.name:12s} {lines:7d} lines {accesses:5d} accesses {pixels:7d} pixels "
                   f"{len(case.resets):3d} resets")

@@ -13,7 +13,25 @@ P1_RESET = 10
 P2_RESET = 40
 THRESHOLD_RESET = 511
 ZERO_RESET = 0
-WIDTH_RESET = 1024
+WIDTH_MIN = 128
+
+
+class Product(NamedTuple):
+    top: str
+    width_max: int
+    identification: int
+
+
+# both tops take one source tree and the same tiles, and differ in row width and ID
+PRODUCTS = {product.top: product for product in (
+    Product("sgm_top", 1024, 0x5347_4D02),
+    Product("sgm_top_2k", 2048, 0x5347_4B02),
+)}
+RELEASED = PRODUCTS["sgm_top"]
+
+# the row width resets to the product's maximum
+WIDTH_MAX = RELEASED.width_max
+WIDTH_RESET = RELEASED.width_max
 
 # path name and predecessor column offset, all cross-row paths look one row up
 PATHS = ("left", "up_left", "up", "up_right")
@@ -98,7 +116,7 @@ def select_winner(sums, threshold, zero=ZERO_RESET):
     return FrameResult(disparity, cost, invalid)
 
 
-def check_frame(left, right, settings):
+def check_frame(left, right, settings, width_max=WIDTH_MAX):
     left = np.asarray(left)
     right = np.asarray(right)
     if left.shape != right.shape or left.ndim != 2:
@@ -106,7 +124,7 @@ def check_frame(left, right, settings):
     height, width = left.shape
     if height == 0 or height % ROWS_PER_BAND:
         raise ValueError(f"height {height} is not a positive multiple of 4")
-    if not 128 <= width <= 1024 or settings["width"] != width:
+    if not WIDTH_MIN <= width <= width_max or settings["width"] != width:
         raise ValueError(f"width {width} against setting {settings['width']}")
     if not 0 <= settings["p1"] < settings["p2"] <= 63:
         raise ValueError(f"penalties P1 {settings['p1']} P2 {settings['p2']}")
@@ -119,13 +137,13 @@ def check_frame(left, right, settings):
             raise ValueError(f"{name} descriptor wider than 48 bits")
 
 
-def path_costs(left, right, settings):
-    check_frame(left, right, settings)
+def path_costs(left, right, settings, width_max=WIDTH_MAX):
+    check_frame(left, right, settings, width_max)
     return aggregate(matching_costs(left, right), settings["p1"], settings["p2"])
 
 
-def compute_frame(left, right, settings):
-    check_frame(left, right, settings)
+def compute_frame(left, right, settings, width_max=WIDTH_MAX):
+    check_frame(left, right, settings, width_max)
     left = np.asarray(left, np.uint64)
     right = np.asarray(right, np.uint64)
     results = []

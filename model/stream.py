@@ -4,8 +4,9 @@ from typing import NamedTuple
 
 import numpy as np
 
-from .sgm_model import (DESCRIPTOR_BITS, DISPARITIES, DISPARITIES_PER_TILE, P1_RESET, P2_RESET,
-                        ROWS_PER_BAND, THRESHOLD_RESET, TILES, WIDTH_RESET, ZERO_RESET, compute_frame)
+from .sgm_model import (DESCRIPTOR_BITS, DISPARITIES, DISPARITIES_PER_TILE, P1_RESET, P2_RESET, RELEASED,
+                        ROWS_PER_BAND, THRESHOLD_RESET, TILES, WIDTH_MAX, WIDTH_MIN, WIDTH_RESET, ZERO_RESET,
+                        compute_frame)
 
 SLOTS = ROWS_PER_BAND
 SETTINGS_MARGIN_CYCLES = 400
@@ -185,7 +186,7 @@ def band_starts(frames, gap_groups_between_frames=0, offset_groups=0):
     return starts
 
 
-def build(frames, gap_groups_between_frames=0, offset_groups=0, pad_cycles=0):
+def build(frames, gap_groups_between_frames=0, offset_groups=0, pad_cycles=0, width_max=WIDTH_MAX):
     starts = band_starts(frames, gap_groups_between_frames, offset_groups)
     last = frames[-1]
     length = SLOTS * (starts[-1][-1] + last.width - 1 + 2 * (SLOTS - 1)) + SLOTS + pad_cycles
@@ -202,7 +203,7 @@ def build(frames, gap_groups_between_frames=0, offset_groups=0, pad_cycles=0):
     slot = np.arange(SLOTS)[:, None]
     column = np.arange(max(frame.width for frame in frames))[None, :]
     for frame, bands in zip(frames, starts):
-        result = compute_frame(frame.left, frame.right, frame.settings)
+        result = compute_frame(frame.left, frame.right, frame.settings, width_max)
         x = column[:, :frame.width]
         for band, g0 in enumerate(bands):
             cycle = SLOTS * (g0 + x + 2 * slot) + slot
@@ -231,7 +232,22 @@ def register_values(settings):
     }
 
 
-def schedule_settings(frames, frame_starts, first_cycle=0, margin_cycles=SETTINGS_MARGIN_CYCLES):
+def reset_settings(product=RELEASED):
+    return dict(RESET_SETTINGS, width=product.width_max)
+
+
+def width_field(product, data):
+    """W as the product's WIDTH register takes it from write data: the bits
+    that hold its maximum, with every bit above them ignored."""
+    return data & ((1 << product.width_max.bit_length()) - 1)
+
+
+def width_refused(product, data):
+    return not WIDTH_MIN <= width_field(product, data) <= product.width_max
+
+
+def schedule_settings(frames, frame_starts, first_cycle=0, margin_cycles=SETTINGS_MARGIN_CYCLES,
+                      product=RELEASED):
     """APB writes that give every frame its own settings.
 
     A batch is written only for a frame whose registers differ from those of the
@@ -240,7 +256,7 @@ def schedule_settings(frames, frame_starts, first_cycle=0, margin_cycles=SETTING
     must start at least margin_cycles before the frame's own start.
     """
     accesses = []
-    previous = register_values(RESET_SETTINGS)
+    previous = register_values(reset_settings(product))
     for index, frame in enumerate(frames):
         current = register_values(frame.settings)
         changes = [(address, data) for address, data in current.items() if previous[address] != data]

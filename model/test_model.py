@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from model import stream
-from model.sgm_model import (BORDER_COST, DISPARITIES, PATHS, aggregate, compute_frame,
+from model.sgm_model import (BORDER_COST, DISPARITIES, PATHS, PRODUCTS, aggregate, compute_frame,
                              matching_costs, path_costs, select_winner)
 
 SETTINGS = {"p1": 10, "p2": 40, "threshold": 511, "width": 128}
@@ -199,6 +199,96 @@ def test_scene_winners_reach_every_tile():
     frame = stream.Frame(1024, 2, kind="scene", seed=0)
     result = compute_frame(frame.left, frame.right, frame.settings)
     assert len(np.unique(result.disparity // 6)) == 16
+
+
+# products
+
+RELEASED = PRODUCTS["sgm_top"]
+DERIVATIVE = PRODUCTS["sgm_top_2k"]
+
+
+def test_product_reset_width_and_id():
+    assert stream.reset_settings()["width"] == 1024 == stream.RESET_SETTINGS["width"]
+    assert stream.reset_settings(RELEASED) == stream.RESET_SETTINGS
+    assert stream.reset_settings(DERIVATIVE) == dict(stream.RESET_SETTINGS, width=2048)
+    assert RELEASED.identification == 0x5347_4D02
+    assert DERIVATIVE.identification == 0x5347_4B02
+
+
+@pytest.mark.parametrize("product, data, refused, width", [
+    (DERIVATIVE, 127, True, 127), (DERIVATIVE, 128, False, 128), (DERIVATIVE, 2047, False, 2047),
+    (DERIVATIVE, 2048, False, 2048), (DERIVATIVE, 2049, True, 2049), (DERIVATIVE, 4095, True, 4095),
+    (DERIVATIVE, 0xFFFF_F080, False, 128), (DERIVATIVE, 0xFFFF_F880, True, 2176),
+    (RELEASED, 127, True, 127), (RELEASED, 1024, False, 1024), (RELEASED, 1025, True, 1025),
+    (RELEASED, 2047, True, 2047), (RELEASED, 2048, True, 0), (RELEASED, 0xFFFF_F880, False, 128)])
+def test_width_register_range(product, data, refused, width):
+    assert stream.width_field(product, data) == width
+    assert stream.width_refused(product, data) == refused
+
+
+def test_row_of_2048_pixels():
+    frame = stream.Frame(2048, 1, kind="scene", seed=5)
+    with pytest.raises(ValueError):
+        compute_frame(frame.left, frame.right, frame.settings)
+    result = compute_frame(frame.left, frame.right, frame.settings, DERIVATIVE.width_max)
+    assert result.disparity.shape == (4, 2048)
+
+    # a column depends on the columns to its left and, through up-right, on
+    # at most three to its right in a band, so a 1,024-pixel prefix agrees
+    short = compute_frame(frame.left[:, :1024], frame.right[:, :1024], dict(frame.settings, width=1024))
+    for name in ("disparity", "cost", "invalid"):
+        assert np.array_equal(getattr(result, name)[:, :1020], getattr(short, name)[:, :1020]), name
+
+    # the scene's disparities come back beyond column 1,023 as well
+    interior = np.ones(frame.truth.shape, dtype=bool)
+    edges = np.flatnonzero(np.diff(frame.truth, axis=1).any(axis=0)) + 1
+    for edge in edges:
+        interior[:, max(edge - 2, 0):edge + 4] = False
+    interior[:, :1024] = False
+    assert interior.sum() > 1024
+    assert np.mean(result.disparity[interior] == frame.truth[interior]) > 0.98
+
+
+def test_stream_of_2048_pixel_rows():
+    frames = [stream.Frame(2048, 2, seed=7), stream.Frame(2047, 1, seed=8)]
+    with pytest.raises(ValueError):
+        stream.build(frames)
+    built = stream.build(frames, width_max=DERIVATIVE.width_max)
+    assert built.frame_starts == [0, 4 * 4096]
+    assert len(built) == 4 * (4096 + 2046 + 6) + 4
+    assert built.valid.sum() == 8 * 2048 + 4 * 2047
+    assert built.line_start.sum() == 12
+    cycle = 4 * (2048 + 2047 + 2 * 3) + 3
+    assert built.valid[cycle] and built.left[cycle] == frames[0].left[7, 2047]
+    accesses = stream.schedule_settings(frames, built.frame_starts, product=DERIVATIVE)
+    assert [(access.address, access.data) for access in accesses] == [(stream.WIDTH, 2047)]
+
+
+def test_derivative_apb_run():
+    from model import make_cases
+
+    case = make_cases.apb(DERIVATIVE)
+    writes = [(access.data, access.pslverr) for access in case.accesses
+              if access.write and access.address == stream.WIDTH]
+    for width, refused in ((127, True), (2047, False), (2048, False), (2049, True)):
+        assert (width, refused) in writes
+    assert (0xFFFF_F080, False) in writes
+    reads = [access.data for access in case.accesses if not access.write and access.address == make_cases.ID]
+    assert reads and set(reads) == {0x5347_4B02}
+
+
+@pytest.mark.parametrize("name, widths, bands", [("wide_2k", [2048, 2047], [2, 2]),
+                                                  ("frames_2k", [2048, 128, 2047, 128], [2, 2, 2, 1])])
+def test_derivative_wide_runs(name, widths, bands):
+    from model import make_cases
+
+    case = getattr(make_cases, name)(DERIVATIVE)
+    valid, frame_start = (np.concatenate(case.parts, axis=1)[n].astype(bool) for n in (0, 1))
+
+    # back to back, so each frame starts W x bands groups after the one before
+    starts = np.flatnonzero(valid & frame_start)
+    assert np.diff(starts).tolist() == [4 * width * count for width, count in zip(widths[:-1], bands[:-1])]
+    assert valid.sum() == sum(4 * width * count for width, count in zip(widths, bands))
 
 
 # stream order

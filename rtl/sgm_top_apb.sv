@@ -1,5 +1,10 @@
 module sgm_top_apb
   import sgm_pkg::*;
+#(
+  parameter int FRAME_WIDTH_BITS = WIDTH_BITS,
+  parameter int MAXIMUM_WIDTH = WIDTH_RESET,
+  parameter logic [31:0] IDENTIFICATION = 32'h5347_4D02
+)
 (
   input  logic                    apb_clk,
   input  logic                    reset,
@@ -19,7 +24,7 @@ module sgm_top_apb
   output logic [PENALTY_BITS-1:0] p2,
   output logic [SUM_BITS-1:0]     threshold,
   output logic                    zero,
-  output logic [WIDTH_BITS-1:0]   width
+  output logic [FRAME_WIDTH_BITS-1:0] width
 );
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -27,7 +32,6 @@ module sgm_top_apb
   localparam logic [11:0] ADDRESS_THRESHOLD = 12'h008;
   localparam logic [11:0] ADDRESS_WIDTH = 12'h00C;
   localparam logic [11:0] ADDRESS_STATUS = 12'h010;
-  localparam logic [31:0] IDENTIFICATION = 32'h5347_4D02;
   localparam int WIDTH_MINIMUM = 128;
 
   // core state
@@ -56,7 +60,7 @@ module sgm_top_apb
   logic hit_status;
   logic [PENALTY_BITS-1:0] write_p1;
   logic [PENALTY_BITS-1:0] write_p2;
-  logic [WIDTH_BITS-1:0] write_width;
+  logic [FRAME_WIDTH_BITS-1:0] write_width;
   logic legal;
   logic settings_write;
 
@@ -73,11 +77,11 @@ module sgm_top_apb
 
   assign write_p1 = apb_pwdata[PENALTY_BITS-1:0];
   assign write_p2 = apb_pwdata[8+:PENALTY_BITS];
-  assign write_width = apb_pwdata[WIDTH_BITS-1:0];
+  assign write_width = apb_pwdata[FRAME_WIDTH_BITS-1:0];
 
   assign legal = (hit_penalty & (write_p1 < write_p2))
                | hit_threshold
-               | (hit_width & (write_width >= WIDTH_BITS'(WIDTH_MINIMUM)) & (write_width <= WIDTH_BITS'(WIDTH_RESET)));
+               | (hit_width & (write_width >= FRAME_WIDTH_BITS'(WIDTH_MINIMUM)) & (write_width <= FRAME_WIDTH_BITS'(MAXIMUM_WIDTH)));
   assign settings_write = apb_pwrite & legal;
 
   // response
@@ -113,7 +117,7 @@ module sgm_top_apb
       read_value[16] = zero;
     end
     if (hit_width) begin
-      read_value[WIDTH_BITS-1:0] = width;
+      read_value[FRAME_WIDTH_BITS-1:0] = width;
     end
     if (hit_status) begin
       read_value[1:0] = {ready_sync, busy};
@@ -198,7 +202,7 @@ module sgm_top_apb
 
   always_ff @(posedge width_clk) begin
     if (reset) begin
-      width <= WIDTH_BITS'(WIDTH_RESET);
+      width <= FRAME_WIDTH_BITS'(MAXIMUM_WIDTH);
     end else begin
       width <= write_width;
     end

@@ -1,13 +1,17 @@
 module sgm_top_register_file
   import sgm_pkg::*;
+#(
+  parameter int FRAME_COLUMN_BITS = COLUMN_BITS,
+  parameter int BANKS = RF_BANKS
+)
 (
   input  logic                                   clk,
   input  logic                                   reset,
   input  logic                                   scan_en,
   input  logic                                   read,
-  input  logic [COLUMN_BITS-1:0]                 read_column,
+  input  logic [FRAME_COLUMN_BITS-1:0]           read_column,
   input  logic                                   write,
-  input  logic [COLUMN_BITS-1:0]                 write_column,
+  input  logic [FRAME_COLUMN_BITS-1:0]           write_column,
   input  logic [TILES-1:0][RF_TILE_BITS-1:0]     store_costs,
   input  logic [RF_MINIMUM_BITS-1:0]             store_minimum,
   output logic [TILES-1:0][RF_TILE_BITS-1:0]     rf_in,
@@ -41,7 +45,10 @@ module sgm_top_register_file
 
   // macro columns, two tiles each
   for (genvar j = 0; j < RF_MACRO_COLUMNS; j++) begin : g_column
-    sgm_top_register_column u_column (
+    sgm_top_register_column #(
+      .FRAME_COLUMN_BITS(FRAME_COLUMN_BITS),
+      .BANKS            (BANKS)
+    ) u_column (
       .clk          (clk),
       .reset        (reset),
       .scan_en      (scan_en),

@@ -1,5 +1,10 @@
 module sgm_top_sequencer
   import sgm_pkg::*;
+#(
+  parameter int FRAME_WIDTH_BITS = WIDTH_BITS,
+  parameter int FRAME_COLUMN_BITS = COLUMN_BITS,
+  parameter int MAXIMUM_WIDTH = WIDTH_RESET
+)
 (
   input  logic                    clk,
   input  logic                    reset,
@@ -11,7 +16,7 @@ module sgm_top_sequencer
   input  logic [PENALTY_BITS-1:0] pending_p2,
   input  logic [SUM_BITS-1:0]     pending_threshold,
   input  logic                    pending_zero,
-  input  logic [WIDTH_BITS-1:0]   pending_width,
+  input  logic [FRAME_WIDTH_BITS-1:0] pending_width,
   output logic [COLUMN_BITS-1:0]  column,
   output logic [1:0]              slot,
   output logic                    last_column,
@@ -24,9 +29,9 @@ module sgm_top_sequencer
   output logic                    pixel_frame_start,
   output logic                    pixel_line_start,
   output logic                    read,
-  output logic [COLUMN_BITS-1:0]  read_column,
+  output logic [FRAME_COLUMN_BITS-1:0] read_column,
   output logic                    write,
-  output logic [COLUMN_BITS-1:0]  write_column
+  output logic [FRAME_COLUMN_BITS-1:0] write_column
 );
 
   localparam int SLOTS = ROWS_PER_BAND;
@@ -56,8 +61,8 @@ module sgm_top_sequencer
   // column counters
   // A frame start always comes with a line start, so the phase register can
   // select a counter without waiting for the frame-start decode.
-  logic [SLOTS-1:0][COLUMN_BITS-1:0] next_column;
-  logic [COLUMN_BITS-1:0] current_column;
+  logic [SLOTS-1:0][FRAME_COLUMN_BITS-1:0] next_column;
+  logic [FRAME_COLUMN_BITS-1:0] current_column;
 
   assign current_column = line_start ? '0 : next_column[phase];
 
@@ -66,7 +71,7 @@ module sgm_top_sequencer
       if (reset) begin
         next_column[s] <= '0;
       end else if (accept && current_slot == 2'(s)) begin
-        next_column[s] <= line_start ? COLUMN_BITS'(1) : next_column[s] + 1'b1;
+        next_column[s] <= line_start ? FRAME_COLUMN_BITS'(1) : next_column[s] + 1'b1;
       end
     end
   end
@@ -98,19 +103,19 @@ module sgm_top_sequencer
   logic [SLOTS-1:0][PENALTY_BITS-1:0] slot_p2;
   logic [SLOTS-1:0][SUM_BITS-1:0] slot_threshold;
   logic [SLOTS-1:0] slot_zero;
-  logic [SLOTS-1:0][COLUMN_BITS-1:0] slot_last;
+  logic [SLOTS-1:0][FRAME_COLUMN_BITS-1:0] slot_last;
   logic [SLOTS-1:0][PENALTY_BITS-1:0] source_p1;
   logic [SLOTS-1:0][PENALTY_BITS-1:0] source_p2;
   logic [SLOTS-1:0][SUM_BITS-1:0] source_threshold;
   logic [SLOTS-1:0] source_zero;
-  logic [SLOTS-1:0][COLUMN_BITS-1:0] source_last;
-  logic [COLUMN_BITS-1:0] penultimate;
+  logic [SLOTS-1:0][FRAME_COLUMN_BITS-1:0] source_last;
+  logic [FRAME_COLUMN_BITS-1:0] penultimate;
 
   assign source_p1[0] = pending_p1;
   assign source_p2[0] = pending_p2;
   assign source_threshold[0] = pending_threshold;
   assign source_zero[0] = pending_zero;
-  assign source_last[0] = COLUMN_BITS'(pending_width - 1'b1);
+  assign source_last[0] = FRAME_COLUMN_BITS'(pending_width - 1'b1);
 
   for (genvar s = 1; s < SLOTS; s++) begin : g_source
     assign source_p1[s] = slot_p1[0];
@@ -126,7 +131,7 @@ module sgm_top_sequencer
     logic [PENALTY_BITS-1:0] p2_q;
     logic [SUM_BITS-1:0] threshold_q;
     logic zero_q;
-    logic [COLUMN_BITS-1:0] last_q;
+    logic [FRAME_COLUMN_BITS-1:0] last_q;
 
     sgm_clock_gate u_gate (
       .clk        (clk),
@@ -141,7 +146,7 @@ module sgm_top_sequencer
         p2_q <= PENALTY_BITS'(P2_RESET);
         threshold_q <= SUM_BITS'(THRESHOLD_RESET);
         zero_q <= 1'b0;
-        last_q <= COLUMN_BITS'(WIDTH_RESET - 1);
+        last_q <= FRAME_COLUMN_BITS'(MAXIMUM_WIDTH - 1);
       end else begin
         p1_q <= source_p1[s];
         p2_q <= source_p2[s];
@@ -159,13 +164,13 @@ module sgm_top_sequencer
 
     // W - 2 of the frame, for the reads at the end of row 0
     if (s == 0) begin : g_frame
-      logic [COLUMN_BITS-1:0] penultimate_q;
+      logic [FRAME_COLUMN_BITS-1:0] penultimate_q;
 
       always_ff @(posedge settings_clk) begin
         if (reset) begin
-          penultimate_q <= COLUMN_BITS'(WIDTH_RESET - 2);
+          penultimate_q <= FRAME_COLUMN_BITS'(MAXIMUM_WIDTH - 2);
         end else begin
-          penultimate_q <= COLUMN_BITS'(pending_width - 2'd2);
+          penultimate_q <= FRAME_COLUMN_BITS'(pending_width - 2'd2);
         end
       end
 
@@ -214,24 +219,24 @@ module sgm_top_sequencer
   // register-file reads, two columns ahead of row 0
   // Columns W - 2 and W - 1 read columns 0 and 1 for the next band instead
   // of W and W + 1.
-  logic [COLUMN_BITS-1:0] row_zero_column;
+  logic [FRAME_COLUMN_BITS-1:0] row_zero_column;
   logic before_last;
   logic at_last;
   logic read_next;
-  logic [COLUMN_BITS-1:0] read_column_next;
+  logic [FRAME_COLUMN_BITS-1:0] read_column_next;
 
   assign row_zero_column = line_start ? '0 : next_column[0];
   assign before_last = ~line_start & (next_column[0] == penultimate);
   assign at_last = ~line_start & at_last_column[0];
   assign read_next = row_zero & (before_last | at_last | ~band_first);
-  assign read_column_next = (before_last | at_last) ? COLUMN_BITS'(at_last) : row_zero_column + COLUMN_BITS'(2);
+  assign read_column_next = (before_last | at_last) ? FRAME_COLUMN_BITS'(at_last) : row_zero_column + FRAME_COLUMN_BITS'(2);
 
   // register-file writes, row 3, eight cycles after cycle 1
   logic row_three_cycle;
   logic store_valid_a;
   logic store_valid_b;
-  logic [COLUMN_BITS-1:0] store_column_a;
-  logic [COLUMN_BITS-1:0] store_column_b;
+  logic [FRAME_COLUMN_BITS-1:0] store_column_a;
+  logic [FRAME_COLUMN_BITS-1:0] store_column_b;
 
   assign row_three_cycle = (current_slot == 2'(LAST_SLOT));
 
@@ -252,6 +257,29 @@ module sgm_top_sequencer
   assign write = row_three_cycle & store_valid_b;
   assign write_column = store_column_b;
 
+  // column of the tiles
+  // The tiles read their 10-bit column only for the left-border test, which
+  // acts below column 96, so a wider row gives them its column held at 1023.
+  localparam int TILE_LAST_COLUMN = 2 ** COLUMN_BITS - 1;
+
+  logic [COLUMN_BITS-1:0] tile_column;
+
+  if (FRAME_COLUMN_BITS > COLUMN_BITS) begin : g_saturate
+    assign tile_column = (current_column > FRAME_COLUMN_BITS'(TILE_LAST_COLUMN))
+                       ? COLUMN_BITS'(TILE_LAST_COLUMN) : current_column[COLUMN_BITS-1:0];
+
+    // The check samples the register's input rather than the register, so
+    // that it holds from a random start before the first reset as well.
+    column_saturated: assert property (@(posedge clk)
+      !$isunknown(current_column)
+      |-> int'(tile_column) == (int'(current_column) < TILE_LAST_COLUMN ? int'(current_column) : TILE_LAST_COLUMN));
+
+    column_held: cover property (@(posedge clk)
+      reset === 1'b0 && current_column > FRAME_COLUMN_BITS'(TILE_LAST_COLUMN));
+  end else begin : g_direct
+    assign tile_column = current_column;
+  end
+
   // broadcast registers, cycle 2
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -269,7 +297,7 @@ module sgm_top_sequencer
       read <= 1'b0;
       read_column <= '0;
     end else begin
-      column <= current_column;
+      column <= tile_column;
       slot <= current_slot;
       last_column <= ~line_start & at_last_column[phase];
       top_edge <= (current_slot == 2'd0) & band_first;

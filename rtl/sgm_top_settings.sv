@@ -1,5 +1,9 @@
 module sgm_top_settings
   import sgm_pkg::*;
+#(
+  parameter int FRAME_WIDTH_BITS = WIDTH_BITS,
+  parameter int MAXIMUM_WIDTH = WIDTH_RESET
+)
 (
   input  logic                    clk,
   input  logic                    reset,
@@ -9,14 +13,14 @@ module sgm_top_settings
   input  logic [PENALTY_BITS-1:0] apb_p2,
   input  logic [SUM_BITS-1:0]     apb_threshold,
   input  logic                    apb_zero,
-  input  logic [WIDTH_BITS-1:0]   apb_width,
+  input  logic [FRAME_WIDTH_BITS-1:0] apb_width,
   output logic                    acknowledge,
   output logic                    ready,
   output logic [PENALTY_BITS-1:0] p1,
   output logic [PENALTY_BITS-1:0] p2,
   output logic [SUM_BITS-1:0]     threshold,
   output logic                    zero,
-  output logic [WIDTH_BITS-1:0]   width
+  output logic [FRAME_WIDTH_BITS-1:0] width
 );
 
   // handshake
@@ -60,7 +64,7 @@ module sgm_top_settings
       p2 <= PENALTY_BITS'(P2_RESET);
       threshold <= SUM_BITS'(THRESHOLD_RESET);
       zero <= 1'b0;
-      width <= WIDTH_BITS'(WIDTH_RESET);
+      width <= FRAME_WIDTH_BITS'(MAXIMUM_WIDTH);
     end else begin
       p1 <= apb_p1;
       p2 <= apb_p2;

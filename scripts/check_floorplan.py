@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -20,11 +21,14 @@ class Failures:
             self.lines.append(text)
 
 
-def read_config(path, names, optional=False):
+def read_config(path, names, optional=False, level=None):
     lines = ["source {" + str(path) + "}"]
     for name in names:
         lines.append("if {[info exists NAME]} {puts \"NAME [string map [list \\n { }] $NAME]\"} else {puts NAME}".replace("NAME", name))
-    result = subprocess.run(["tclsh"], input="\n".join(lines) + "\n", capture_output=True, text=True, check=True)
+    # a level laid out by another level's scripts reads its own settings after those
+    env = dict(os.environ, LEVEL=level) if level else None
+    result = subprocess.run(["tclsh"], input="\n".join(lines) + "\n", capture_output=True, text=True, check=True,
+                            env=env)
     values = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition(" ")
@@ -203,7 +207,7 @@ def check_tile(args, fail):
 
 def main():
     parser = argparse.ArgumentParser(description="hold a placed level to its floorplan and scan targets")
-    parser.add_argument("--level", required=True, choices=["sgm_tile", "sgm_top"])
+    parser.add_argument("--level", required=True, choices=["sgm_tile", "sgm_top", "sgm_top_2k"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
@@ -230,14 +234,24 @@ def main():
 
 
 def check_top(args, fail):
-    config = read_config(args.config, ["aspect_ratio", "tile_pattern", "sram_master", "pin_channel", "macro_halo", "signal_layers", "site"])
+    config = read_config(args.config, ["aspect_ratio", "tile_pattern", "sram_master", "pin_channel", "macro_halo", "signal_layers", "site"],
+                         level=args.level)
+    extra = read_config(args.config, ["sram_rows", "outer_band"], optional=True, level=args.level)
+    sram_rows = int(extra.get("sram_rows") or 1)
+    if sram_rows not in (1, 2) or (sram_rows == 2 and not extra.get("outer_band")):
+        raise SystemExit(f"check_floorplan: {args.config}: sram_rows {sram_rows} with outer_band {extra.get('outer_band')!r}, not 1, or 2 with a band")
+    outer_bands = 2 * float(extra["outer_band"]) if sram_rows == 2 else 0.0
     sizes, classes = lef_sizes(args.lef)
     die, rows, components, pins = read_def(args.def_file)
     width = die[2] - die[0]
     height = die[3] - die[1]
 
-    # outline, long west to east
-    fail.check(abs(width / height - float(config["aspect_ratio"])) <= 0.02, f"outline {width:.3f} x {height:.3f} um is {width / height:.3f} to 1, planned 1.8")
+    # outline, long west to east; an outer SRAM row on each side adds its band to the height
+    inner = height - outer_bands
+    if outer_bands:
+        fail.check(abs(width / inner - float(config["aspect_ratio"])) <= 0.02, f"outline {width:.3f} x {height:.3f} um is {width / inner:.3f} to 1 without the outer bands ({outer_bands:.3f} um), planned {config['aspect_ratio']}")
+    else:
+        fail.check(abs(width / height - float(config["aspect_ratio"])) <= 0.02, f"outline {width:.3f} x {height:.3f} um is {width / height:.3f} to 1, planned 1.8")
 
     # macros fixed inside the die, on the site and row grid
     site_width = sizes.get(config["site"], (0.054, 0.27))[0]
@@ -280,9 +294,22 @@ def check_top(args, fail):
 
     # SRAM rows with pin edges facing across pin channels
     srams = [(name, location) for name, (master, location) in macros.items() if master == config["sram_master"] and location]
-    fail.check(len(srams) == 32, f"{len(srams)} SRAMs placed, planned 32")
+    fail.check(len(srams) == 32 * sram_rows, f"{len(srams)} SRAMs placed, planned {32 * sram_rows}")
     sram_width = sizes[config["sram_master"]][0]
-    for row_name, members in (("north", [s for s in srams if s[1][2] > die[3] / 2]), ("south", [s for s in srams if s[1][2] <= die[3] / 2])):
+    sides = (("north", [s for s in srams if s[1][2] > die[3] / 2]), ("south", [s for s in srams if s[1][2] <= die[3] / 2]))
+    sram_row_list = []
+    for side, members in sides:
+        if sram_rows == 1:
+            sram_row_list.append((side, members))
+            continue
+        # split halfway between the lowest and highest SRAM; the inner row is the one nearer the tiles
+        heights = [location[2] for _, location in members] or [0.0]
+        middle = (min(heights) + max(heights)) / 2
+        upper = [s for s in members if s[1][2] > middle]
+        lower = [s for s in members if s[1][2] <= middle]
+        inner, outer = (lower, upper) if side == "north" else (upper, lower)
+        sram_row_list += [(f"{side} inner", inner), (f"{side} outer", outer)]
+    for row_name, members in sram_row_list:
         fail.check(len(members) == 16, f"SRAM row {row_name} has {len(members)} macros, planned 16")
         members.sort(key=lambda item: item[1][1])
         for (left_name, left), (right_name, right) in zip(members, members[1:]):

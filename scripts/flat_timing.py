@@ -12,7 +12,7 @@ SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fa
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 SESSION_TIMEOUT_S = 900
 TILES = 16
-SRAMS = 32
+COLUMNS = 8
 
 # limits in ps
 SKEW_LIMIT = 120.0
@@ -72,7 +72,7 @@ def run_session(args, mode, corner, folder):
     env = dict(os.environ, SIGNOFF_MODE=mode, FLAT_CORNER=corner, FLAT_REPORT=str(report.resolve()),
                FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=args.top_spef,
                FLAT_TILE_NETLIST=args.tile_netlist, FLAT_TILE_SPEF=args.tile_spef,
-               FLAT_SDC=args.sdc, SRAM_LIB=args.sram_lib)
+               FLAT_SDC=args.sdc, SRAM_LIB=args.sram_lib, FLAT_TOP=args.top, FLAT_SRAMS=str(args.srams))
     start = time.monotonic()
     with open(log, "w") as out:
         try:
@@ -85,10 +85,10 @@ def run_session(args, mode, corner, folder):
         raise CheckError(f"session ended with {code}, see {log}")
     if not report.is_file():
         raise CheckError(f"no report {report}")
-    return parse_report(report, mode, corner), seconds
+    return parse_report(report, mode, corner, args.srams), seconds
 
 
-def parse_report(path, mode, corner):
+def parse_report(path, mode, corner, srams):
     found = {"sram": {}, "boundary": {}, "segment": {}, "clock_context": {}, "port_context": {}}
     lines = path.read_text().splitlines()
     for number, text in enumerate(lines, 1):
@@ -134,7 +134,7 @@ def parse_report(path, mode, corner):
     missing = [kind for kind in expected if kind not in found]
     if missing:
         raise CheckError(f"{path}: no {', '.join(missing)}")
-    counts = {"sram": SRAMS, "boundary": TILES - 1, "clock_context": TILES}
+    counts = {"sram": srams, "boundary": TILES - 1, "clock_context": TILES}
     if (mode, corner) == ("func", "slow"):
         counts.update(segment=len(SEGMENTS) * TILES)
     groups = {group for _, group in found["port_context"]}
@@ -163,7 +163,7 @@ def table(title, head, rows):
 
 def judge(results, errors, seconds, args):
     failures = []
-    text = "Flat timing of sgm_top with 16 sgm_tile netlists linked under it\n\n"
+    text = f"Flat timing of {args.top} with 16 sgm_tile netlists linked under it\n\n"
     text += f"top netlist {args.top_netlist}\ntop parasitics {args.top_spef}\n"
     text += f"tile netlist {args.tile_netlist}\ntile parasitics {args.tile_spef} (read for u_tile_0 to u_tile_15)\n"
     text += f"constraints {args.sdc}, core period {args.period_ps} ps\n\n"
@@ -320,7 +320,8 @@ def judge(results, errors, seconds, args):
             rows.append([mode, corner, column, " ".join(f"{lead:.1f}" for lead in leads),
                          verdict(ok) if judged else "not judged"])
     text += table(f"SRAM clock lead on the mean of its column's stage registers (ps), held to {low:.0f} to "
-                  f"{high:.0f} at FF", ["mode", "corner", "column", "banks 0 to 3", "result"], rows)
+                  f"{high:.0f} at FF", ["mode", "corner", "column", f"banks 0 to {args.srams // COLUMNS - 1}", "result"],
+                  rows)
 
     text += "Result: " + ("PASS" if not failures else f"FAIL, {len(failures)} limits missed or checks not run") + "\n"
     text += "".join(f"  {failure}\n" for failure in failures)
@@ -402,6 +403,8 @@ def main():
     run.add_argument("--tile-spef", required=True)
     run.add_argument("--sdc", required=True)
     run.add_argument("--sram-lib", required=True)
+    run.add_argument("--top", default="sgm_top", help="the top's module")
+    run.add_argument("--srams", type=int, default=32, help="SRAMs in the top's register file")
     run.add_argument("--period-ps", type=int, required=True, help="the grade's core period, which the loop budget follows")
     run.add_argument("--sessions", nargs="+", default=[f"{mode}:{corner}" for mode, corner in SESSIONS],
                      help="mode:corner pairs; any left out fail the check as not run")
@@ -418,6 +421,8 @@ def main():
         if args.command == "check":
             global SEGMENTS
             SEGMENTS = segments(args.period_ps)
+            if args.srams <= 0 or args.srams % COLUMNS:
+                raise CheckError(f"--srams {args.srams} is not a whole number of banks in {COLUMNS} columns")
             if os.environ.get("CORE_PERIOD_PS") != str(args.period_ps):
                 raise CheckError(f"CORE_PERIOD_PS is {os.environ.get('CORE_PERIOD_PS')}, not the {args.period_ps} ps given")
             return check(args)

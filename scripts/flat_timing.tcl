@@ -22,7 +22,7 @@ foreach lib [concat [required [dict get {slow SS_LIBS fast FF_LIBS} $corner]] [r
 }
 read_verilog [required FLAT_TILE_NETLIST]
 read_verilog [required FLAT_TOP_NETLIST]
-link_design sgm_top
+link_design [required FLAT_TOP]
 read_spef [required FLAT_TOP_SPEF]
 for {set tile 0} {$tile < $tiles} {incr tile} {
     read_spef -path u_tile_$tile [required FLAT_TILE_SPEF]
@@ -155,7 +155,7 @@ dict for {name time} $arrival {
     if {[regexp $column_pattern $name -> column]} { dict lappend column_arrival $column $time }
 }
 set srams [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x256" *] -filter "name == clk"]
-if {[llength $srams] != 32} { error "[llength $srams] SRAM clock pins found, not 32" }
+if {[llength $srams] != [required FLAT_SRAMS]} { error "[llength $srams] SRAM clock pins found, not [required FLAT_SRAMS]" }
 foreach pin $srams {
     set name [get_full_name [$pin instance]]
     if {![regexp $column_pattern $name -> column] || ![dict exists $column_arrival $column]} {

@@ -179,9 +179,39 @@ def swap_scan_inputs(text, first, second):
     return text, f"SI of {name_a} ({net_a}) and {name_b} ({net_b}) swapped"
 
 
+def read_value(text, top, port, value, shown):
+    """Makes the top's output port show one value in place of another. The top
+    goes behind a wrapper of its name, which flips the bits in which the two
+    values differ whenever the port carries the first."""
+    start, end = module_span(text, top)
+    ports = [(direction, (width or "").strip(), name) for direction, width, name in PORT.findall(text[start:end])]
+    widths = {name: width for direction, width, name in ports if direction == "output"}
+    if port not in widths:
+        sys.exit(f"{top} has no output {port}")
+    bits = 1
+    if widths[port]:
+        high, low = (int(number) for number in widths[port].strip("[]").split(":"))
+        bits = high - low + 1
+    if max(value, shown) >> bits:
+        sys.exit(f"{port} has {bits} bits, too few for {value:#x} and {shown:#x}")
+    inner = f"{top}_unchanged"
+    text = text[:start] + text[start:end].replace(f"module {top}", f"module {inner}", 1) + text[end:]
+
+    width = widths[port] + " " if widths[port] else ""
+    lines = [f"module {top}({', '.join(name for _, _, name in ports)});"]
+    lines += [f"  {direction} {width_of + ' ' if width_of else ''}{name};" for direction, width_of, name in ports]
+    lines.append(f"  wire {width}{port}_unchanged;")
+    connections = [f".{name}({name}_unchanged)" if name == port else f".{name}({name})" for _, _, name in ports]
+    lines.append(f"  {inner} core ({', '.join(connections)});")
+    lines.append(f"  assign {port} = {port}_unchanged ^ ({{{bits}{{{port}_unchanged == {bits}'h{value:x}}}}} "
+                 f"& {bits}'h{value ^ shown:x});")
+    lines.append("endmodule")
+    return text + "\n" + "\n".join(lines) + "\n", f"{port} reads {shown:#010x} where {top} gives {value:#010x}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="netlist copies with one known fault, for trying the checks")
-    parser.add_argument("fault", choices=["output-register", "drop-reset", "swap-scan-inputs"])
+    parser.add_argument("fault", choices=["output-register", "drop-reset", "swap-scan-inputs", "read-value"])
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--top", default="sgm_top")
@@ -190,6 +220,9 @@ def main():
     parser.add_argument("--first", type=int, default=1000)
     parser.add_argument("--second", type=int, default=2000)
     parser.add_argument("--lib", nargs="+", default=[], help="Liberty files, which tell buffers and inverters")
+    parser.add_argument("--port", help="output whose value read-value replaces")
+    parser.add_argument("--value", type=lambda word: int(word, 0), help="the value that the top gives")
+    parser.add_argument("--as", dest="shown", type=lambda word: int(word, 0), help="the value shown in its place")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
@@ -199,6 +232,12 @@ def main():
         if not args.lib:
             sys.exit("drop-reset needs --lib")
         text, change = drop_reset(text, args.flop, args.reset, repeaters(args.lib))
+    elif args.fault == "read-value":
+        if args.port is None or args.value is None or args.shown is None:
+            sys.exit("read-value needs --port, --value and --as")
+        if args.value == args.shown:
+            sys.exit("read-value needs two different values")
+        text, change = read_value(text, args.top, args.port, args.value, args.shown)
     else:
         text, change = swap_scan_inputs(text, args.first, args.second)
     Path(args.copy).parent.mkdir(parents=True, exist_ok=True)

@@ -15,6 +15,7 @@ MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)", re.M)
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
 NOT_CELLS = {"module", "macromodule", "primitive", "function", "task"}
 RUN_TIMEOUT_S = 900
+TOPS = ("sgm_top", "sgm_top_2k")
 
 
 class CheckError(Exception):
@@ -353,7 +354,7 @@ def scan(args):
     if len(chains) != args.chain_count:
         raise CheckError(f"{args.chains}: {len(chains)} chains, {args.level} has {args.chain_count}")
 
-    defines = ["SCAN_TOP"] if args.level == "sgm_top" else []
+    defines = ["SCAN_TOP"] if args.level in TOPS else []
     filelist = write_filelist(out, gate_sources(args.cells, args.bench), args.netlist, defines)
     returncode, text, seconds = simulate(args.sim, filelist, "scan_tb", plusargs, out / "scan.log")
 
@@ -401,7 +402,7 @@ def main():
 
     scan_parser = commands.add_parser("scan", help="shift a pattern through every chain")
     scan_parser.add_argument("--bench", default="tb/scan_tb.sv")
-    scan_parser.add_argument("--level", choices=["sgm_tile", "sgm_top"], required=True)
+    scan_parser.add_argument("--level", choices=["sgm_tile", *TOPS], required=True)
     scan_parser.add_argument("--chain-count", type=int, required=True)
     scan_parser.add_argument("--chains", required=True, help="the stitcher's chain report")
     scan_parser.add_argument("--netlist", nargs="+", required=True)

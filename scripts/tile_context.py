@@ -62,7 +62,7 @@ def run_session(args, role, corner):
                CONTEXT_TILE_SDC=args.tile_sdc,
                CONTEXT_TILE_LIB=args.tile_lib.replace("CORNER", CORNERS[corner].lower()),
                CONTEXT_SRAM_LIB=args.sram_lib, CONTEXT_TOP_NETLIST=args.top_netlist,
-               CONTEXT_TOP_SPEF=args.top_spef, CONTEXT_TOP_SDC=args.top_sdc)
+               CONTEXT_TOP_SPEF=args.top_spef, CONTEXT_TOP_SDC=args.top_sdc, CONTEXT_TOP=args.top)
     with open(log, "w") as handle:
         try:
             result = subprocess.run(shlex.split(args.timer), env=env, stdout=handle, stderr=subprocess.STDOUT,
@@ -267,6 +267,7 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--top-sdc", required=True)
+    parser.add_argument("--top", default="sgm_top", help="the top's module")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     for name in ("tile_netlist", "tile_spef", "tile_sdc", "sram_lib", "top_netlist", "top_spef", "top_sdc"):

@@ -84,7 +84,7 @@ if {$role eq "tile"} {
     read_liberty [required CONTEXT_TILE_LIB]
     read_liberty [required CONTEXT_SRAM_LIB]
     read_verilog [required CONTEXT_TOP_NETLIST]
-    link_design sgm_top
+    link_design [required CONTEXT_TOP]
     read_spef [required CONTEXT_TOP_SPEF]
     set ::clock_tree_built 1
     read_sdc [required CONTEXT_TOP_SDC]

@@ -13,6 +13,7 @@ set sram_column_pattern {column\D{0,3}(\d+)}
 # to back keep a gap of sram_gap, since their obstructions cover M1 to M4 to
 # the edge and would break the spacing rules if they touched.
 set aspect_ratio 1.8
+set sram_rows 1
 set tile_channel 8.0
 set centre_strip 30.0
 set stage_strip 12.0
@@ -60,6 +61,9 @@ set tile_input_buffer BUFx2_ASAP7_75t_L
 set tile_output_buffer BUFx4_ASAP7_75t_R
 set tile_pins_unbuffered {clk tile_index}
 set tile_link_reach 20.0
+# a tile pin buffer fed more slowly than this (ps at SS) gets a buffer of its
+# own in front (none: never)
+set tile_buffer_input_slew ""
 set setup_margin 0
 
 # spare cells
@@ -97,6 +101,9 @@ set spare_high TIEHIx1_ASAP7_75t_L
 set spare_enable NAND2x1_ASAP7_75t_L
 # a leaf net of the built tree takes at most this many spare clock gates
 set spare_gates_per_leaf 2
+# a stage register's leaf takes a gate that has no other leaf within this
+# many um (none: never)
+set spare_leaf_reach ""
 
 # scan
 # The tile's own chain, as its final stage reports it (TILE_SCAN_REPORT),
@@ -106,6 +113,8 @@ set apb_clock_port apb_clk
 set scan_chains 17
 set sync_first_stage {sync\.stage_1}
 set sync_second_stage {sync.stage_2}
+# each tile's chain starts and ends on top flops beside its scan ports
+set scan_chain_ends 0
 
 # routing
 set signal_layers M2-M7
@@ -135,6 +144,9 @@ set sram_lead_target 95
 set write_stage_pattern *write_data*
 set write_stage_lead 25
 set sram_lead {40 60}
+# After routing, an SRAM whose lead at FF lies outside this window (ps) gets
+# its own leaf buffer in another threshold flavour (none: no trim).
+set sram_trim {}
 # the stage registers of each SRAM column, against which its lead is measured
 set stage_register_pattern {^u_register_file\.g_column\\?\[(\d+)\\?\]\.}
 set tile_clock_limit 40
@@ -182,4 +194,11 @@ proc layout_margins {} {
 # read after these when the flow runs with GRADE=1500.
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne "1400"} {
     source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}
+
+# derivative
+# A level laid out by these scripts under a name of its own (sgm_top_2k)
+# reads its settings after these.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "sgm_top"} {
+    source [file join [file dirname [info script]] .. $::env(LEVEL) config.tcl]
 }

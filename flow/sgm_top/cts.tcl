@@ -67,20 +67,26 @@ proc ungated {net} {
 }
 
 set leaves {}
+set stage_leaves {}
 set checked {}
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [string match spare_* [$inst getName]]} continue
     set net [$clock getNet]
     if {$net eq "NULL"} continue
-    if {[regexp $stage_register_pattern [$inst getName]]} continue
+    set stage [regexp $stage_register_pattern [$inst getName]]
+    if {$stage && $spare_leaf_reach eq ""} continue
     set driver [driver_of_net $net]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
     # A leaf behind one of the design's clock gates would run the spares on
     # that gate's enable.
     if {![dict exists $checked [$net getName]]} { dict set checked [$net getName] [ungated $net] }
     if {![dict get $checked [$net getName]]} continue
-    dict lappend leaves [clock_port_of $inst] [concat [list $net] [centre_of $driver]]
+    if {$stage} {
+        dict lappend stage_leaves [clock_port_of $inst] [concat [list $net] [centre_of $driver]]
+    } else {
+        dict lappend leaves [clock_port_of $inst] [concat [list $net] [centre_of $driver]]
+    }
 }
 # Each leaf takes at most spare_gates_per_leaf gates, each the nearest leaf
 # buffer with room: seven gates of the east strip on the one ungated leaf
@@ -99,6 +105,20 @@ foreach entry $spare_gates {
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
+        }
+    }
+    # Where no other leaf lies within spare_leaf_reach, a stage register's
+    # leaf takes the gate.
+    if {$spare_leaf_reach ne "" && ($best eq "" || $best_distance > $spare_leaf_reach * [$block getDbUnitsPerMicron])
+        && [dict exists $stage_leaves $port]} {
+        foreach leaf [lsort -unique -index 0 [dict get $stage_leaves $port]] {
+            lassign $leaf net u v
+            if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $spare_gates_per_leaf} continue
+            set distance [expr {abs($u - $x) + abs($v - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     if {$best eq ""} { error "cts: no leaf with room for [$gate getName]" }

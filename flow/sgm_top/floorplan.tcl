@@ -37,6 +37,16 @@ set tile_row_width [expr {7 * $tile_pitch + $tile_width}]
 set die_height [expr {2 * ($edge_margin + $sram_height + $stage_strip + $tile_height) + $centre_strip}]
 set die_height [snap $die_height [expr {2 * $row_height}]]
 set die_width [snap [expr {$aspect_ratio * $die_height}] [expr {8 * $site_width}]]
+
+# An outer SRAM row on each side, where the settings ask for one, adds its
+# band to the released die and moves everything between the bands up by one.
+set outer_shift 0.0
+if {$sram_rows == 2} {
+    set outer_shift $outer_band
+    set die_height [expr {$die_height + 2 * $outer_band}]
+} elseif {$sram_rows != 1} {
+    error "sram_rows is $sram_rows, not 1 or 2"
+}
 if {$die_width < $sram_row_width + 2 * $edge_margin} {
     error "die of $die_width um is narrower than the SRAM rows ($sram_row_width um)"
 }
@@ -49,10 +59,12 @@ source [file join [required_setting PLATFORM_DIR] openRoad make_tracks.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # rows of the floorplan, from the south edge
-set south_sram_y $edge_margin
+set south_outer_y $edge_margin
+set south_sram_y [expr {$edge_margin + $outer_shift}]
 set south_tile_y [expr {$south_sram_y + $sram_height + $stage_strip}]
 set north_tile_y [expr {$south_tile_y + $tile_height + $centre_strip}]
-set north_sram_y [expr {$die_height - $edge_margin - $sram_height}]
+set north_sram_y [expr {$die_height - $edge_margin - $outer_shift - $sram_height}]
+set north_outer_y [expr {$die_height - $edge_margin - $sram_height}]
 set centre_y [expr {$south_tile_y + $tile_height + $centre_strip / 2}]
 set tile_x [snap [expr {($die_width - $tile_row_width) / 2}] [expr {8 * $site_width}]]
 set sram_x [snap [expr {($die_width - $sram_row_width) / 2}] $site_width]
@@ -103,13 +115,22 @@ dict for {index inst} $tiles {
     }
 }
 
-# SRAMs: four banks over each tile pair, pin edges facing across a pin channel
+# SRAMs: four banks over each tile pair in each row, pin edges facing across a
+# pin channel. Banks 0 to 3 stand in the inner row and 4 to 7 in the outer row,
+# each above its inner twin, so that the outer pins reach the stage strip
+# through the inner row's pin channels and over the inner macros.
 set slot_x [list 0 [expr {$sram_step + $channel_step}] [expr {2 * $sram_step + $channel_step}] \
     [expr {3 * $sram_step + 2 * $channel_step}]]
 # Clock and control pins lie at the macro's upper end in R0, so both rows turn
 # that end to their stage strip, where the SRAM clock branches stand.
 set north_orientation {R180 MX R180 MX}
 set south_orientation {MY R0 MY R0}
+# With outer rows, the inner rows may take the other side's orientations
+# (inner_rows_turned), which turns their read data ends to the stage strips
+# and their clock ends to the strips between the rows.
+if {$sram_rows == 1} {
+    set inner_rows_turned 0
+}
 set srams 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -117,17 +138,26 @@ foreach inst [$block getInsts] {
     if {![regexp $sram_bank_pattern $name -> bank] || ![regexp $sram_column_pattern $name -> column]} {
         error "no bank and column in the SRAM name $name"
     }
+    if {$bank >= 4 * $sram_rows} {
+        error "bank $bank of $name has no row"
+    }
+    set slot [expr {$bank % 4}]
+    set outer [expr {$bank >= 4}]
     if {$column < 4} {
-        set x [expr {$sram_x + $column * $group_width + [lindex $slot_x $bank]}]
-        place_on_grid $name $x $north_sram_y [lindex $north_orientation $bank]
+        set x [expr {$sram_x + $column * $group_width + [lindex $slot_x $slot]}]
+        set y [expr {$outer ? $north_outer_y : $north_sram_y}]
+        set orientations [expr {$outer || !$inner_rows_turned ? $north_orientation : $south_orientation}]
+        place_on_grid $name $x $y [lindex $orientations $slot]
     } else {
-        set x [expr {$sram_x + (7 - $column) * $group_width + [lindex $slot_x $bank]}]
-        place_on_grid $name $x $south_sram_y [lindex $south_orientation $bank]
+        set x [expr {$sram_x + (7 - $column) * $group_width + [lindex $slot_x $slot]}]
+        set y [expr {$outer ? $south_outer_y : $south_sram_y}]
+        set orientations [expr {$outer || !$inner_rows_turned ? $south_orientation : $north_orientation}]
+        place_on_grid $name $x $y [lindex $orientations $slot]
     }
     incr srams
 }
-if {$srams != 32} {
-    error "found $srams SRAMs, not 32"
+if {$srams != 32 * $sram_rows} {
+    error "found $srams SRAMs, not [expr {32 * $sram_rows}]"
 }
 
 # macro report and grid check
@@ -190,24 +220,48 @@ proc macro_box {pattern halo} {
 }
 set south_tiles [macro_box {^u_tile_([89]|1[0-5])$} $macro_halo]
 set north_tiles [macro_box {^u_tile_[0-7]$} $macro_halo]
-set keep_outs [list \
-    [list 0 0 $die_width [expr {$south_sram_y + $sram_height + $macro_halo}]] \
-    [list 0 [expr {$north_sram_y - $macro_halo}] $die_width $die_height] \
-    $south_tiles $north_tiles]
+if {$sram_rows == 1} {
+    set keep_outs [list \
+        [list 0 0 $die_width [expr {$south_sram_y + $sram_height + $macro_halo}]] \
+        [list 0 [expr {$north_sram_y - $macro_halo}] $die_width $die_height] \
+        $south_tiles $north_tiles]
+} else {
+    # the strips between the rows keep cells for the outer rows' buffers
+    set keep_outs [list \
+        [list 0 0 $die_width [expr {$south_outer_y + $sram_height + $macro_halo}]] \
+        [list 0 [expr {$south_sram_y - $macro_halo}] $die_width [expr {$south_sram_y + $sram_height + $macro_halo}]] \
+        [list 0 [expr {$north_sram_y - $macro_halo}] $die_width [expr {$north_sram_y + $sram_height + $macro_halo}]] \
+        [list 0 [expr {$north_outer_y - $macro_halo}] $die_width $die_height] \
+        $south_tiles $north_tiles]
+}
 foreach box $keep_outs {
     create_blockage -region $box
 }
 
 # regions of the floorplan, for the congestion summary
 set sram_top_south [expr {$south_sram_y + $sram_height}]
-set regions [list \
-    sram_south [list 0 0 $die_width $sram_top_south] \
+set regions {}
+if {$sram_rows == 2} {
+    set outer_top_south [expr {$south_outer_y + $sram_height}]
+    lappend regions \
+        sram_south_outer [list 0 0 $die_width $outer_top_south] \
+        strip_south_outer [list 0 $outer_top_south $die_width $south_sram_y]
+}
+lappend regions \
+    sram_south [list 0 [expr {$sram_rows == 2 ? $south_sram_y : 0}] $die_width $sram_top_south] \
     stage_south [list 0 $sram_top_south $die_width [lindex $south_tiles 1]] \
     tiles_south $south_tiles \
     centre [list 0 [lindex $south_tiles 3] $die_width [lindex $north_tiles 1]] \
     tiles_north $north_tiles \
     stage_north [list 0 [lindex $north_tiles 3] $die_width $north_sram_y] \
-    sram_north [list 0 $north_sram_y $die_width $die_height]]
+    sram_north [list 0 $north_sram_y $die_width [expr {$north_sram_y + $sram_height}]]
+if {$sram_rows == 2} {
+    lappend regions \
+        strip_north_outer [list 0 [expr {$north_sram_y + $sram_height}] $die_width $north_outer_y] \
+        sram_north_outer [list 0 $north_outer_y $die_width $die_height]
+} else {
+    lset regions end [list 0 $north_sram_y $die_width $die_height]
+}
 set channels 0
 foreach box $sram_boxes {
     lassign $box x0 y0 x1 y1
@@ -268,9 +322,25 @@ proc port_names {patterns} {
 }
 if {[info exists top_pin_shapes]} {
     # the pins as listed, each one shape
+    # Outer SRAM rows move the west and east pins up by one band, with the
+    # centre strip, and the north pins by two, so that every pin keeps its
+    # edge, its order and its place on the tracks.
     set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set band [expr {round($outer_shift * $dbu)}]
+    set released_top [expr {round(($die_height - 2 * $outer_shift) * $dbu)}]
+    set released_right [expr {round($die_width * $dbu)}]
     foreach pin $top_pin_shapes {
         lassign $pin name layer x1 y1 x2 y2 status
+        if {$y2 == $released_top} {
+            set shift [expr {2 * $band}]
+        } elseif {$x1 == 0 || $x2 == $released_right} {
+            set shift $band
+        } else {
+            set shift 0
+        }
+        set y1 [expr {$y1 + $shift}]
+        set y2 [expr {$y2 + $shift}]
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} { error "floorplan: no port $name for its listed pin" }
         set bpin [odb::dbBPin_create $bterm]

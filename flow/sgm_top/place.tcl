@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] scan_tail.tcl]
 source [file join [file dirname [info script]] config.tcl]
 
 open_stage floorplan
@@ -20,6 +21,9 @@ place_spares $spare_pitch $core_clock_port $spare_modules $spare_mix $spare_gate
 # tile i, the last chain through the APB domain
 stitch_block_chains $tile_pattern $core_clock_port $apb_clock_port $sync_first_stage $sync_second_stage \
     $port_buffer $dir/scan_chain.rpt
+if {$scan_chain_ends} {
+    move_chain_ends $tile_pattern $sync_first_stage $dir/scan_ends.rpt
+}
 set tile_chain [read_file [required_setting TILE_SCAN_REPORT]]
 if {![regexp {: (\d+) of \d+ scan flops, (\d+) inversions} $tile_chain -> tile_scan_flops tile_scan_inversions]} {
     error "place: no chain line in the tile's chain report"
@@ -76,6 +80,28 @@ puts "place: $tile_pin_count tile pin buffers, $tile_link_count link pins across
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The transition at a tile's input pin follows the one into its pin buffer.
+# Where a level holds that (tile_buffer_input_slew, ps at SS), each pin
+# buffer fed more slowly gets a buffer of its own beside it.
+if {$tile_buffer_input_slew ne ""} {
+    set slow_inputs {}
+    foreach pin [get_pins tile_pin_buffer*/A] {
+        if {[get_property $pin slew_max] > $tile_buffer_input_slew} { lappend slow_inputs $pin }
+    }
+    foreach pin $slow_inputs {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set pin_buffer [get_cells -of_objects $pin]
+        unset_dont_touch $pin_buffer
+        set feed [insert_buffer -buffer_cell $tile_input_buffer -load_pins [list $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name tile_pin_feed -net_name tile_pin_feed]
+        set_dont_touch $pin_buffer
+        set_dont_touch $feed
+    }
+    puts "place: [llength $slow_inputs] tile pin buffers fed through a buffer beside them"
+    estimate_parasitics -placement
+}
 
 # legalization
 detailed_placement

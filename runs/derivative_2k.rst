@@ -1,0 +1,94 @@
+Derivative sgm_top_2k
+=====================
+
+``sgm_top_2k`` takes rows of up to 2,048 pixels on the 16 hardened tiles of the
+1.4 GHz grade, with a stream register file of 64 SRAMs, 8 banks in each of the
+8 columns (the specification, section "Derivative for 2,048-pixel rows"). This
+record gives the floorplan and its reasons, each attempt, and the figures
+against ``sgm_top``. The figures of the closed layout are from the release's
+clean rebuild (``runs/release_1_3.rst``); those of the attempts are from the
+flow's own reports and flat timing in the working build.
+
+Size
+----
+
+The derivative's own cells were estimated at 31,000. The first synthesis of
+the parameterized RTL gave 28,010 top cells (``sgm_top``: 23,635), mostly
+AO332 and OA21 gates of the eight-bank read selection (+4,087 and +2,086).
+Keeping each row's read word as a net of its own and the read gate's own
+register (attempts 2 and 4) took it to 30,040, so the specification plans
+30,000. The locked limit counts 62,000 placed cells.
+
+Floorplan
+---------
+
+The plan's floorplan keeps ``sgm_top``'s width (616.464 um), tile rows, centre
+strip and stage strips, and adds an outer SRAM row on each side for banks 4
+to 7, each macro over its inner twin, so that a column's bus stays inside
+its tile pair's span and crosses the inner row through the pin channels and
+over the macros on M5 to M7.
+
+The band of an outer row is 95.04 um: 84 um of SRAM and an 11.04 um strip of
+cells between the rows. The strip is the smallest that holds rows inside the
+macros' 1.08 um halos and keeps the band a multiple of 8.64 um, the step at
+which the rows keep their orientation (0.54 um) and the M4 and M6 tracks of
+the side pins repeat (0.192 um). Everything between the bands then stands as
+in ``sgm_top``, moved up by one band, and every pin keeps its edge, order and
+track (west and east pins 95.04 um higher, north pins 190.08 um). The die is
+616.464 by 532.440 um (328,229 um2, 1.158 to 1). A strip of 2.4 um (band
+86.4 um, the next step down) would hold no row, and the outer rows' read
+logic and buffers would then have to reach the stage strips across the
+inner row.
+
+Attempts
+--------
+
+#. The plan as written, with the inner rows in the released orientation and
+   the read word as one OR of the eight banks. Both rows' read data ends then
+   face the outer strip, and placement put both rows' read selection there.
+   Placement: setup WNS -113.2 ps, on ``read_select[7]`` of column 6 through
+   a buffer tree that crossed the inner row three times (87 um unbuffered
+   each way), and the global router's estimate 2,449 tracks over on 2,422
+   gcell edges (2,139 congestion reports against 44 for ``sgm_top``), all in
+   the outer strips. A spare cluster's search for the register nearest a
+   register-file group's mean found an SRAM, which has no CLK pin; the
+   derivative's settings leave the SRAMs out of those groups. After the
+   clock tree, tile 7's chain end missed ``scan_out[7]`` by 64.1 ps, the
+   tiles being 95 um further from the south edge.
+#. Each row's read word kept as a net (RTL, derivative only), and each
+   tile's chain ending on a top flop beside its scan output. Overflow fell to
+   61 tracks, but a chain's last flop was ``read_select[2]`` of column 7,
+   whose output already fanned out wide, and its port wire took placement
+   to -251.5 ps. Only flops whose output drives at most one pin besides the
+   chain may end a chain now.
+#. The inner rows turned (the other side's orientations), so that their
+   read data ends face the stage strips and both rows' clock ends face the
+   strip between the rows. Placement: -0.2 ps and 116 tracks over. After the
+   tree, ``scan_in[0]`` missed by 117.4 ps (chain 0's nearest flop stood
+   440 um from the port), and detailed routing left 183 violations (154
+   shorts, 29 spacing) between tile pin wires and the VDD straps on M5 and
+   M6 along the tiles' inner edges: the band is not a multiple of the 5.4 um
+   strap pitch, so the M6 and M8 straps stood 3.24 um off their places over
+   ``sgm_top``'s tiles. Routed setup -47.1 ps, on the read gate's enable at
+   the far end of a chained 256-load select buffer tree.
+#. The M6 and M8 straps' offsets moved by 3.24 um, the read gate's enable
+   from a register of its own (RTL, derivative only), and each chain
+   starting on the top flop nearest its scan input, from any tile's chain
+   (96 to 111 um from the ports). Routing clean, setup +4.2 ps and hold
+   +10.4 ps after the ECO stage. Flat timing passed every loop segment, but
+   the clock skew was 161.5 ps at SS (limit 120): the latest registers were
+   spare flops in the outer strips, whose gates hung on leaves far away,
+   because the strips hold only stage registers, whose leaves take no spare
+   gate. Tile context missed on four ``rf_in`` pins of tile 0 (rise
+   transition up to 1.4 ps over the tile's).
+#. A stage register's leaf takes a spare gate that has no other leaf within
+   30 um. Skew 86.9 ps at SS and 53.6 at FF; routed setup +42.9 ps, hold
+   +8.5 ps. Three SRAMs' leads at FF stood outside 40 to 60 ps (61.5, 38.3
+   and 60.7) while the tree had held every column's mean within 44.0 to
+   56.1 ps: with two rows a column, single SRAMs moved by -6.4 to +8.6 ps
+   between the tree's estimate and the routed wires.
+#. The ECO stage takes each SRAM whose routed lead at FF lies outside 42 to
+   58 ps one threshold flavour towards the window, on the leaf buffer that
+   clocks it alone (same footprint and pins, so no cell moves and no wire
+   changes). On attempt 5's layout this took the twelve SRAMs outside the
+   window to 40.6 to 58.2 ps.
