@@ -19,6 +19,11 @@ EQUIV_CONSTANTS := scan_en=0
 EQUIV_SCAN_OUTPUTS := scan_out
 EQUIV_TIES_sgm_top := sgm_tile/scan_in=0
 
+# the derivative is proved as the top is, under its own name
+EQUIV_STAGE_sgm_top_2k := $(EQUIV_STAGE_sgm_top)
+EQUIV_CLOCKS_sgm_top_2k := $(EQUIV_CLOCKS_sgm_top)
+EQUIV_TIES_sgm_top_2k := $(EQUIV_TIES_sgm_top)
+
 # $(call equiv_netlist,LEVEL,FILE,FOLDER)
 # EQUIV_NETLIST_<level> names a netlist to prove in place of the one written
 # from the layout, for trying the check on a changed copy.
@@ -53,9 +58,10 @@ endef
 tile-equiv: tile-$(EQUIV_STAGE_sgm_tile)
 	$(call equiv_steps,sgm_tile,$(BUILD)/sgm_tile,$(RTL_sgm_tile))
 
-# with CHANGE=eco, the changed top against the patched RTL
+# the top that TOP names, or with CHANGE=eco the changed top against the
+# patched RTL
 top-equiv: $(if $(CHANGE),eco-final,top-$(EQUIV_STAGE_sgm_top))
-	$(call equiv_steps,sgm_top,$(TOP_BUILD),$(if $(CHANGE),$(RTL_sgm_top_eco),$(RTL_sgm_top)))
+	$(call equiv_steps,$(TOP),$(TOP_BUILD),$(if $(CHANGE),$(RTL_sgm_top_eco),$(RTL_$(TOP))))
 
 equiv: tile-equiv top-equiv
 .PHONY: tile-equiv top-equiv equiv

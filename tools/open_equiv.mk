@@ -1,6 +1,7 @@
 # open-tool proof of the changed top
-# eqcheck ends the changed top's proof with no answer (exit 2, listed in
-# signoff/pending), so Yosys and yosys-abc's dprove stand in for that step
+# eqcheck ended the proof of release 1.2's changed tops with no answer (exit
+# 2), so Yosys and yosys-abc's dprove stood in for that step, and stay for a
+# later metal-only change
 # (scripts/open_equiv.sh, whose head says what the proof assumes). They prove
 # the netlist that eqcheck reads against the same gatesyn reference. The
 # fault target inverts one input of the patch ahead of the D of
@@ -11,6 +12,7 @@ OPEN_EQUIV_TIMEOUT_S := 840
 # the resets, held for this many ticks of both clocks in the check of what
 # the reset leaves unknown (8: the two-stage synchronizers and the sequencer)
 OPEN_EQUIV_RESETS_sgm_top := rst_n=0 apb_rst_n=0
+OPEN_EQUIV_RESETS_sgm_top_2k := $(OPEN_EQUIV_RESETS_sgm_top)
 OPEN_EQUIV_RESET_TICKS := 8
 OPEN_EQUIV_FAULT_REGISTER := \u_winner.zero_output_line[0]$$_SDFF_PP0_
 
@@ -37,7 +39,7 @@ define open_equiv_steps
 endef
 
 top-equiv-open: $(if $(CHANGE),eco-final,top-$(EQUIV_STAGE_sgm_top))
-	$(call open_equiv_steps,sgm_top,$(TOP_BUILD),$(if $(CHANGE),$(RTL_sgm_top_eco),$(RTL_sgm_top)))
+	$(call open_equiv_steps,$(TOP),$(TOP_BUILD),$(if $(CHANGE),$(RTL_sgm_top_eco),$(RTL_$(TOP))))
 
 top-equiv-open-fault: $(if $(CHANGE),eco-final,top-$(EQUIV_STAGE_sgm_top))
 	@status=0; $(MAKE) --no-print-directory top-equiv-open-planted || status=$$?; \
@@ -46,6 +48,6 @@ top-equiv-open-fault: $(if $(CHANGE),eco-final,top-$(EQUIV_STAGE_sgm_top))
 	  else echo "open-tool proof did not find the planted fault (make status $$status)"; exit 1; fi
 
 top-equiv-open-planted:
-	$(call open_equiv_steps,sgm_top,$(TOP_BUILD),$(if $(CHANGE),$(RTL_sgm_top_eco),$(RTL_sgm_top)),-fault)
+	$(call open_equiv_steps,$(TOP),$(TOP_BUILD),$(if $(CHANGE),$(RTL_sgm_top_eco),$(RTL_$(TOP))),-fault)
 
 .PHONY: top-equiv-open top-equiv-open-fault top-equiv-open-planted
