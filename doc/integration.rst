@@ -133,6 +133,55 @@ is 2.44% against its 2.55% share in the base and the change (2.53% before
 its M8/M9 straps were widened); its sum with the tile is 2.86% against 3%.
 
 
+Release 1.3
+-----------
+
+Release 1.3 holds release 1.2's change in the RTL, which is the database of
+record from now on, and both grades' tops are laid out again from it with
+release 1.2's flow and spare-cell rule. Function, ports, register map, ID
+(0x5347_4D02) and latency are release 1.2's changed engine's, and the tiles'
+layouts and views are release 1.2's, byte for byte (``make tile-unchanged``).
+For the chip, the tops' views of release 1.3 replace release 1.2's changed
+views: outline, signal pins (names, layers, shapes and order), supply straps
+and bumps are the same, while every cell of the top and its timing models,
+netlist, parasitics and GDS come from the new layout. ``make handoff`` and
+``make handoff-1500`` write them as before; the change's own hand-off
+(``handoff/eco``) is no longer built.
+
+Derivative sgm_top_2k
+~~~~~~~~~~~~~~~~~~~~~
+
+``sgm_top_2k`` is the engine for another camera chip, with rows of up to
+2,048 pixels (the specification, section "Derivative for 2,048-pixel rows").
+It is delivered as its own hardened block, at 1.4 GHz alone, with the 16
+``sgm_tile`` of the 1.4 GHz release inside unchanged. ``make handoff-2k``
+writes its views into ``build/handoff/2k/sgm_top_2k`` (GDS, LEF, SS, TT and FF
+Liberty, netlist, SPEF and the SDC of each mode, with the tile's views in
+``build/handoff/2k/sgm_tile``), and ``make handoff-check-2k`` reads them back.
+What differs from ``sgm_top``:
+
+=====================  ===================================  ===================================
+item                   ``sgm_top``                          ``sgm_top_2k``
+=====================  ===================================  ===================================
+outline                616.464 x 342.360 um (1.80 to 1)     616.464 x 532.440 um (1.158 to 1)
+pin places             as listed for release 1.0.1          same edges, order, layers and
+                                                            shapes; west and east pins
+                                                            95.04 um higher, north pins
+                                                            190.08 um higher, south pins
+                                                            where they are
+WIDTH (0x00C)          [10:0], 128 to 1,024, reset 1,024    [11:0], 128 to 2,048, reset 2,048
+ID (0x000)             0x5347_4D02                          0x5347_4B02
+SRAMs                  32 ``fakeram7_256x256``              64 ``fakeram7_256x256``
+M6 and M8 straps       offset 1.35 um                       offset 4.59 um (over the tiles as
+                                                            in ``sgm_top``)
+bumps a rail           72 on the 50 um grid                 120 on the same grid
+=====================  ===================================  ===================================
+
+Ports, their timing budgets, clocks, modes, scan and the latency of 14 cycles
+are ``sgm_top``'s. The power and drop of the derivative at the workload are
+given with the release's figures in ``runs/release_1_3.rst``.
+
+
 Views
 -----
 

@@ -101,19 +101,19 @@ load_ff = 4.0
 # design review r1, read one column ahead
 [[fault]]
 patch = "tests/faults/read_one_column_ahead.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/cases=cases_2k,test=workload"
 
 # design review r1, band start not held
 [[fault]]
 patch = "tests/faults/band_start_not_held.patch"
-fails = "bench:run/test=idle"
+fails = "bench:run/cases=cases_2k,test=idle"
 
 # design review r7, settings sampled per slot
 [[fault]]
 patch = "tests/faults/settings_sampled_per_slot.patch"
-fails = "bench:run/test=race"
+fails = "bench:run/cases=cases_2k,test=race"
 
 # normalized by another path's minimum
 [[fault]]
 patch = "tests/faults/minimum_of_other_path.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/cases=cases_2k,test=workload"

@@ -161,47 +161,61 @@ Open and unchecked:
 
 `make` rebuilds every result from the committed files into `build/`: synthesis,
 layout stages, views and GDS of each level (`make tile`, `make top`, or a
-single stage such as `make top-place`). `make ci` runs what continuous
-integration runs, and `.ci/run` installs what it needs and calls it: the
-model and testbench, the base of both grades to its final stage with the
-flow gates, floorplan, flat timing, tile context, SLVT share and top scan,
-and the 1.4 GHz change to its final stage with its flow gate, its source
-checks, its equivalence proof, which ends without an answer and stands in
-`signoff/pending`, and the open-tool proof that stands in for it
-(`make top-equiv-open-eco`). The sign-off runs, the changed tops' other
-checks and the 1.5 GHz change run only in `make signoff`.
-`make signoff` builds every level of both grades to GDS, runs the sign-off
-command on the tile and then the top of each grade, and then the project's own
-checks of each grade (flat timing, the
-tile ports' context in the routed top, latency, X and scan simulations,
-equivalence, SLVT share, floorplan, flow gates, the IR drop of both levels,
-the hand-off views, the testbench on an illegal stream and each check on a bad
-input), then the change of release 1.2 on each grade's base (its patched
-copy and checks, its sign-off and the -eco twins of the top's checks), and
-names the steps that failed; `make signoff-grade GRADE=1500` runs
-one grade's steps alone. Each 1.5 GHz result lies under `build/grade_1500/`,
-and every target has a twin with the suffix `-1500` (`make tile-1500`,
-`make flat-timing-1500`). `make top-congestion` draws the placed top's
-congestion map. `make signoff-record` runs `make signoff` and renews `runs/signoff.csv`, which every later run is compared with. `make
-handoff` builds the views that chip integration receives into `build/handoff/`
-(`build/grade_1500/handoff/` for `make handoff-1500`), `make handoff-check`
-reads them back, and `make grade-views` compares the two grades' views.
-`make eco` makes the change of release 1.2 on the routed base top (the
-patched copy, synthesis of the patched RTL, the logical patch, the spares,
-the changed nets' routing and the comparison of every other net's wiring
-with the base), and `CHANGE=eco` or the suffix `-eco` runs a top-level check
-on the changed top (`make flat-timing-eco`, `make signoff-sgm_top_eco-1500`). The flow needs the installed sign-off command `signoff` and the tools named in
-`tools/README.rst`, which also says which tool runs each step.
+single stage such as `make top-place`). Each 1.5 GHz result lies under
+`build/grade_1500/`, and every target has a twin with the suffix `-1500`
+(`make tile-1500`, `make flat-timing-1500`). The derivative `sgm_top_2k`
+builds under `build/sgm_top_2k/` with the scripts of `flow/sgm_top` and its
+own settings in `flow/sgm_top_2k/config.tcl`, and every top-level target has
+a twin with the suffix `-2k` (`make top-2k`, `make flat-timing-2k`), which
+runs on the derivative in folders of its own (`build/checks/2k`,
+`build/handoff/2k`, `build/sim/2k`).
+
+`make ci` runs what continuous integration runs, and `.ci/run` installs what
+it needs and calls it: the model's tests, the testbench, its coverage and
+mutants of the 1.4 GHz tile and top, the bench on the illegal stream, both
+grades' tiles and tops to their final stage with the flow gates, the
+floorplan check, the early sign-off checks, both proofs of equivalence,
+latency and X check on the netlists, scan, SLVT share, flat timing and tile
+context, and the derivative through synthesis, its testbench runs
+(`make sim-2k`), its sign-off bench, coverage and mutants, its placed
+floorplan with the floorplan check and the early checks, and the comparison
+of its benches and constraints with the released ones. The sign-off runs,
+the IR sums, the hand-off views, the faults of the project's checks (tile
+context's aside), and the
+derivative's layout past placement with every check of its top run only in
+`make signoff`.
+
+`make signoff` builds every level to GDS, runs the sign-off command on the
+tile and then the top of each grade and then on the derivative, and then the
+project's own checks of each (flat timing, the tile ports' context in the
+routed top, latency, X and scan simulations, equivalence, SLVT share,
+floorplan, flow gates, the IR drop of both levels, the hand-off views, the
+testbench on an illegal stream, the tiles against release 1.2's layouts and
+each check on a bad input), and names the steps that failed; `make
+signoff-grade GRADE=1500` runs one grade's steps alone. A step that cannot
+pass yet stands in `runs/open_steps`; sign-off's own open items stand in the
+locked `tb/pending`. `make top-congestion` draws the placed top's congestion
+map. `make signoff-record` runs `make signoff` and renews
+`runs/signoff.csv`, which every later run is compared with. `make handoff`
+builds the views that chip integration receives into `build/handoff/`
+(`build/grade_1500/handoff/` for `make handoff-1500`, `build/handoff/2k/` for
+`make handoff-2k`), `make handoff-check` reads them back, and `make
+grade-views` compares the two grades' views. The scripts of release 1.2's
+metal-only change stay as a kit for a later one (`eco/README.rst`, `make
+signoff-change ECO_PATCH=...`). The flow needs the installed sign-off command
+`signoff` and the tools named in `tools/README.rst`, which also says which
+tool runs each step.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of the tile, the top and the wrappers |
+| `rtl/` | SystemVerilog of the tile, both tops and their shared body |
 | `tb/`, `tests/cases/`, `tests/illegal/` | testbench, its generated cases and the illegal stream case |
+| `tb/sgm_top_2k/`, `tests/cases_2k/` | the derivative's benches (generated from the locked ones) and cases |
 | `model/` | bit-exact reference model and the case generator |
-| `eco/` | the change of release 1.2 as a patch on a copy of RTL, model, testbench and documents |
+| `eco/` | the kit of a metal-only change (release 1.2's, now in the RTL) |
 | `constraints/` | SDC of each level, both modes in one file |
 | `flow/` | layout scripts and settings of each level |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and locked limits |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
