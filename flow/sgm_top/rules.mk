@@ -2,7 +2,8 @@
 # Both tops are laid out by the scripts in flow/sgm_top. The derivative's
 # settings in flow/sgm_top_2k/config.tcl are read after the top's. The
 # targets top-STAGE build the level that TOP names (make top-place-2k).
-LEVELS += sgm_top sgm_top_2k
+# The derivative has no 1.5 GHz grade, so make all builds it at 1.4 GHz alone.
+LEVELS += sgm_top $(if $(filter 1400,$(GRADE)),sgm_top_2k)
 TAG_sgm_top := $(if $(filter sgm_top_2k,$(TOP)),top-released,top)
 TAG_sgm_top_2k := $(if $(filter sgm_top_2k,$(TOP)),top,top-derivative)
 FLOW_DIR_sgm_top_2k := sgm_top
