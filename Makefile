@@ -469,6 +469,14 @@ change-views-fault:
 	grep -q 'footprint and pins: differ' $(BUILD)/checks/faults/change_views.rpt
 .PHONY: change-views change-views-fault
 
+# the routed tops' pictures for the documents, 1,000 pixels wide in 64 colours
+doc-pictures:
+	@mkdir -p doc/images
+	convert $(BUILD_1400)/sgm_top/final/final.png -resize '1000x>' -colors 64 doc/images/sgm_top.png
+	convert $(BUILD_1500)/sgm_top/final/final.png -resize '1000x>' -colors 64 doc/images/sgm_top_1500.png
+	convert $(BUILD_1400)/sgm_top_2k/final/final.png -resize '1000x>' -colors 64 doc/images/sgm_top_2k.png
+.PHONY: doc-pictures
+
 # The record check compares each run with runs/signoff.csv. After a change
 # that moves the figures, this renews the file, which is committed with the
 # run's record.

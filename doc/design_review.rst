@@ -440,3 +440,40 @@ plan that was withdrawn, and apply to the change in the RTL.
        at its RTL freeze and then locked as a die-area goal.
      - ``goals`` of ``sgm_top_2k`` once the outline is locked; ``make
        ci-floorplan-2k``.
+
+Status of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Results in release 1.3's clean rebuild (``runs/release_1_3.rst``), with the
+derivative's attempts in ``runs/derivative_2k.rst``.
+
+====  ========================================================================
+id    result
+====  ========================================================================
+P1    The change in the RTL landed in one commit (fc2dd8e) with the project's
+      copy of the locked files, the four design descriptions with twelve
+      runs and CI without the change's steps; ``signoff lock`` passes on it
+      and on every later commit, and ``make signoff-record`` on that commit
+      gave SIGNOFF PASS for the four released configurations.
+P2    The fault of R7 is written again on the sequencer that holds Z (and
+      again on the parameterized one); it fails ``race`` on ``sgm_top`` and
+      ``sgm_top_1500`` and on the derivative's ``race``. ``crossings`` and
+      ``structure`` pass on both tops with ``u_apb.zero`` listed and
+      ``apb_pwdata[16]`` read.
+D1    ``sgm_top_2k`` is a module of its own; its sign-off passes ``lock``,
+      ``design`` and ``bench`` with benches that ``make derived-benches``
+      holds to the locked ones, and so does ``sgm_top``'s. The saturation
+      is an assertion in the sequencer, which the derivative's ``wide`` and
+      ``frames`` runs cross.
+D2    ``make xcheck-2k``, ``top-scan-2k`` and ``latency-2k`` pass on the
+      derivative's synthesized and final netlists, and the X check fails on
+      the netlist copy that reads the released ID.
+D3    The derivative's twelve runs keep the released names; ``wide`` and
+      ``frames`` carry W = 2,048 and 2,047 across every bank boundary, the
+      largest run has 34,322 lines, and sign-off's coverage of the
+      derivative is 100% of lines and branches, with the bank and
+      saturation faults failing ``wide`` and ``frames`` in trial copies.
+D4    The derivative's outline, 616.464 by 532.440 um, is fixed in the
+      specification and held by a die-area goal in its configuration, which
+      passes; ``make ci-floorplan-2k`` checks it against the floorplan's rules.
+====  ========================================================================

@@ -178,8 +178,11 @@ bumps a rail           72 on the 50 um grid                 120 on the same grid
 =====================  ===================================  ===================================
 
 Ports, their timing budgets, clocks, modes, scan and the latency of 14 cycles
-are ``sgm_top``'s. The power and drop of the derivative at the workload are
-given with the release's figures in ``runs/release_1_3.rst``.
+are ``sgm_top``'s. At the workload the derivative draws 709.9 mW (est.)
+against ``sgm_top``'s 485.1 mW, the 32 more SRAMs taking 219.0 mW of the
+difference, and its top's static drop is 2.30% on VDD and 2.24% on VSS
+(sums with the tile 2.66% and 2.60% against 3%), in release 1.3's clean
+rebuild (``runs/release_1_3.rst``).
 
 
 Views

@@ -698,8 +698,9 @@ below column 96, so the derivative gives the tiles its column saturated at
 The derivative's own cells were estimated at 31,000. The first synthesis
 gave 28,010, and the RTL at the derivative's freeze gives 30,040 (the kept
 row words and the read gate's register add about 2,000), so the
-specification plans 30,000 top cells at synthesis. Its locked limit counts
-62,000 placed cells.
+specification plans 30,000 top cells at synthesis. Sign-off's size check
+counts the synthesized cells, buffers and ties aside, against the locked
+limits' 62,000 (at most 93,000).
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,8 +13,10 @@ clean rebuild of release 1.0.1 in ``release_1_0_1.rst``, the 1.5 GHz grade's
 budget and attempts in ``grade_1500.rst``, the clean rebuild of release 1.1
 in ``release_1_1.rst``, the spare cells and re-closure of release 1.2's base
 in ``spare_cells.rst``, release 1.2's metal-only change in
-``eco_1_2.rst``, and the clean rebuild of release 1.2 in
-``release_1_2.rst``.
+``eco_1_2.rst``, the clean rebuild of release 1.2 in
+``release_1_2.rst``, the derivative ``sgm_top_2k``'s floorplan and attempts
+in ``derivative_2k.rst``, and the clean rebuild of release 1.3 in
+``release_1_3.rst``.
 
 ==========================  ===========  ========  =========  ========  ==========  ======  ==============
 run (commit)                stage        WNS (ps)  TNS (ps)   hold      overflow    DRC     cell area um2

@@ -17,7 +17,8 @@ the parameterized RTL gave 28,010 top cells (``sgm_top``: 23,635), mostly
 AO332 and OA21 gates of the eight-bank read selection (+4,087 and +2,086).
 Keeping each row's read word as a net of its own and the read gate's own
 register (attempts 2 and 4) took it to 30,040, so the specification plans
-30,000. The locked limit counts 62,000 placed cells.
+30,000. Sign-off's size check counts the synthesized cells, buffers and ties
+aside, against the locked limits' 62,000 (at most 93,000); it read 30,021.
 
 Floorplan
 ---------
@@ -92,3 +93,35 @@ Attempts
    clocks it alone (same footprint and pins, so no cell moves and no wire
    changes). On attempt 5's layout this took the twelve SRAMs outside the
    window to 40.6 to 58.2 ps.
+
+Closed layout
+-------------
+
+The layout of attempt 6 signs off in the release's clean rebuild, with every
+project check of the top passing (``runs/release_1_3.rst``). After placement
+the global router's estimate left 105 tracks over on 105 gcell edges (44
+congestion reports for ``sgm_top``), spread over the outer strips and the
+stage strips; detailed routing left no violation. The outer rows' paths
+meet timing in every check: sign-off setup +2.1 ps and hold +9.5 ps at the
+top, flat setup +5.1 ps with stage 2 of the loop the tightest segment
+(+3.5 ps), none of them on an outer-row path. Every SRAM leads its column's
+stage registers by 40.0 to 57.6 ps at FF (``sgm_top``: 44.6 to 56.3 ps); the
+trim took 9 of the 64 leaf buffers to another flavour, and the lowest lead
+is on an SRAM whose buffer is already SLVT. The skew is 101.8 ps at SS.
+
+=================================  =================  =================
+figure                             ``sgm_top``        ``sgm_top_2k``
+=================================  =================  =================
+power at the workload (est.)       485.1 mW           709.9 mW
+macros (tiles and SRAMs)           463.2 mW           682.2 mW
+static drop top VDD, VSS           2.31%, 2.36%       2.30%, 2.24%
+sum with the tile VDD, VSS         2.67%, 2.72%       2.66%, 2.60%
+bumps a rail                       72                 120
+synthesized top cells              23,635             30,040 (31,000
+                                                      estimated)
+placed top cells                   42,887             62,944
+=================================  =================  =================
+
+The drop stays at ``sgm_top``'s level although the SRAMs' charge doubles,
+since the bumps keep their density over the larger die and the outer rows
+stand under bumps of their own.

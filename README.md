@@ -12,111 +12,131 @@ in two speed grades of the same RTL, built from one tree: 1.4 GHz (714 ps,
 `sgm_top_1500`, built with `GRADE=1500` or any target's `-1500` twin). The
 grades have the same ports, signal pins, outlines and latency, so either drops
 in for the other; from release 1.2 the 1.5 GHz top's M9 supply straps, and so
-its bump landing, are its own (`doc/integration.rst`).
+its bump landing, are its own (`doc/integration.rst`). A derivative for
+sensors up to 2,048 pixels wide, `sgm_top_2k`, is built from the same tree on
+the 1.4 GHz tiles, with 64 SRAMs and an outline of its own.
 
-![routed top](doc/images/sgm_top.png)
+Release 1.3 is commit de08c84, the tree that its clean rebuild ran on
+(9bcf5d6) with one fix of the Makefile for the rebuild's failed step (below). It takes release 1.2's change into the RTL
+and builds, from the same tree, the derivative `sgm_top_2k` for sensors up
+to 2,048 pixels wide. RTL freeze: `rtl/` holds the change of release 1.2
+(bit 16 of THRESHOLD, Z, "invalid as zero", and ID 0x5347_4D02), because the
+RTL is the database of record from release 1.3 on and release 1.2's
+metal-only patch was meant to be taken into it; the model, the testbench,
+the cases and the specification hold it too, and with Z = 0 the engine is
+release 1.1's cycle for cycle. Both grades' tops are laid out again from this
+RTL with release 1.2's flow and spare-cell rule, and the tiles' layouts and
+views are release 1.2's, byte for byte (`make tile-unchanged`). The change
+landed in one commit, fc2dd8e. The scripts of release 1.2's metal-only change
+stay as a kit for a later change (`eco/README.rst`); release 1.2 stays
+buildable from its own commit.
 
-RTL freeze: `rtl/` holds the change of release 1.2 (Z of THRESHOLD, ID
-0x5347_4D02) from release 1.3 on, because the RTL is the database of record
-and the metal-only patch of release 1.2 was meant to be taken into it. The
-model, the testbench, the cases and the specification hold it as well, and
-both grades' tops are laid out again from this RTL with release 1.2's flow
-and spare-cell rule; the tiles' RTL and layouts are release 1.2's, byte for
-byte. The scripts of the metal-only change stay as a kit for a later change
-(`eco/README.rst`). Release 1.3 is in progress; the figures below are
-release 1.2's until its rebuild.
+`sgm_top_2k` has W from 128 to 2,048 (WIDTH [11:0], reset 2,048), a stream
+register file of 64 SRAMs in 8 banks a column, ID 0x5347_4B02, the 16 tiles
+of the 1.4 GHz grade unchanged, and every port, register, latency and timing
+target of `sgm_top`. Both tops are modules of their own on one RTL body, and
+`sgm_top`'s synthesized netlists are byte-identical to those before the sizes
+became parameters. Its outline is its own, for another chip: 616.464 by
+532.440 um, with a second SRAM row outside the first on each side
+(specification, sections "Derivative for 2,048-pixel rows" and "Floorplan of
+the derivative"; `runs/derivative_2k.rst` for the floorplan's reasons and
+attempts).
 
-Release 1.2 is commit 5b5297d. It gives THRESHOLD (0x008) a bit 16, Z
-("invalid as zero"): an invalid pixel of a frame with Z set leaves with
-disparity and cost 0, its valid flag and markers unchanged, and ID reads
-0x5347_4D02. With Z = 0 the engine is release 1.1's cycle for cycle, and the
-latency stays 14 cycles. The release comes in two steps on both grades. The
-base puts spare cells into both levels and closes them again with release
-1.1's function, RTL and testbench: commit e09193f for both grades, and
-commit 1cf8169, which closes the 1.5 GHz grade again with faster tile scan
-outputs and a wider M8/M9 mesh (`runs/spare_cells.rst`). The change is made
-on each grade's routed base top in the metal layers alone, from 100 and 95
-of the top's 882 spare cells (`make eco`, `make eco-1500`, and
-`runs/eco_1_2.rst`): the RTL, model, testbench and case changes are the
-patch in `eco/`, which make applies to a copy, and the changed tops sign off
-as `sgm_top_eco` and `sgm_top_1500_eco`. RTL freeze: `rtl/` is the base,
-release 1.1's RTL unchanged since commit d32b431; the change lives in `eco/`.
+![routed derivative](doc/images/sgm_top_2k.png)
 
 A clean rebuild of the release (a fresh clone next to the locked limits,
 `build/` linked to an empty folder, an empty home folder, `make signoff`)
 gave SIGNOFF PASS for `sgm_tile`, `sgm_top`, `sgm_tile_1500`,
-`sgm_top_1500`, `sgm_top_eco` and `sgm_top_1500_eco`, with the lock, the
-outline goals, the planted faults, `frozen` and the record checked. Of the
-project checks of both grades for the base and the change, 101 passed, none
-failed and 2 stayed open (2 hours 31 minutes): the project's own proof of
-each changed top ends without an answer, and an open-tool proof stands in
-for that step and passes (`signoff/pending`). The run is recorded in `runs/release_1_2.rst`, with a
-table for each grade against release 1.1. The rebuild and the CI rehearsal
-ran on commit e3bf684, whose tree 5b5297d keeps unchanged (only the commit
-message was reworded).
+`sgm_top_1500` and `sgm_top_2k`, with the lock, the outline goals, the
+planted faults and the record checked, in 2 hours 29 minutes. Of the project
+steps of both grades and the derivative, 72 passed and 1 failed: `make all`
+at 1.5 GHz asked for the derivative, which has no 1.5 GHz grade; commit
+de08c84 fixes that, and the step then passed on the rebuild's tree. The run is recorded in `runs/release_1_3.rst`, with a table for
+each top against release 1.2 and the derivative against `sgm_top`.
 
+Release 1.2 is commit 5b5297d (`runs/release_1_2.rst`): Z of THRESHOLD made
+on each grade's routed top in the metal layers alone, from spare cells, with
+the RTL change held as a patch; its base is commits e09193f and 1cf8169.
 Release 1.1 is commit f9c2f4b (`runs/release_1_1.rst`): both grades signed
-off from one tree, 49 of 49 project steps. Release 1.0.1 is commit 3ef99a4
+off from one tree. Release 1.0.1 is commit 3ef99a4
 (`runs/release_1_0_1.rst`). Chip integration finds the views, their checks
 and what changed between releases in `doc/integration.rst`. The loop budget
-of each grade with each segment's routed slack, the latency and both
-outlines are in the specification (sections "Loop budget", "Loop budget of
-the 1.5 GHz grade" and "Floorplan").
+of each grade with each segment's routed slack, the latency and the outlines
+are in the specification (sections "Loop budget", "Loop budget of the 1.5 GHz
+grade", "Floorplan" and "Floorplan of the derivative").
 
 ## Targets and results
 
-Every figure is from release 1.2's clean rebuild, for the base and, after
-the slash, the change. The report excerpts are in `runs/signoff/` (no suffix
-for 1.4 GHz, `_1500` for 1.5 GHz, `_eco` for the change): sign-off at both
-levels, flat timing, tile context, latency, scan, SLVT share and IR drop. The
-picture is the routed 1.4 GHz top, drawn without the power grid;
-`doc/images/` also holds the 1.5 GHz top and both changed tops.
+Every figure is from release 1.3's clean rebuild. The report excerpts are in
+`runs/signoff/` (no suffix for 1.4 GHz, `_1500` for 1.5 GHz, `_2k` for the
+derivative): sign-off of each level, flat timing, tile context, latency,
+scan, SLVT share and IR drop. The pictures are the routed derivative (above)
+and, in `doc/images/`, both grades' routed tops, drawn without the power
+grid.
 
-| target | limit | 1.4 GHz grade (base / change) | 1.5 GHz grade (base / change) |
-|---|---|---|---|
-| core clock, setup at SS | 714 ps / 666 ps | flat (top with its 16 routed tiles) +14.1 / +13.9 ps; sign-off tile +2.7 ps, top +45.1 / +45.4 ps | flat +14.5 / +14.5 ps; sign-off tile +3.8 ps, top +26.4 / +26.4 ps |
-| hold at SS and FF | 0 ps | flat +19.6 ps SS, +3.0 ps FF (both); sign-off tile +3.0 ps, top +9.7 / +9.7 ps | flat +23.9 ps SS, +6.9 ps FF (both); sign-off tile +5.6 ps, top +9.2 / +9.3 ps |
-| loop budget, routed slack per segment (flat, SS, worst of 16 tiles) | each segment's budget | stage 1 +31.3, output share +19.6, stage 2 +33.3 / +33.4, stage 3 +22.9 / +22.3, input share +25.0, stage 4 +22.7 ps | stage 1 +26.1, output share +17.4, stage 2 +18.1, stage 3 +41.8 / +41.6, input share +24.5, stage 4 +19.8 ps against the grade's budget |
-| tile ports in the routed top | within the tile's constraints at SS and FF | every pin of the 16 tiles, base and change | every pin of the 16 tiles, base and change |
-| latency | at most 22 cycles, constant | 14 cycles for every pixel on RTL, synthesized, mixed and final netlists (40 of 40 runs; the change 48 of 48 with its Z cases) | the same (40 of 40, 48 of 48) |
-| throughput | 1.4 / 1.5 Gpixel/s | 1.000 pixel per cycle, 1.4006 Gpixel/s | 1.000 pixel per cycle, 1.5015 Gpixel/s |
-| skew across tiles and top | 120 ps | 95.5 ps SS, 70.2 / 69.8 ps FF | 96.6 / 96.5 ps SS, 65.6 ps FF |
-| abutting tiles' clocks | 40 ps | 8.9 ps | 9.7 ps |
-| SRAM clock lead | 40 to 60 ps at FF | 41.5 to 54.0 ps | 46.5 to 57.9 ps |
-| SLVT share | at most 25% | tile 9.8%, top's own cells 9.6%, whole design 9.7% (both) | tile 9.5%, top's own cells 17.3%, whole design 10.8% (both) |
-| static IR drop | 3% per rail; tile 0.5%, top 2.5% (1.4 GHz) and 0.45%, 2.55% (1.5 GHz) | tile 0.36%/0.36%, top 2.31%/2.36% (VDD/VSS); sum 2.67%/2.72% (both) | tile 0.37%/0.42%, top 2.38%/2.44%; sum 2.76%/2.86% (both); the top's VSS share has 0.11% to spare |
-| power at the workload | reported | top 485.3 / 485.4 mW (est.), tile 14.86 mW | top 521.8 / 521.9 mW (est.), tile 15.94 mW |
-| tile outline | 3,100 to 3,130 um2 (locked goal), square | 55.728 x 56.160 um, 3,129.7 um2 | the same die |
-| top outline | 210,000 to 211,100 um2 (locked goal), 1.8:1 | 616.464 x 342.360 um, 211,052.6 um2 | the same, with the same signal pins |
-| channels between tiles | at most 10 um | 8.208 um | 8.208 um |
-| routing layers | tile M1-M5, top M1-M7 | tile M2-M5, top M2-M7 signals, supplies to M9; 0 router violations | the same |
-| scan | every flop on a chain | tile 1 chain of 3,163 flops, top 17 chains (3,621 to 3,623 flops through tiles and top, 78 on `apb_clk`); shift simulation passes on the final netlists, base and change | the same chains; shift simulation passes |
-| spare cells | about 1.5% of each level, a tenth flip-flops | tile 9 clusters, 198 cells (1.7%); top 49 clusters, 1,078 cells (3.0%); the change uses 100 of the top's 882 | the same rule and counts; the change uses 95 |
-| cells | about 275,000 as placed | 248,262 placed (16 x 12,863 tile, 42,454 top) plus 32 SRAMs | 250,497 placed (16 x 13,107 tile, 40,785 top) plus 32 SRAMs |
-| hand-off views | GDS, LEF, SS/TT/FF models, netlist, SPEF, SDC | both levels read back; tile model within 0.29 ps over 2,428 arcs, top within 0.70 ps SS and 0.51 ps FF over 864 arcs (change 0.69 and 0.51 ps over 868); the change's abstract and model pins equal the base's | both levels read back; tile model within 0.28 ps SS and 0.17 ps FF, top within 1.13 ps SS and 0.76 ps FF (change 1.14 and 0.77 ps over 868 arcs); footprint and signal pins equal to the 1.4 GHz views |
-| mutants and coverage | sign-off's bars | tile 28 of 30, 16 of 20; top 29 of 30, 20 of 20 (change the same); 100% lines and branches | the same |
-| sign-off | SIGNOFF PASS | tile, top and changed top PASS | tile, top and changed top PASS |
+| target | limit | `sgm_top` (1.4 GHz) | `sgm_top_1500` | `sgm_top_2k` (1.4 GHz) |
+|---|---|---|---|---|
+| core clock, setup at SS | 714 ps / 666 ps | flat (top with its 16 routed tiles) +14.2 ps; sign-off tile +2.7 ps, top +10.9 ps | flat +14.5 ps; sign-off tile +3.8 ps, top +19.3 ps | flat +5.1 ps; sign-off top +2.1 ps (tile as `sgm_top`) |
+| hold at SS and FF | 0 ps | flat +19.2 ps SS, +3.0 ps FF; sign-off tile +3.0 ps, top +6.7 ps | flat +17.2 ps SS, +4.3 ps FF; sign-off tile +5.6 ps, top +5.3 ps | flat +19.6 ps SS, +3.0 ps FF; sign-off top +9.5 ps |
+| loop budget, routed slack per segment (flat, SS, worst of 16 tiles) | each segment's budget | stage 1 +31.3, output share +19.4, stage 2 +4.6, stage 3 +41.0, input share +24.7, stage 4 +22.7 ps | stage 1 +26.0, output share +17.5, stage 2 +21.1, stage 3 +13.2, input share +24.9, stage 4 +19.8 ps against the grade's budget | stage 1 +31.3, output share +19.5, stage 2 +3.5, stage 3 +24.3, input share +25.1, stage 4 +22.7 ps |
+| tile ports in the routed top | within the tile's constraints at SS and FF | every pin of the 16 tiles | every pin of the 16 tiles | every pin of the 16 tiles |
+| latency | at most 22 cycles, constant | 14 cycles for every pixel on RTL, synthesized, mixed and final netlists, 48 of 48 runs | the same | the same, W up to 2,048 |
+| throughput | 1.4 / 1.5 Gpixel/s | 1.000 pixel per cycle, 1.4006 Gpixel/s | 1.5015 Gpixel/s | 1.4006 Gpixel/s |
+| skew across tiles and top | 120 ps | 101.6 ps SS, 69.3 ps FF | 92.8 ps SS, 68.4 ps FF | 101.8 ps SS, 58.5 ps FF |
+| abutting tiles' clocks | 40 ps | 8.7 ps | 10.4 ps | 25.3 ps |
+| SRAM clock lead | 40 to 60 ps at FF, each SRAM | 44.6 to 56.3 ps | 41.6 to 58.1 ps | 40.0 to 57.6 ps, outer rows included |
+| SLVT share | at most 25% | tile 9.8%, top's own cells 10.5%, whole design 9.9% | tile 9.5%, top 23.1%, whole 11.8% | tile 9.8%, top 13.9%, whole 10.7% |
+| static IR drop | 3% per rail; tile 0.5%, top 2.5% (1.4 GHz) and 0.45%, 2.55% (1.5 GHz) | tile 0.36%/0.36%, top 2.31%/2.36% (VDD/VSS); sum 2.67%/2.72% | tile 0.37%/0.42%, top 2.38%/2.44%; sum 2.76%/2.86%; the top's VSS share has 0.11% to spare | tile as `sgm_top`, top 2.30%/2.24%; sum 2.66%/2.60% |
+| power at the workload | reported | top 485.1 mW (est.), tile 14.86 mW | top 521.1 mW (est.), tile 15.94 mW | top 709.9 mW (est.; 64 SRAMs charged 3 mW each) |
+| outline | tile 3,100 to 3,130 um2 square; top 210,000 to 211,100 um2, 1.8:1 (locked); derivative its own | tile 55.728 x 56.160 um; top 616.464 x 342.360 um, 211,052.6 um2 | the same dies and signal pins | 616.464 x 532.440 um, 328,230.1 um2 (goal 328,000 to 328,400 um2) |
+| channels between tiles | at most 10 um | 8.208 um | 8.208 um | 8.208 um |
+| routing layers | tile M1-M5, top M1-M7 | tile M2-M5, top M2-M7 signals, supplies to M9; 0 router violations | the same | the same |
+| scan | every flop on a chain | tile 1 chain of 3,163 flops; top 17 chains (79 to 3,624 flops through tiles and top, the last on `apb_clk`); shift simulation passes on the final netlists | the same chains | 17 chains, each starting and ending on a top flop beside its ports; shift simulation passes |
+| spare cells | about 1.5% of each level, a tenth flip-flops | tile 9 clusters, 198 cells (1.7%); top 49 clusters, 1,078 cells (3.0%) | the same rule and counts | 71 clusters, 1,562 cells (3.0%) |
+| cells | about 275,000 as placed | 248,695 placed (16 x 12,863 tile, 42,887 top) plus 32 SRAMs | 252,160 placed (16 x 13,107 tile, 42,448 top) plus 32 SRAMs | 268,752 placed (62,944 top) plus 64 SRAMs; 30,040 synthesized top cells against the plan's 31,000 |
+| hand-off views | GDS, LEF, SS/TT/FF models, netlist, SPEF, SDC | both levels read back; tile model within 0.29 ps SS and 0.18 ps FF over 2,428 arcs, top within 1.03 ps SS and 0.77 ps FF over 868 arcs | both levels read back; tile model within 0.28 ps SS and 0.17 ps FF, top within 0.72 ps SS and 0.47 ps FF over 868 arcs; footprint and signal pins equal to the 1.4 GHz views | read back; top within 1.03 ps SS and 0.65 ps FF over 868 arcs |
+| mutants and coverage | sign-off's bars | tile 28 of 30, 16 of 20; top 29 of 30, 20 of 20; 100% lines and branches | the same | top 29 of 30, 20 of 20; 100% lines and branches |
+| proof of the top against its RTL | equivalent | equivalent | equivalent | equivalent |
+| sign-off | SIGNOFF PASS | tile and top PASS | tile and top PASS | PASS |
 
-Continuous integration (`make ci`, called by `.ci/run`) runs the model tests,
-sign-off's lock, design, testbench, coverage and mutant checks at both levels,
-the testbench in the simulator, the illegal stream, both levels of both grades
-through layout to the final stage held to the flow gates, the floorplan
-checks of both grades, sign-off's early checks, both equivalence proofs, the
-netlist latency, X and scan checks, the SLVT share and flat timing and tile
-context of both grades, and the 1.4 GHz change to its final stage with its
-flow gate, source checks and proofs. It leaves to `make signoff` the sign-off
-runs themselves, the 1.5 GHz grade's proofs and netlist simulations but scan,
-the 1.5 GHz change, the IR sum, the hand-off views and the checks on bad
-inputs. The last rehearsal, on a clean clone of the release with an empty home
-folder beside the release rebuild, took 24 minutes 56 seconds (`ci: 31
-passed, 0 failed`, 1 open step listed in `signoff/pending`).
+Continuous integration (`make ci`, called by `.ci/run`) covers what the
+section Building lists: the model, the testbench with coverage and mutants,
+both grades' tiles and tops to their final stage with the flow gates and the
+floorplan, early, proof, netlist, scan, SLVT, flat-timing and tile-context
+checks, and the derivative through synthesis, its testbench, its placed
+floorplan and the comparison of its benches and constraints with the
+released ones. It leaves to `make signoff` the sign-off runs themselves, the
+1.5 GHz grade's proofs and netlist simulations but scan, the derivative's
+layout past placement and every check of it there, the IR sums, the hand-off
+views and the checks on bad inputs but tile context's. The last rehearsal,
+on a clean clone of commit de08c84 with an empty home folder beside the
+release rebuild, took 27 minutes 12 seconds (`ci: 34 passed, 0 failed`, no
+open step).
 
 Open and unchecked:
 
-- The project's own proof of each changed top ends without an answer
-  (exit 2), after every set-up tried (`runs/eco_1_2.rst`). Yosys with ABC's
-  `dprove` proves the same netlists equal and finds a planted patch fault;
-  its verdict rests on ABC's induction, which nothing checks again.
+- The release rebuild's step `all-1500` failed: `make all` at 1.5 GHz asked
+  for the derivative, which has no 1.5 GHz grade, and its constraints refuse
+  666 ps. Every level of the grade was built by the steps after it, and all
+  sign-off runs and checks passed. Commit de08c84 leaves the derivative out
+  of `make all` at 1.5 GHz (no other change), and `make all-1500` then
+  passed on the rebuild's tree and build folder (`runs/release_1_3.rst`); the
+  rebuild itself was not run again.
+- The derivative's margins are small: flat setup +5.1 ps on loop stage 2
+  (+3.5 ps), and its lowest SRAM lead at FF is 40.0 ps, at the window's edge,
+  on an SRAM whose leaf buffer the trim had already taken to its last
+  flavour. Its outline goal stands in its own configuration, since the
+  locked limits carry none yet.
+- The derivative's saturated tile column and its banks 4 to 7 are shown by
+  the assertion in the RTL, by sign-off's full line and branch coverage and
+  by faults planted in trial copies (truncated column, banks 4 to 7 aliased
+  onto 0 to 3), which failed `wide` and `frames`; those two faults are not
+  committed checks.
+- The common spare-cell procedure can take an SRAM as the member of a
+  register-file group nearest the group's mean, which has no clock pin of a
+  register; the derivative's settings leave the SRAMs out of those groups,
+  and the released tops never met the case, but the procedure itself is
+  unchanged, since a change there would build the tiles again.
 - The 1.5 GHz top's VSS drop is 2.44% against its 2.55% share (sum with the
   tile 2.86% against 3%), a margin of 0.11%. The drop at the tiles follows
   the distance from each tile's centre, where the analysis draws its
@@ -125,37 +145,32 @@ Open and unchecked:
   M8/M9 mesh gave. The 1.4 GHz top's VSS drop is 2.36% against 2.5%.
 - The 1.5 GHz top's M8/M9 straps (2.0 um at 6.0 um) differ from the 1.4 GHz
   top's (1.6 um at 5.4 um), so a chip's bump landing on the M9 supply pins
-  is made for one grade.
-- The top's spare cells are 3.0% of its placed cells against the plan's
+  is made for one grade; the derivative's M6 and M8 straps stand 3.24 um off
+  the released offsets.
+- The tops' spare cells are 3.0% of their placed cells against the plan's
   1.5%, because the rule's 60 um grid and its module clusters need 49
-  clusters over the top's strips (`runs/spare_cells.rst`).
-- The change's own timing judges the base paths that share a net which the
-  change reads only as the whole top's worst slack and in flat timing.
-- The placed count is 10% under the specification's 275,000 at both grades.
-  The size follows from six disparities a tile, which the 32 SRAMs fix
-  (`runs/sizing.rst`), so it is reported, not padded.
+  clusters over the top's strips (71 in the derivative).
+- The scripts of release 1.2's metal-only change are kept as a kit, but no
+  step of `make ci` or `make signoff` runs them now.
+- The placed count of the released tops is 10% under the specification's
+  275,000 at both grades. The size follows from six disparities a tile,
+  which the 32 SRAMs fix (`runs/sizing.rst`), so it is reported, not padded.
 - The top's results move by several picoseconds, and its SRAM lead by up to
   20 ps, from one setting to the next (`runs/spare_cells.rst`,
-  `runs/grade_1500.rst`), so its margins are what one run gave, not a trend.
-  A clock lead on the stream input registers, which would let the top meet
-  their hold with the clock instead of hold buffers, was tried at 1.5 GHz
-  and moved the SRAM lead out of its limit; it is not used, and those paths
-  keep up to five hold buffers.
+  `runs/grade_1500.rst`, `runs/derivative_2k.rst`), so its margins are what
+  one run gave, not a trend.
 - The tile context margins are small on the hold side (0.3 ps at FF), and
   the check has no tolerance.
-- The chain check failures of two 1.0.1 trials were reproduced four times
-  and were the check's fault; two of the logged failures (chain 4, and the
-  run with a 30 ps setup margin) were not reproduced, since their settings
-  were not kept.
 - Antenna stands N/A: ASAP7's LEFs carry no antenna rules. Sign-off's drc ran
   on a sample of the top's windows. ASAP7 has no LVS deck, so the GDS's metal
   and vias were traced to the cells' pins.
 - The SRAMs have typical Liberty only, with a 10% derate at every corner, so
-  every SS and FF figure of the top is an estimate.
+  every SS and FF figure of the tops is an estimate.
 - Mutants: the top's survivor 12 (`runs/mutant_12.rst`) and the tile's
   survivors 26, 29, 97, 98, 102 and 112 are analysed in the run records
   (`runs/cut_frame.rst` for 26); each was planted by hand and run through all
-  ten runs with no output changed, and none has a formal proof.
+  ten runs with no output changed, and none has a formal proof. The
+  derivative's one survivor was not analysed apart.
 
 ## Building
 
