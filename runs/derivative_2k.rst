@@ -92,12 +92,19 @@ Attempts
    58 ps one threshold flavour towards the window, on the leaf buffer that
    clocks it alone (same footprint and pins, so no cell moves and no wire
    changes). On attempt 5's layout this took the twelve SRAMs outside the
-   window to 40.6 to 58.2 ps.
+   window to 40.6 to 58.2 ps, and flat timing passed. Tile context still
+   missed on three ``rf_in`` pins of tile 0 (rise transition 0.4 to 1.3 ps
+   over): their pin buffers stood up to 2 um from the pins among the 126
+   others and were fed at about 180 ps through 42 um from an INVx1.
+#. Each tile pin buffer fed more slowly than 100 ps after placement gets a
+   buffer of its own beside it (781 of 6,640). Tile context passes, flat
+   timing passes (setup +5.1 ps, skew 101.8 ps, SRAM lead 40.0 to 57.6 ps),
+   and so does every other check of the top.
 
 Closed layout
 -------------
 
-The layout of attempt 6 signs off in the release's clean rebuild, with every
+The layout of attempt 7 signs off in the release's clean rebuild, with every
 project check of the top passing (``runs/release_1_3.rst``). After placement
 the global router's estimate left 105 tracks over on 105 gcell edges (44
 congestion reports for ``sgm_top``), spread over the outer strips and the
