@@ -471,8 +471,10 @@ D2    ``make xcheck-2k``, ``top-scan-2k`` and ``latency-2k`` pass on the
 D3    The derivative's twelve runs keep the released names; ``wide`` and
       ``frames`` carry W = 2,048 and 2,047 across every bank boundary, the
       largest run has 34,322 lines, and sign-off's coverage of the
-      derivative is 100% of lines and branches, with the bank and
-      saturation faults failing ``wide`` and ``frames`` in trial copies.
+      derivative is 100% of lines and branches. The derivative's sign-off
+      plants a fault that wraps the tiles' column at 1,024 (the assertion
+      bent to match) and one that aliases banks 4 to 7 onto 0 to 3, and each
+      must fail ``wide``.
 D4    The derivative's outline, 616.464 by 532.440 um, is fixed in the
       specification and held by a die-area goal in its configuration, which
       passes; ``make ci-floorplan-2k`` checks it against the floorplan's rules.

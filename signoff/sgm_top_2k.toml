@@ -117,3 +117,13 @@ fails = "bench:run/cases=cases_2k,test=race"
 [[fault]]
 patch = "tests/faults/minimum_of_other_path.patch"
 fails = "bench:run/cases=cases_2k,test=workload"
+
+# derivative: the tiles' column wraps at 1,024 instead of holding at 1,023
+[[fault]]
+patch = "tests/faults/tile_column_wraps.patch"
+fails = "bench:run/cases=cases_2k,test=wide"
+
+# derivative: banks 4 to 7 alias banks 0 to 3
+[[fault]]
+patch = "tests/faults/upper_banks_alias.patch"
+fails = "bench:run/cases=cases_2k,test=wide"

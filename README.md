@@ -129,9 +129,11 @@ Open and unchecked:
   locked limits carry none yet.
 - The derivative's saturated tile column and its banks 4 to 7 are shown by
   the assertion in the RTL, by sign-off's full line and branch coverage and
-  by faults planted in trial copies (truncated column, banks 4 to 7 aliased
-  onto 0 to 3), which failed `wide` and `frames`; those two faults are not
-  committed checks.
+  by two planted faults in the derivative's sign-off configuration
+  (`tests/faults/tile_column_wraps.patch`, the column wrapping at 1,024 with
+  the assertion bent to match, and `tests/faults/upper_banks_alias.patch`,
+  banks 4 to 7 aliased onto 0 to 3), each of which must fail `wide`; a
+  `signoff run --only faults` of the derivative saw both fail it.
 - The common spare-cell procedure can take an SRAM as the member of a
   register-file group nearest the group's mean, which has no clock pin of a
   register; the derivative's settings leave the SRAMs out of those groups,
