@@ -264,6 +264,7 @@ ci-floorplan: tile-place top-place
 .PHONY: ci-floorplan
 
 SIGNOFF := signoff
+comma := ,
 SIGNOFF_CORES := 12
 # sign-off runs of both grades, each under its configuration's name
 SIGNOFF_DIR := build/signoff
@@ -272,10 +273,12 @@ ci-model:
 	$(PYTHON) -m pytest model -q
 
 # The testbench, coverage and mutants judged by the sign-off command. The
-# derivative's runs leave out the tile, which the released top's runs judge.
+# derivative's runs leave out the tile, which the released top's runs judge,
+# and its mutants (about five minutes), which its sign-off in make signoff
+# runs: the body's RTL is the released top's, whose mutants CI runs.
 ci-bench:
 	$(if $(TOP_SUFFIX),,$(SIGNOFF) run $(call config,sgm_tile) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ci_sgm_tile$(GRADE_SUFFIX))
-	$(SIGNOFF) run $(call config,$(TOP)) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ci_$(TOP)$(GRADE_SUFFIX)
+	$(SIGNOFF) run $(call config,$(TOP)) --only lock,design,bench,coverage$(if $(TOP_SUFFIX),,$(comma)mutants) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ci_$(TOP)$(GRADE_SUFFIX)
 
 # constraints and taps of each placed level
 ci-early: tile-place top-place

@@ -107,7 +107,8 @@ checks, and the derivative through synthesis, its testbench, its placed
 floorplan and the comparison of its benches and constraints with the
 released ones. It leaves to `make signoff` the sign-off runs themselves, the
 1.5 GHz grade's proofs and netlist simulations but scan, the derivative's
-layout past placement and every check of it there, the IR sums, the hand-off
+mutants (its body's RTL is the released top's, whose mutants CI runs), the
+derivative's layout past placement and every check of it there, the IR sums, the hand-off
 views and the checks on bad inputs but tile context's. The last rehearsal,
 on a clean clone of commit de08c84 with an empty home folder beside the
 release rebuild, took 27 minutes 12 seconds (`ci: 34 passed, 0 failed`, no
@@ -194,7 +195,8 @@ grades' tiles and tops to their final stage with the flow gates, the
 floorplan check, the early sign-off checks, both proofs of equivalence,
 latency and X check on the netlists, scan, SLVT share, flat timing and tile
 context, and the derivative through synthesis, its testbench runs
-(`make sim-2k`), its sign-off bench, coverage and mutants, its placed
+(`make sim-2k`), its sign-off bench and coverage (its mutants run in
+`make signoff`), its placed
 floorplan with the floorplan check and the early checks, and the comparison
 of its benches and constraints with the released ones. The sign-off runs,
 the IR sums, the hand-off views, the faults of the project's checks (tile
