@@ -7,16 +7,23 @@ tree the derivative ``sgm_top_2k`` for rows of up to 2,048 pixels on the 16
 tiles of the 1.4 GHz grade. The change in the RTL is commit fc2dd8e (the
 project's copy of the locked files, the twelve runs, the configurations'
 entries and both tops laid out again); the derivative is commits 203b7d3 and
-915867a (``runs/derivative_2k.rst``); the rebuild ran on commit 9bcf5d6, which
-writes the planted faults again on the parameterized sequencer and records
-the derivative's sign-off figures.
+915867a (``runs/derivative_2k.rst``). Commit 9bcf5d6 writes the planted
+faults again on the parameterized sequencer and records the derivative's
+sign-off figures; de08c84 leaves the derivative out of ``make all`` at
+1.5 GHz; c0e3afb adds two planted faults to the derivative's sign-off (the
+tiles' column wrapping at 1,024, banks 4 to 7 aliased onto 0 to 3); 477303b
+leaves the derivative's mutants out of continuous integration. The release
+commit is 477303b, the commit that the release rebuild below ran on.
 
-Commit 9bcf5d6 was cloned afresh next to the locked limits, ``build/`` was
+Release rebuild
+---------------
+
+Commit 477303b was cloned afresh next to the locked limits, ``build/`` was
 linked to an empty folder, and ``make signoff`` ran with an empty home folder.
-The run started at 05:24 on 26 December and took 2 hours 29 minutes 32
+The run started at 09:02 on 26 December and took 2 hours 42 minutes 41
 seconds, with the sign-off command at ``-j 12`` and the layout tools at 4
-threads, its last half hour beside a continuous-integration rehearsal. It built every level from
-synthesis to the hand-off views and ended with::
+threads, its first 28 minutes beside a continuous-integration rehearsal. It
+built every level from synthesis to the hand-off views and ended with::
 
     SIGNOFF PASS sgm_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
     SIGNOFF PASS sgm_top: 31 passed; not applicable: frozen, antenna, rebuilt
@@ -24,19 +31,26 @@ synthesis to the hand-off views and ended with::
     SIGNOFF PASS sgm_top_1500: 31 passed; not applicable: frozen, antenna, rebuilt
     SIGNOFF PASS sgm_top_2k: 31 passed; not applicable: frozen, antenna, rebuilt
     signoff: 0 open steps listed in runs/open_steps
-    signoff: 72 passed, 1 failed: all-1500
+    signoff: 73 passed, 0 failed
 
 The lock, the outline goals (the derivative's die area in its configuration),
-the planted faults and the record (every main figure within 2% of
+the planted faults (3 for each tile, 4 for each released top, 6 for the
+derivative) and the record (every main figure within 2% of
 ``runs/signoff.csv``) were checked in all five runs, and each top's levels
 check read its grade's tile run. The 73 project steps are each grade's 24
 steps, ``make grade-views``, the comparison of both grades' tile layouts and
 views with release 1.2's (``make tile-unchanged`` and its fault), and the
 derivative's 22: its build and sign-off, every check of the top level on it
 (the ``-2k`` twins) with their faults, its hand-off and the comparison of its
-benches and constraints with the released ones. The report excerpts are in
-``runs/signoff/``, with the suffix ``_1500`` for the 1.5 GHz grade and ``_2k``
-for the derivative.
+benches and constraints with the released ones. The report excerpts in
+``runs/signoff/`` were written from this run (``make signoff-excerpts``, with
+the suffix ``_1500`` for the 1.5 GHz grade and ``_2k`` for the derivative).
+
+Every figure in the tables below is this run's. Each equals that of the
+first rebuild of release 1.3, on commit 9bcf5d6 (below): the commits between
+change no RTL, constraint or layout setting, and the flow repeats exactly at
+a fixed thread count. Against that run's excerpts, only the checks' run
+times and the derivative's count of planted faults (4 then, 6 now) differ.
 
 Results
 -------
@@ -178,30 +192,28 @@ grade and for the derivative (``make top-equiv``, ``top-equiv-1500``,
 ``top-equiv-2k``), so release 1.2's stand-in, the open-tool proof, runs in
 neither ``make ci`` nor ``make signoff`` any more.
 
-The failed step
----------------
+The first rebuild
+-----------------
 
-The step ``all-1500`` failed: ``make all`` at 1.5 GHz built every level in
-its list, which named the derivative at every grade, and the derivative's
+A first clean rebuild, of commit 9bcf5d6 in the same way, started at 05:24
+on 26 December and took 2 hours 29 minutes 32 seconds. It gave SIGNOFF PASS
+for the same five configurations, with 72 of 73 project steps passed. The
+step ``all-1500`` failed: ``make all`` at 1.5 GHz built every level in its
+list, which named the derivative at every grade, and the derivative's
 constraints refuse a 666 ps clock (``sgm_top_2k.sdc: the derivative runs at
-714 ps``). The steps after it built every level of the 1.5 GHz grade, and
-its sign-off runs and checks passed. Commit de08c84 leaves the derivative out
-of the level list at 1.5 GHz and changes nothing else; on the rebuild's clone checked out at de08c84
-with its build folder, ``make all-1500`` then passed and built nothing, since
-every level of the grade was built. The release commit is de08c84. The rebuild
-was not run again.
+714 ps``). Commit de08c84 leaves the derivative out of the level list at
+1.5 GHz and changes nothing else. In the release rebuild above,
+``all-1500`` passed in 279 seconds.
 
 Not run or not checked
 ----------------------
 
 Antenna stands N/A (no antenna rules in ASAP7's LEFs), the tops' drc ran on a
 sample of their windows, ASAP7 has no LVS deck, and the SRAMs' typical-only
-Liberty makes every SS and FF figure of the tops an estimate. The
-derivative's bank and saturation faults were planted in trial copies of the
-RTL (``runs/derivative_2k.rst``) and are not committed checks. Continuous
-integration was rehearsed on a clean clone of commit 915867a (the
-derivative's tools commit, before the release commit's fault patches and
-record) with an empty home folder, partly beside the derivative's sign-off
-run: ``ci: 34 passed, 0 failed``, no open step, in 26 minutes 27 seconds.
-A second rehearsal on a clean clone of de08c84, beside the rebuild's last
-half hour, gave ``ci: 34 passed, 0 failed`` in 27 minutes 12 seconds.
+Liberty makes every SS and FF figure of the tops an estimate. Continuous
+integration was rehearsed on a clean clone of the release commit 477303b
+with an empty home folder, beside the release rebuild's first half hour:
+``ci: 34 passed, 0 failed``, no open step, in 28 minutes 4 seconds (1,684 s
+from ``.ci/run``'s start to its end). Earlier rehearsals, on 915867a, de08c84
+and 9c0257e, each with the derivative's mutants in CI, took 26 minutes 27
+seconds, 27 minutes 12 seconds and 29 minutes 54 seconds.

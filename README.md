@@ -16,8 +16,7 @@ its bump landing, are its own (`doc/integration.rst`). A derivative for
 sensors up to 2,048 pixels wide, `sgm_top_2k`, is built from the same tree on
 the 1.4 GHz tiles, with 64 SRAMs and an outline of its own.
 
-Release 1.3 is commit de08c84, the tree that its clean rebuild ran on
-(9bcf5d6) with one fix of the Makefile for the rebuild's failed step (below). It takes release 1.2's change into the RTL
+Release 1.3 is commit 477303b, the commit that its clean rebuild ran on. It takes release 1.2's change into the RTL
 and builds, from the same tree, the derivative `sgm_top_2k` for sensors up
 to 2,048 pixels wide. RTL freeze: `rtl/` holds the change of release 1.2
 (bit 16 of THRESHOLD, Z, "invalid as zero", and ID 0x5347_4D02), because the
@@ -44,15 +43,16 @@ attempts).
 
 ![routed derivative](doc/images/sgm_top_2k.png)
 
-A clean rebuild of the release (a fresh clone next to the locked limits,
-`build/` linked to an empty folder, an empty home folder, `make signoff`)
-gave SIGNOFF PASS for `sgm_tile`, `sgm_top`, `sgm_tile_1500`,
+A clean rebuild of the release commit (a fresh clone next to the locked
+limits, `build/` linked to an empty folder, an empty home folder, `make
+signoff`) gave SIGNOFF PASS for `sgm_tile`, `sgm_top`, `sgm_tile_1500`,
 `sgm_top_1500` and `sgm_top_2k`, with the lock, the outline goals, the
-planted faults and the record checked, in 2 hours 29 minutes. Of the project
-steps of both grades and the derivative, 72 passed and 1 failed: `make all`
-at 1.5 GHz asked for the derivative, which has no 1.5 GHz grade; commit
-de08c84 fixes that, and the step then passed on the rebuild's tree. The run is recorded in `runs/release_1_3.rst`, with a table for
-each top against release 1.2 and the derivative against `sgm_top`.
+planted faults and the record checked, and passed all 73 project steps of
+both grades and the derivative, in 2 hours 42 minutes. The run is recorded
+in `runs/release_1_3.rst`, with a table for each top against release 1.2 and
+the derivative against `sgm_top`, and with the first rebuild, of commit
+9bcf5d6, whose one failed step (`make all` at 1.5 GHz asked for the
+derivative, which has no 1.5 GHz grade) commit de08c84 fixed.
 
 Release 1.2 is commit 5b5297d (`runs/release_1_2.rst`): Z of THRESHOLD made
 on each grade's routed top in the metal layers alone, from spare cells, with
@@ -67,7 +67,7 @@ grade", "Floorplan" and "Floorplan of the derivative").
 
 ## Targets and results
 
-Every figure is from release 1.3's clean rebuild. The report excerpts are in
+Every figure is from release 1.3's clean rebuild, of commit 477303b. The report excerpts are in
 `runs/signoff/` (no suffix for 1.4 GHz, `_1500` for 1.5 GHz, `_2k` for the
 derivative): sign-off of each level, flat timing, tile context, latency,
 scan, SLVT share and IR drop. The pictures are the routed derivative (above)
@@ -110,19 +110,12 @@ released ones. It leaves to `make signoff` the sign-off runs themselves, the
 mutants (its body's RTL is the released top's, whose mutants CI runs), the
 derivative's layout past placement and every check of it there, the IR sums, the hand-off
 views and the checks on bad inputs but tile context's. The last rehearsal,
-on a clean clone of commit de08c84 with an empty home folder beside the
-release rebuild, took 27 minutes 12 seconds (`ci: 34 passed, 0 failed`, no
+on a clean clone of the release commit with an empty home folder beside the
+release rebuild, took 28 minutes 4 seconds (`ci: 34 passed, 0 failed`, no
 open step).
 
 Open and unchecked:
 
-- The release rebuild's step `all-1500` failed: `make all` at 1.5 GHz asked
-  for the derivative, which has no 1.5 GHz grade, and its constraints refuse
-  666 ps. Every level of the grade was built by the steps after it, and all
-  sign-off runs and checks passed. Commit de08c84 leaves the derivative out
-  of `make all` at 1.5 GHz (no other change), and `make all-1500` then
-  passed on the rebuild's tree and build folder (`runs/release_1_3.rst`); the
-  rebuild itself was not run again.
 - The derivative's margins are small: flat setup +5.1 ps on loop stage 2
   (+3.5 ps), and its lowest SRAM lead at FF is 40.0 ps, at the window's edge,
   on an SRAM whose leaf buffer the trim had already taken to its last
