@@ -1,6 +1,7 @@
 # derivative for rows up to 2,048 pixels: the 1.4 GHz top's limits, with
 # the register file twice as deep (64 SRAMs, each charged 3 mW) on the same
-# 16 hardened tiles; its outline is its own and is added at its RTL freeze
+# 16 hardened tiles; its outline is its own, fixed at its RTL freeze
+# (616.464 x 532.440 um, long west to east)
 kind = "block"
 kit = "asap7"
 cells = 62000
@@ -68,3 +69,8 @@ max = 0
 figure = "throughput_gpixel_per_s"
 value = "bench_pixels_per_cycle / period_clk_ns"
 min = 1.4
+
+[[goal]]
+figure = "die_area_um2"
+min = 328000.0
+max = 328400.0

@@ -4,12 +4,8 @@ include = ["signoff/sgm_top_2k.limits.toml", "signoff/sgm_top_2k.bumps.toml"]
 design = "designs/sgm_top_2k.json"
 patience = 4
 
-# outline fixed at the derivative's RTL freeze: 616.464 x 532.440 um, long west
-# to east (the specification, section "Floorplan of the derivative")
-[[goal]]
-figure = "die_area_um2"
-min = 328000.0
-max = 328400.0
+# the outline goal (616.464 x 532.440 um, fixed at the derivative's RTL freeze)
+# comes from the locked limits included above
 
 [files]
 synth = "build/sgm_top_2k/synth/synth.v"

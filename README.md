@@ -88,7 +88,7 @@ grid.
 | SLVT share | at most 25% | tile 9.8%, top's own cells 10.5%, whole design 9.9% | tile 9.5%, top 23.1%, whole 11.8% | tile 9.8%, top 13.9%, whole 10.7% |
 | static IR drop | 3% per rail; tile 0.5%, top 2.5% (1.4 GHz) and 0.45%, 2.55% (1.5 GHz) | tile 0.36%/0.36%, top 2.31%/2.36% (VDD/VSS); sum 2.67%/2.72% | tile 0.37%/0.42%, top 2.38%/2.44%; sum 2.76%/2.86%; the top's VSS share has 0.11% to spare | tile as `sgm_top`, top 2.30%/2.24%; sum 2.66%/2.60% |
 | power at the workload | reported | top 485.1 mW (est.), tile 14.86 mW | top 521.1 mW (est.), tile 15.94 mW | top 709.9 mW (est.; 64 SRAMs charged 3 mW each) |
-| outline | tile 3,100 to 3,130 um2 square; top 210,000 to 211,100 um2, 1.8:1 (locked); derivative its own | tile 55.728 x 56.160 um; top 616.464 x 342.360 um, 211,052.6 um2 | the same dies and signal pins | 616.464 x 532.440 um, 328,230.1 um2 (goal 328,000 to 328,400 um2) |
+| outline | tile 3,100 to 3,130 um2 square; top 210,000 to 211,100 um2, 1.8:1 (locked); derivative 328,000 to 328,400 um2 (locked) | tile 55.728 x 56.160 um; top 616.464 x 342.360 um, 211,052.6 um2 | the same dies and signal pins | 616.464 x 532.440 um, 328,230.1 um2 (goal 328,000 to 328,400 um2) |
 | channels between tiles | at most 10 um | 8.208 um | 8.208 um | 8.208 um |
 | routing layers | tile M1-M5, top M1-M7 | tile M2-M5, top M2-M7 signals, supplies to M9; 0 router violations | the same | the same |
 | scan | every flop on a chain | tile 1 chain of 3,163 flops; top 17 chains (79 to 3,624 flops through tiles and top, the last on `apb_clk`); shift simulation passes on the final netlists | the same chains | 17 chains, each starting and ending on a top flop beside its ports; shift simulation passes |
@@ -119,8 +119,7 @@ Open and unchecked:
 - The derivative's margins are small: flat setup +5.1 ps on loop stage 2
   (+3.5 ps), and its lowest SRAM lead at FF is 40.0 ps, at the window's edge,
   on an SRAM whose leaf buffer the trim had already taken to its last
-  flavour. Its outline goal stands in its own configuration, since the
-  locked limits carry none yet.
+  flavour.
 - The derivative's saturated tile column and its banks 4 to 7 are shown by
   the assertion in the RTL, by sign-off's full line and branch coverage and
   by two planted faults in the derivative's sign-off configuration
