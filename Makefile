@@ -214,6 +214,33 @@ tile-unchanged-fault:
 	@echo "the tile comparison failed on the changed hash, as it must"
 .PHONY: tile-unchanged tile-unchanged-fault
 
+# The released tops of both grades (release 1.3's commit 477303b, built at
+# four threads) must stay byte-identical while the derivative, which is laid
+# out with the same scripts, changes: runs/top_1_3.sha256 holds the hashes of
+# each grade's final DEF, GDS, netlist and parasitics and of its hand-off
+# abstract, timing models and constraints from that commit's clean rebuild.
+# The fault writes a copy of the list whose 1.5 GHz GDS line points at a
+# copy of that GDS with one byte changed.
+TOP_RELEASED := runs/top_1_3.sha256
+
+top-unchanged:
+	sha256sum --check --strict $(TOP_RELEASED)
+
+top-unchanged-fault:
+	@mkdir -p $(BUILD)/checks/faults
+	cp $(BUILD_1500)/sgm_top/final/sgm_top.gds $(BUILD)/checks/faults/top_unchanged.gds
+	printf 'X' | dd of=$(BUILD)/checks/faults/top_unchanged.gds bs=1 seek=4096 conv=notrunc status=none
+	! cmp -s $(BUILD_1500)/sgm_top/final/sgm_top.gds $(BUILD)/checks/faults/top_unchanged.gds
+	sed 's#  build/grade_1500/sgm_top/final/sgm_top.gds$$#  $(BUILD)/checks/faults/top_unchanged.gds#' $(TOP_RELEASED) \
+	  > $(BUILD)/checks/faults/top_1_3.sha256
+	grep -q 'checks/faults/top_unchanged.gds$$' $(BUILD)/checks/faults/top_1_3.sha256
+	! sha256sum --check --strict $(BUILD)/checks/faults/top_1_3.sha256 > $(BUILD)/checks/faults/top_unchanged.txt 2>&1
+	grep -q 'top_unchanged.gds: FAILED$$' $(BUILD)/checks/faults/top_unchanged.txt
+	test "$$(grep -c ': FAILED$$' $(BUILD)/checks/faults/top_unchanged.txt)" = 1
+	@rm -f $(BUILD)/checks/faults/top_unchanged.gds
+	@echo "the top comparison failed on the changed GDS, and on it alone, as it must"
+.PHONY: top-unchanged top-unchanged-fault
+
 tile-views: $(TILE_VIEWS)
 tile-spef: $(BUILD)/sgm_tile/final/sgm_tile.spef
 tile: tile-views tile-gds tile-spef
@@ -436,7 +463,7 @@ signoff-grade:
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(addsuffix -1500,$(SIGNOFF_STEPS)) grade-views \
-	  tile-unchanged tile-unchanged-fault $(SIGNOFF_STEPS_2K))
+	  tile-unchanged tile-unchanged-fault top-unchanged top-unchanged-fault $(SIGNOFF_STEPS_2K))
 
 # A later change made by metal alone on a routed top runs these steps
 # (make signoff-change ECO_PATCH=...), once it has its own patch, design
