@@ -201,8 +201,12 @@ proc spare_grid {map pitch} {
     return $points
 }
 
-# The register nearest the mean place of the registers whose names match
-# pattern, by the pattern's first group: {group inst}.
+# The register nearest the mean place of the sequential cells whose names
+# match pattern, by the pattern's first group: {group inst}. The mean takes
+# every matching sequential cell; the nearest is chosen among those with a
+# register clock pin (CLK) only, since the cluster beside it takes its clock
+# from that pin, so an SRAM in the group counts in the mean but is never
+# picked.
 proc spare_module_registers {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -224,6 +228,7 @@ proc spare_module_registers {pattern} {
         set nearest ""
         set nearest_distance 0
         foreach inst $insts {
+            if {[$inst findITerm CLK] eq "NULL"} continue
             lassign [centre_of $inst] u v
             set distance [expr {abs($u - $x) + abs($v - $y)}]
             if {$nearest eq "" || $distance < $nearest_distance} {
@@ -231,6 +236,7 @@ proc spare_module_registers {pattern} {
                 set nearest_distance $distance
             }
         }
+        if {$nearest eq ""} { error "spares: group $group has no register with a clock pin" }
         lappend result $group $nearest
     }
     return $result

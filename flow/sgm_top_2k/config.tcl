@@ -30,22 +30,6 @@ set inner_rows_turned 1
 dict set straps M6 {width 0.576 pitch 5.4 offset 4.59}
 dict set straps M8 {width 1.6 pitch 5.4 offset 4.59}
 
-# spare cells
-# The register file's groups match its SRAMs as well, and after placement an
-# SRAM of the deeper file can stand nearest the group's mean, where the
-# cluster beside the group looks for a register's clock. The SRAMs are left
-# out of the groups here.
-set spare_modules {
-    {^(u_input)\.} 1
-    {^(u_minimum)\.} 1
-    {^(u_winner)\.} 1
-    {^(u_sequencer)\.} 1
-    {^(u_settings)\.} 1
-    {^(u_output)\.} 1
-    {^(u_register_file\.g_column\\?\[\d+\\?\])\.(?!.*u_macro$)} 1
-    {^(u_apb)\.} 2
-}
-
 # scan
 # The outer SRAM rows put the tiles and each column's flops 95 um further
 # from the scan ports on the south edge. After the clock tree, tile 7's chain
