@@ -132,3 +132,68 @@ placed top cells                   42,887             62,944
 The drop stays at ``sgm_top``'s level although the SRAMs' charge doubles,
 since the bumps keep their density over the larger die and the outer rows
 stand under bumps of their own.
+
+Release 1.3.1: the margins read before any change
+-------------------------------------------------
+
+Release 1.3 left the derivative at sign-off setup +2.1 ps (``in_right[19]``
+into ``u_input.right_1[19]``), flat setup +5.1 ps (``u_input.frame_start``
+into ``u_sequencer.threshold[1]``) and a lowest SRAM lead of 40.0 ps at FF.
+Before any change the final layouts of release 1.3's clean rebuild (commit
+477303b) of both tops were read in the layout's timer with their extracted
+parasitics and constraints: the clock arrival of every register, tile and
+SRAM clock pin at SS and FF (midway between early and late), and the three
+paths below at SS (setup) and FF (hold). The timer's figures differ from
+sign-off's by a few tenths of a picosecond.
+
+Insertion delay. The tree of the derivative is about 150 ps later at SS and
+100 ps at FF than ``sgm_top``'s, and the same for every kind of sink:
+
+=================================  =================  =================
+clock arrival, SS (FF), mean       ``sgm_top``        ``sgm_top_2k``
+=================================  =================  =================
+top registers                      544.2 (343.3) ps   694.0 (442.4) ps
+tile clock pins                    424.6 (269.3) ps   573.2 (369.0) ps
+SRAM clock pins                    460.6 (292.7) ps   615.8 (393.5) ps
+tree builder's path depth          10 to 17           14 to 23
+=================================  =================  =================
+
+The tree's root stands beside the clock port on the south edge in both
+(308 um, 90 um). The derivative's outer SRAM rows put its farthest SRAMs
+190 um further from it (the north row at 486 um against 296 um), the SRAMs
+are built about 80 ps (SS) ahead of their stage registers, and every other
+sink is balanced to them: the tree is four to six levels deeper, each of 20
+to 60 ps. On-chip variation (the constraints' 5% derates on cells and wires)
+is charged on the whole insertion where a path has no common clock path,
+as the input paths do: their launch is the reference pin's clock, which the
+timer does not credit against the capture register's.
+
+``in_right[19]`` to ``u_input.right_1[19]``, the worst sign-off path, is an
+input path limited by hold. At SS the reference pin's clock comes 98.3 ps
+after the capture register's (``sgm_top``: 63.4 ps), and five hold buffers
+take 193.9 ps (``sgm_top``: 143.0 ps); the timer gives +2.4 ps
+(``sgm_top``: +72.1 ps). At FF the same path holds by 33.0 ps
+(``sgm_top``: 29.4 ps), so about 80 ps of its hold buffers at FF were
+inserted at the tree stage, on placement estimates, and are not needed in
+the routed layout. ``in_left[31]`` reads the same: 201.3 ps of hold buffers,
++3.2 ps at SS and 34.4 ps of hold at FF.
+
+``u_input.frame_start`` to ``u_sequencer.threshold[1]``, the worst flat
+path, is no loop segment. It launches at 741.3 ps and captures at 652.7 ps
+(SS) with 33.4 ps of common path credited, and ends in four hold buffers
+(178.0 ps at SS) in front of ``threshold[1]``. They serve the short path
+from ``u_sequencer.g_settings[3].threshold_q[1]``, whose gated branch comes
+65 ps before ``threshold[1]`` at FF with only 21.6 ps in common; in the
+routed layout that path holds by 77.3 ps with them, so they are not needed
+there either. In ``sgm_top`` the same short path has no hold buffer and
+holds by 31.5 ps, and the long path keeps +104.9 ps.
+
+The cause is therefore the tree: its insertion delay, about 150 ps over
+``sgm_top``'s at SS, widens every derate charge and moved the hold repair
+at the tree stage, which sees placement estimates, to buffers that the
+routed layout does not need, on the paths that are short of setup. The SRAM
+leads are set by the same tree: the tree stage holds each column's mean
+lead on the placement estimate, and the routed leads before the trim
+differed from that stage's estimate by -17.3 to +6.8 ps, SRAM by SRAM
+(release 1.3's tree and trim reports), so column 7 came out at 38.6 to
+43.6 ps and column 2 at 49.2 to 57.6 ps before the trim.
