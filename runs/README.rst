@@ -15,8 +15,8 @@ in ``release_1_1.rst``, the spare cells and re-closure of release 1.2's base
 in ``spare_cells.rst``, release 1.2's metal-only change in
 ``eco_1_2.rst``, the clean rebuild of release 1.2 in
 ``release_1_2.rst``, the derivative ``sgm_top_2k``'s floorplan and attempts
-in ``derivative_2k.rst``, and the clean rebuild of release 1.3 in
-``release_1_3.rst``.
+in ``derivative_2k.rst``, the clean rebuild of release 1.3 in
+``release_1_3.rst``, and the derivative's mutant 13 in ``mutant_13_2k.rst``.
 
 ==========================  ===========  ========  =========  ========  ==========  ======  ==============
 run (commit)                stage        WNS (ps)  TNS (ps)   hold      overflow    DRC     cell area um2

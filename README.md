@@ -165,7 +165,11 @@ Open and unchecked:
   survivors 26, 29, 97, 98, 102 and 112 are analysed in the run records
   (`runs/cut_frame.rst` for 26); each was planted by hand and run through all
   ten runs with no output changed, and none has a formal proof. The
-  derivative's one survivor was not analysed apart.
+  derivative's one survivor, mutant 13, is the same inverted clock at tile
+  14's register-file input gate (`runs/mutant_13_2k.rst`): planted by hand
+  and run through all twelve of its runs, it changed no output, since it
+  moves only when that gate loads, by half a cycle; its cases leave no gap
+  there, and it has no formal proof either.
 
 ## Building
 
