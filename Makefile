@@ -412,8 +412,10 @@ ir-sum:
 	  $(SIGNOFF_DIR)/$(TOP)$(GRADE_SUFFIX)$(CHANGE_SUFFIX)/report.json --out $(CHECK_DIR)/ir_sum.rpt
 
 # Short excerpts of both levels' reports in this grade, committed under
-# runs/signoff. The derivative's carry its suffix (flat_timing_2k.txt,
-# sgm_top_2k.txt), and the tile's are the released top's.
+# runs/signoff, the hand-off checks among them. The derivative's carry its
+# suffix (flat_timing_2k.txt, sgm_top_2k.txt), and the tile's are the
+# released top's. Release 1.2's changed tops keep theirs in
+# runs/signoff/release_1_2.
 EXCERPT = runs/signoff/$(1)$(TOP_SUFFIX)$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt
 # the make target that wrote a report, as a twin
 EXCERPT_TARGET = $(1)$(if $(TOP_SUFFIX),-2k)$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))
@@ -430,6 +432,10 @@ signoff-excerpts:
 	  cat $(CHECK_DIR)/ir_sum.rpt; } > $(call EXCERPT,ir_sum)
 	{ echo "# written by scripts/vt_share.py (make $(call EXCERPT_TARGET,vt-share)); copied by make signoff-excerpts"; \
 	  cat $(CHECK_DIR)/vt_share.rpt; } > $(call EXCERPT,vt_share)
+	for level in $(if $(CHANGE)$(TOP_SUFFIX),,sgm_tile) $(TOP); do \
+	  { echo "# written by scripts/handoff_check.py (make $(call EXCERPT_TARGET,handoff-check)); copied by make signoff-excerpts"; \
+	    cat $(HANDOFF_CHECK_DIR)/$${level}/handoff_check.rpt; } > runs/signoff/handoff_check_$${level}$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt || exit 1; \
+	done
 	for pair in latency:latency xcheck:xcheck $(if $(CHANGE)$(TOP_SUFFIX),,scan_sgm_tile:tile-scan) scan_sgm_top:top-scan; do \
 	  { echo "# written by scripts/netlist_sim.py (make $(call EXCERPT_TARGET,$${pair#*:})); copied by make signoff-excerpts"; \
 	    grep -v '^simulator:' $(CHECK_DIR)/$(if $(TOP_SUFFIX),$$(echo $${pair%:*} | sed 's/^scan_sgm_top$$/scan_$(TOP)/'),$${pair%:*}).txt; } > runs/signoff/$${pair%:*}$(TOP_SUFFIX)$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt || exit 1; \

@@ -70,7 +70,9 @@ grade", "Floorplan" and "Floorplan of the derivative").
 Every figure is from release 1.3's clean rebuild, of commit 477303b. The report excerpts are in
 `runs/signoff/` (no suffix for 1.4 GHz, `_1500` for 1.5 GHz, `_2k` for the
 derivative): sign-off of each level, flat timing, tile context, latency,
-scan, SLVT share and IR drop. The pictures are the routed derivative (above)
+scan, SLVT share, IR drop and the hand-off check of each level, all written
+by `make signoff-excerpts` (with its -1500 and -2k twins) from the same
+build. Release 1.2's changed tops keep theirs in `runs/signoff/release_1_2/`. The pictures are the routed derivative (above)
 and, in `doc/images/`, both grades' routed tops, drawn without the power
 grid.
 
