@@ -479,3 +479,77 @@ D4    The derivative's outline, 616.464 by 532.440 um, is fixed in the
       specification and held by a die-area goal in its configuration, which
       passes; ``make ci-floorplan-2k`` checks it against the floorplan's rules.
 ====  ========================================================================
+
+Review of the release 1.3.1 plan
+--------------------------------
+
+The plan of release 1.3.1 (the derivative's outline locked, its SRAM leads
+and setup margins brought off the edges of their windows, the released tops
+shown unchanged) was reviewed once before its first change against the
+requirements, the plans, the locked limits and the released project of
+release 1.3. The die-area goal's name and range, the order of its landing and
+the derivative's case generator held. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The SRAMs' leaf buffers are built in L cells and the trim's one step
+       reaches the last flavour, so a trim with headroom left asks the tree
+       alone to hold all 64 SRAMs at 42 to 58 ps, while single SRAMs move
+       between the tree stage's estimate and the routed wires and the tree's
+       one target leaves whole columns near either edge.
+     - high
+     - Each SRAM's lead is measured and corrected at the tree stage on
+       globally routed clock nets, behind a setting of the derivative alone;
+       the trim after routing takes at most one flavour step, and the record
+       lists each SRAM's cell.
+     - The derivative's tree check on global routes and flat timing at FF:
+       every SRAM within 42 to 58 ps in the routed, extracted layout.
+   * - H2
+     - The derivative's register clocks come about 140 ps later than
+       ``sgm_top``'s at SS, so on-chip variation takes more; the worst
+       sign-off path ``in_right[19]`` is limited by hold, so moving pins or
+       input registers does not reach +10 ps, and the worst flat path is
+       ``u_input.frame_start`` to ``u_sequencer.threshold[1]``, not loop
+       stage 2 as the README says.
+     - high
+     - Compare hold-buffer delay and clock offsets with ``sgm_top`` first;
+       treat insertion delay, SRAM leads and input setup as one tree change,
+       judged together on leads, stage 3, skew, hold and tile context; the
+       README names the worst flat path as the report does.
+     - Sign-off setup and flat setup of ``sgm_top_2k`` against +10 ps, with
+       three recorded attempts if missed.
+   * - H3
+     - Taking the SRAMs out where a spare group is collected moves all eight
+       register-file group means of ``sgm_top`` and ``sgm_top_1500``, and with
+       them the picks, the clusters and the placement of the released tops.
+     - medium
+     - Members without a register clock pin are skipped only where the
+       nearest member is chosen; the mean keeps its members.
+     - Identical spare reports of both released tops at placement,
+       ``tile-unchanged`` and ``top-unchanged``.
+   * - H4
+     - Only the tiles have committed hashes, and the derivative runs on
+       ``sgm_top``'s scripts, so a change for the derivative rebuilds both
+       released tops with nothing to show whether they changed.
+     - high
+     - Hash both grades' released top views at release 1.3's commit first,
+       add ``top-unchanged`` with a planted fault, and put every derivative
+       change behind a derivative setting.
+     - ``top-unchanged`` and its fault in ``make signoff``.
+   * - H5
+     - The hand-off check excerpts in ``runs/signoff/`` were release 1.0.1's
+       (864 arcs) while the README quotes 868 arcs; moving only release
+       1.2's excerpts would leave them stale.
+     - medium
+     - ``make signoff-excerpts`` writes the hand-off check of every
+       configuration; release 1.2's excerpts move under a folder that names
+       it.
+     - The release rebuild's ``runs/signoff/`` against the README.

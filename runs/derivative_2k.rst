@@ -197,3 +197,55 @@ lead on the placement estimate, and the routed leads before the trim
 differed from that stage's estimate by -17.3 to +6.8 ps, SRAM by SRAM
 (release 1.3's tree and trim reports), so column 7 came out at 38.6 to
 43.6 ps and column 2 at 49.2 to 57.6 ps before the trim.
+
+Release 1.3.1: attempts on the tree
+-----------------------------------
+
+Each attempt ran the stages from the tree to the final layout on the
+placement of commit b862dfd (the spare-cell change, after which the
+derivative's placement differs from release 1.3's by the register-file
+clusters' places alone), in copies of the flow with the derivative's
+settings changed, and was judged at the tree stage and on global routes
+before the routed figures were read. Figures are the flow's own: the tree
+builder's latency at SS, setup at SS and hold at FF as the flow's timer
+reports them, and SRAM leads at FF against the column's stage registers.
+
+================================  =============  =========  ===============================
+attempt                           latency (SS)   route WNS  SRAM leads at FF
+================================  =============  =========  ===============================
+release 1.3's settings            531.6 to       +9.7 ps    tree's estimate 46.4 to 57.0 ps
+                                  675.1 ps                  (column means)
+1. tree in SLVT cells (root and   375.0 to       +18.5 ps   routed 40.8 to 62.3 ps; the trim
+   buffers), lead target 92 ps    515.9 ps                  left 7 outside 42 to 58 ps
+2. as 1, SRAM latencies moved     diverged                  on global routes 41.1 to 75.0,
+   by their misses on global                                then 28.9 to 77.0, 7.1 to 68.8
+   routes and the tree built                                and 24.4 to 107.8 ps
+   again, four rounds
+3. as 1, lead target 95 ps; each  375.0 to       +34.6 ps   on global routes 38.1 to
+   SRAM's leaf resized, given a   515.9 ps                  57.7 ps after five rounds;
+   buffer in front or clocked a                             routed 32.6 to 55.2 ps, those
+   level up on global routes,                               with a buffer in front 9 to
+   before the spare gates                                   22 ps below their global-route
+                                                            figure
+4. as 3 after the spare gates     as 3           n/a        oscillated: 38.7 to 81.6 ps
+   and repair, six sizes                                    after seven rounds, hold
+                                                            -45.9 ps at the tree stage
+5. as 4 with the leaf's size and  as 3           +22.7 ps   on global routes 42.0 to
+   flavour alone, aim 53 ps,                                61.9 ps; routed 40.8 to
+   three rounds                                             56.1 ps, 43.1 to 56.1 ps
+                                                            after a trim of one leaf
+6. as 5, lead target 102 ps       365.2 to       n/a        on global routes 46.0 to
+                                  500.3 ps                  72.3 ps: the slowest leaf
+                                                            cannot take the early
+                                                            SRAMs back
+================================  =============  =========  ===============================
+
+Attempt 2 failed because the builder does not keep its structure when single
+SRAMs ask for other latencies: SRAMs whose latency did not change moved by
+up to 13 ps between rounds. Attempts 3 and 4 show that a level more or less
+in front of a leaf moves other SRAMs of the same branch as well, and that a
+buffer in front of the leaf is timed on global routes 9 to 22 ps faster than
+it is routed. A leaf's size and flavour move its SRAM alone; between rounds
+a lead moved by up to 5.7 ps more than the timer had predicted, as the
+global routes themselves change. Attempt 5 is the change taken into
+the derivative's settings.

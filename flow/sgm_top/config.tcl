@@ -136,6 +136,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
+# further options of the tree builder (none here)
+set clock_tree_options {}
 set sram_lead_target 95
 # The tree balances the tiles' inner registers with the top's, while the
 # write stage sits on its gate's branch and lands late: hold from rf_out into
@@ -144,6 +146,12 @@ set sram_lead_target 95
 set write_stage_pattern *write_data*
 set write_stage_lead 25
 set sram_lead {40 60}
+# At the tree stage, on globally routed clock nets, each SRAM's lead at FF
+# may be brought to {aim tolerance rounds} (ps) by its own leaf buffer's
+# size and flavour (none: not)
+set sram_lead_aim {}
+# the cells, by size, that an SRAM's leaf may take there
+set sram_leaf_sizes {}
 # After routing, an SRAM whose lead at FF lies outside this window (ps) gets
 # its own leaf buffer in another threshold flavour (none: no trim).
 set sram_trim {}

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. common clock.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] arrival.tcl]
+source [file join [file dirname [info script]] sram_trim.tcl]
 
 open_stage place $clock_wire_layer
 set dir [stage_dir cts]
@@ -51,8 +52,21 @@ foreach inst [$block getInsts] {
 }
 
 run_hook pre_cts
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -latency_as_skew
+proc build_tree {} {
+    global clock_buffers clock_root_buffer clock_max_skew clock_tree_options
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+        -latency_as_skew {*}$clock_tree_options
+}
+build_tree
+
+# SRAM leads on globally routed clock nets, where a level asks for them
+proc route_for_leads {} {
+    global signal_layers clock_layers layer_adjustment
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    global_route
+    estimate_parasitics -global_routing
+}
 
 # a clock net that reaches its port through buffers alone, no clock gate
 proc ungated {net} {
@@ -180,6 +194,16 @@ restore_port_buffers $port_buffer
 detailed_placement
 check_placement -verbose
 
+# SRAM leads aimed on global routes, where a level asks for it, once the
+# spare gates, repair and placement have left the tree as it goes to routing
+if {[llength $sram_lead_aim]} {
+    lassign $sram_lead_aim aim tolerance rounds
+    set leads [aim_sram_leads $aim $tolerance $sram_leaf_sizes $rounds $dir/sram_aim.rpt]
+    puts [format "cts: SRAM leads aimed on global routes, %.1f to %.1f ps at FF" \
+        [tcl::mathfunc::min {*}[dict values $leads]] [tcl::mathfunc::max {*}[dict values $leads]]]
+    check_placement -verbose
+}
+
 estimate_parasitics -placement
 report_timing_summary $dir cts
 report_utilization $dir cts
@@ -189,6 +213,8 @@ run_hook cts
 save_stage cts 1
 
 # checks of the tree
+# Where the leads were aimed on global routes, they are checked on them too.
+if {[llength $sram_lead_aim]} { route_for_leads }
 set found [report_clock_arrival $dir/clock_arrival.rpt]
 lassign [report_port_register_arrival core_clk $dir/port_registers.rpt] port_offset
 set slow [dict get $found slow]

@@ -54,9 +54,27 @@ set tile_buffer_input_slew 100
 # register's leaf takes a gate that has no other leaf within 30 um.
 set spare_leaf_reach 30
 
+# clock tree
+# In sgm_top's L cells the tree came about 150 ps later than sgm_top's at SS
+# (path depth 14 to 23 against 10 to 17): its root stands by the clock port
+# on the south edge, and the outer SRAM rows, which every other sink is
+# balanced to, lie 190 um further north. The derates charged the input paths
+# on that whole delay (in_right[19] +2.1 ps at sign-off). Built in SLVT
+# cells, the tree of the same placement comes 157 ps earlier (path depth 10
+# to 17), the routed top needs 4,200 fewer cells, most of them hold
+# buffers, and its SLVT share stays at 13.5%.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
 # SRAM leads
-# Each SRAM has a leaf buffer of its own. With two rows a column, the routed
-# leads at FF spread over 38.3 to 61.5 ps while the tree held each column's
-# mean within 44.0 to 56.1 ps, so the routed design takes each SRAM outside
-# 42 to 58 ps one threshold flavour towards the window (about 2 to 3.5 ps).
+# Each SRAM has a leaf buffer of its own. On global routes the builder's
+# leads at FF spread over 43.0 to 77.7 ps, whole columns to one side, while
+# its own estimate held every column's mean near 50 ps. At the tree stage
+# each SRAM's leaf therefore takes, on globally routed clock nets, the size
+# and flavour that bring its lead nearest 53 ps, in three rounds; the routed
+# and extracted leads came about 3 ps below those on global routes. The
+# routed design then takes each SRAM outside 42 to 58 ps one threshold
+# flavour towards the window (about 2 to 3.5 ps).
+set sram_leaf_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set sram_lead_aim {53 2.5 3}
 set sram_trim {42 58}
