@@ -239,7 +239,15 @@ top-unchanged-fault:
 	test "$$(grep -c ': FAILED$$' $(BUILD)/checks/faults/top_unchanged.txt)" = 1
 	@rm -f $(BUILD)/checks/faults/top_unchanged.gds
 	@echo "the top comparison failed on the changed GDS, and on it alone, as it must"
-.PHONY: top-unchanged top-unchanged-fault
+
+# The part of that comparison that continuous integration can make, on the
+# files that it builds: each grade's final DEF, netlist and parasitics.
+top-unchanged-final:
+	@mkdir -p $(BUILD)/checks
+	grep -E '/final/sgm_top\.(def|v|spef)$$' $(TOP_RELEASED) > $(BUILD)/checks/top_1_3_final.sha256
+	test "$$(wc -l < $(BUILD)/checks/top_1_3_final.sha256)" = 6
+	sha256sum --check --strict $(BUILD)/checks/top_1_3_final.sha256
+.PHONY: top-unchanged top-unchanged-fault top-unchanged-final
 
 tile-views: $(TILE_VIEWS)
 tile-spef: $(BUILD)/sgm_tile/final/sgm_tile.spef
@@ -318,7 +326,7 @@ ci-early: tile-place top-place
 CI_STEPS := ci-model ci-bench sim bench-illegal ci-gate-sgm_tile ci-gate-sgm_top ci-early ci-floorplan tile-equiv top-equiv latency xcheck \
 	tile-scan top-scan vt-share tile-spef flat-timing tile-context tile-context-fault \
 	ci-gate-sgm_tile-1500 ci-gate-sgm_top-1500 ci-floorplan-1500 tile-spef-1500 flat-timing-1500 tile-context-1500 \
-	vt-share-1500 top-scan-1500
+	vt-share-1500 top-scan-1500 top-unchanged-final
 
 # $(call run_steps,NAME,STEPS)
 # Every step runs, even after a failure, so that one run shows every miss.
@@ -413,9 +421,9 @@ ir-sum:
 
 # Short excerpts of both levels' reports in this grade, committed under
 # runs/signoff, the hand-off checks among them. The derivative's carry its
-# suffix (flat_timing_2k.txt, sgm_top_2k.txt), and the tile's are the
-# released top's. Release 1.2's changed tops keep theirs in
-# runs/signoff/release_1_2.
+# suffix (flat_timing_2k.txt, sgm_top_2k.txt) and add each SRAM's leaf buffer
+# and lead (sram_leaves_2k.txt), and the tile's are the released top's.
+# Release 1.2's changed tops keep theirs in runs/signoff/release_1_2.
 EXCERPT = runs/signoff/$(1)$(TOP_SUFFIX)$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt
 # the make target that wrote a report, as a twin
 EXCERPT_TARGET = $(1)$(if $(TOP_SUFFIX),-2k)$(if $(CHANGE),-$(CHANGE))$(if $(GRADE_SUFFIX),-$(GRADE))
@@ -432,6 +440,8 @@ signoff-excerpts:
 	  cat $(CHECK_DIR)/ir_sum.rpt; } > $(call EXCERPT,ir_sum)
 	{ echo "# written by scripts/vt_share.py (make $(call EXCERPT_TARGET,vt-share)); copied by make signoff-excerpts"; \
 	  cat $(CHECK_DIR)/vt_share.rpt; } > $(call EXCERPT,vt_share)
+	$(if $(TOP_SUFFIX),{ echo "# written by scripts/sram_leaves.py from the layout's tree-stage and trim reports; copied by make signoff-excerpts"; \
+	  $(PYTHON) scripts/sram_leaves.py $(TOP_BUILD)/cts/sram_aim.rpt $(TOP_BUILD)/eco/sram_trim.rpt; } > $(call EXCERPT,sram_leaves))
 	for level in $(if $(CHANGE)$(TOP_SUFFIX),,sgm_tile) $(TOP); do \
 	  { echo "# written by scripts/handoff_check.py (make $(call EXCERPT_TARGET,handoff-check)); copied by make signoff-excerpts"; \
 	    cat $(HANDOFF_CHECK_DIR)/$${level}/handoff_check.rpt; } > runs/signoff/handoff_check_$${level}$(CHANGE_SUFFIX)$(GRADE_SUFFIX).txt || exit 1; \

@@ -100,21 +100,21 @@ sgm_top_2k,bench_latency_cycles,14
 sgm_top_2k,bench_pixels_per_cycle,1
 sgm_top_2k,bench_window_end_ns,3373.29
 sgm_top_2k,bench_window_start_ns,466.599
-sgm_top_2k,cell_area_um2,8105.18
+sgm_top_2k,cell_area_um2,7818.36
 sgm_top_2k,core_area_um2,217611
 sgm_top_2k,die_area_um2,328230
 sgm_top_2k,excepted_endpoints,15492
 sgm_top_2k,exceptions,11
-sgm_top_2k,hold_slack_ns,0.009466
+sgm_top_2k,hold_slack_ns,0.008304
 sgm_top_2k,latency_spread_cycles,0
 sgm_top_2k,max_delays_ns,10.714
 sgm_top_2k,period_ns,0.714
-sgm_top_2k,power_mw,709.863
-sgm_top_2k,setup_slack_ns,0.002074
+sgm_top_2k,power_mw,710.11
+sgm_top_2k,setup_slack_ns,0.019012
 sgm_top_2k,synth_cells,30040
 sgm_top_2k,throughput_gpixel_per_s,1.40056
 sgm_top_2k,timed_endpoints,82536
-sgm_top_2k,wire_length_um,2.63036e+06
+sgm_top_2k,wire_length_um,2.60741e+06
 sgm_top_eco,bench_cycles,4802
 sgm_top_eco,bench_latency_cycles,14
 sgm_top_eco,bench_pixels_per_cycle,1
