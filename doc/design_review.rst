@@ -553,3 +553,40 @@ the derivative's case generator held. No requirement was eased.
        configuration; release 1.2's excerpts move under a folder that names
        it.
      - The release rebuild's ``runs/signoff/`` against the README.
+
+Status of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Results in release 1.3.1's clean rebuild (``runs/release_1_3_1.rst``), with
+the derivative's attempts in ``runs/derivative_2k.rst``.
+
+====  ========================================================================
+id    result
+====  ========================================================================
+H1    The derivative's tree stage aims each SRAM's lead at FF on globally
+      routed clock nets by its own leaf buffer's size and flavour
+      (``sram_lead_aim`` in its settings); the trim after routing took one
+      leaf one flavour, and flat timing at FF gives every SRAM 43.1 to
+      56.1 ps. Each SRAM's leaf cell is listed in
+      ``runs/signoff/sram_leaves_2k.txt``.
+H2    The paths were read against ``sgm_top`` before the first change
+      (``runs/derivative_2k.rst``); the tree in SLVT cells and the aimed
+      leads, judged together, give sign-off setup +19.0 ps, flat setup
+      +15.0 ps, hold +8.3 ps at sign-off and +3.0 ps flat at FF, every loop
+      segment inside its budget (stage 2 +7.4 ps the least), skew 90.5 ps
+      and tile context passing. The README names each top's worst flat path
+      as the flat timing report does.
+H3    The spare-cell procedure skips members without a register clock pin
+      where it picks the nearest, and the mean keeps every member; both
+      released tops' spare reports at placement are identical to release
+      1.3's, and ``tile-unchanged`` and ``top-unchanged`` pass.
+H4    ``runs/top_1_3.sha256`` holds both grades' released top views from
+      release 1.3's clean rebuild; ``make top-unchanged`` and its fault run
+      in ``make signoff``, and CI compares the final DEF, netlist and
+      parasitics (``make top-unchanged-final``). Every change of the
+      derivative sits behind a setting whose default leaves the released
+      tops as they were.
+H5    ``make signoff-excerpts`` writes the hand-off check of every level and
+      grade from the same build as the other excerpts; release 1.2's
+      changed tops' excerpts are in ``runs/signoff/release_1_2``.
+====  ========================================================================

@@ -185,6 +185,21 @@ difference, and its top's static drop is 2.30% on VDD and 2.24% on VSS
 rebuild (``runs/release_1_3.rst``).
 
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes the derivative's layout alone, with no RTL change: its
+clock tree is built in SLVT cells, each SRAM's clock lead is aimed at the
+tree stage, and its outline is a locked goal. For the chip, the derivative's
+views of release 1.3.1 replace release 1.3's: outline, signal pins, supply
+straps, bumps, ports, their budgets and the latency are the same, while the
+top's cells, timing models, netlist, parasitics and GDS come from the new
+layout. Its sign-off setup at SS is +19.0 ps (release 1.3: +2.1 ps) and its
+hold +8.3 ps, in release 1.3.1's clean rebuild (``runs/release_1_3_1.rst``).
+Both grades' released tops and tiles, and so their views, are release 1.3's
+byte for byte (``make top-unchanged``, ``make tile-unchanged``).
+
+
 Views
 -----
 

@@ -249,3 +249,38 @@ it is routed. A leaf's size and flavour move its SRAM alone; between rounds
 a lead moved by up to 5.7 ps more than the timer had predicted, as the
 global routes themselves change. Attempt 5 is the change taken into
 the derivative's settings.
+
+Closed layout of release 1.3.1
+------------------------------
+
+Attempt 5 signs off in release 1.3.1's clean rebuild (``runs/release_1_3_1.rst``),
+with every project check of the top passing. Against release 1.3's layout,
+on the same floorplan and placement rules:
+
+=================================  =================  =================
+figure                             release 1.3        release 1.3.1
+=================================  =================  =================
+tree builder's latency (SS)        606.3 to 748.5 ps  375.0 to 515.9 ps
+sign-off setup / hold              +2.1 / +9.5 ps     +19.0 / +8.3 ps
+worst sign-off setup path          ``in_right[19]``   ``in_left[32]``
+flat setup (SS)                    +5.1 ps            +15.0 ps
+flat hold SS, FF                   +19.6, +3.0 ps     +19.6, +3.0 ps
+loop budget, worst segment         stage 2 +3.5 ps    stage 2 +7.4 ps
+skew SS, FF                        101.8, 58.5 ps     90.5, 71.4 ps
+abutting tiles' clock pins         25.3 ps            13.0 ps
+SRAM lead at FF                    40.0 to 57.6 ps    43.1 to 56.1 ps
+leaves trimmed after routing       9 of 64            1 of 64
+placed top cells                   62,944             58,741
+SLVT share of the top's cells      13.9%              13.5%
+static IR top VDD, VSS             2.30%, 2.24%       2.30%, 2.24%
+power at the workload (est.)       709.9 mW           710.1 mW
+=================================  =================  =================
+
+The skew at FF grew from 58.5 to 71.4 ps: the SLVT tree's delays shrink less
+from SS to FF than the L tree's did, so the spread at FF is a larger share of
+the spread at SS; it stays within the 120 ps limit. Sign-off hold fell from
++9.5 to +8.3 ps with the 4,200 fewer cells, most of them hold buffers that
+the earlier tree had needed. Each SRAM's leaf cell, its lead on global
+routes, its routed lead and the trim are listed in
+``runs/signoff/sram_leaves_2k.txt``: after the tree stage 28 leaves are L
+cells, 10 R and 26 SL, from BUFx4f to BUFx24.
