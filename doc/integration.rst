@@ -27,11 +27,15 @@ run               content
 sign-off          the clean rebuild of release 1.0.1 (commit 3ef99a4): ``make
                   signoff`` on a fresh clone with an empty build folder,
                   SIGNOFF PASS for both levels, with its flat timing, IR drop
-                  sum, scan shift and hand-off check runs; excerpts are
-                  committed under ``runs/signoff``
+                  sum, scan shift and hand-off check runs
 first pass        the run record "First full pass", for the bump pads of the
                   IR drop analysis
 hand-off check    ``make handoff-check`` in the same clean rebuild
+release 1.3.1     the clean rebuild of release 1.3.1 (commit 0f4f0ba): ``make
+                  signoff`` on a fresh clone with an empty build folder and
+                  home, SIGNOFF PASS for every level and grade, with the scan
+                  shift run of each; its excerpts are committed under
+                  ``runs/signoff``
 ================  ===========================================================
 
 Speed grades
@@ -175,12 +179,19 @@ SRAMs                  32 ``fakeram7_256x256``              64 ``fakeram7_256x25
 M6 and M8 straps       offset 1.35 um                       offset 4.59 um (over the tiles as
                                                             in ``sgm_top``)
 bumps a rail           72 on the 50 um grid                 120 on the same grid
+scan chains 0 to 15    3,622 to 3,624 flip-flops, ending    3,620 to 3,632 flip-flops, ending
+                       with tile i's chain                  on a top flip-flop beside
+                                                            ``scan_out[i]`` after tile i
+scan chain 16          79 flip-flops                        80 flip-flops
 =====================  ===================================  ===================================
 
-Ports, their timing budgets, clocks, modes, scan and the latency of 14 cycles
-are ``sgm_top``'s. At the workload the derivative draws 709.9 mW (est.)
-against ``sgm_top``'s 485.1 mW, the 32 more SRAMs taking 219.0 mW of the
-difference, and its top's static drop is 2.30% on VDD and 2.24% on VSS
+Ports, their timing budgets, clocks, modes, the scan ports, the steps of the
+shift procedure and the latency of 14 cycles are ``sgm_top``'s. The chains are
+the derivative's own: their lengths above and their inversions in section Scan
+are from release 1.3.1's clean rebuild, and loading or unloading every chain
+takes at least 3,632 shift cycles. At the workload the derivative draws 709.9
+mW (est.) against ``sgm_top``'s 485.1 mW, the 32 more SRAMs taking 219.0 mW of
+the difference, and its top's static drop is 2.30% on VDD and 2.24% on VSS
 (sums with the tile 2.66% and 2.60% against 3%), in release 1.3's clean
 rebuild (``runs/release_1_3.rst``).
 
@@ -627,49 +638,68 @@ reset          minimum low time                                    clears
 =============  ==================================================  ================================
 
 The minimum low times count cycles of both clocks, so both clocks must run
-during either reset. A port first accepts a transfer at the third rising
-edge of its clock after its reset pin rises. The tile's ``rst_n`` is a
-synchronous reset driven by the top and is not a chip pin.
+during either reset. A port first accepts a transfer at the third rising edge
+of its clock after its reset pin rises; at the APB port that edge samples the
+first setup phase, and that access completes at the fourth edge (the
+specification, section Resets). The tile's ``rst_n`` is a synchronous reset
+driven by the top and is not a chip pin.
 
 Scan
 ----
 
-Every flip-flop uses a synchronous reset and lies on a scan chain. The top has
-17 chains, which sign-off's scan shift run shifted on the final netlists:
+Every flip-flop uses a synchronous reset and lies on a scan chain. Each top
+has 17 chains, chain i running from ``scan_in[i]`` to ``scan_out[i]``, and
+the tile has one. The figures are the chain reports of the final netlists in
+release 1.3.1's clean rebuild, whose scan shift runs shifted every chain of
+those netlists. Each entry gives the chain's length in flip-flops and the
+inversions between its scan input and its scan output, and the shift row the
+longest chain, which is the fewest shift cycles that load or unload every
+chain:
 
-.. list-table::
-   :header-rows: 1
+=======  ===========  ================  ================  ================
+chain    clock        ``sgm_top``       ``sgm_top_1500``  ``sgm_top_2k``
+=======  ===========  ================  ================  ================
+0        ``clk``      3,622 / 3,666     3,622 / 3,698     3,631 / 3,671
+1        ``clk``      3,622 / 3,664     3,622 / 3,702     3,631 / 3,701
+2        ``clk``      3,622 / 3,652     3,622 / 3,694     3,631 / 3,681
+3        ``clk``      3,622 / 3,660     3,622 / 3,692     3,631 / 3,669
+4        ``clk``      3,622 / 3,658     3,622 / 3,704     3,628 / 3,694
+5        ``clk``      3,623 / 3,653     3,623 / 3,691     3,630 / 3,668
+6        ``clk``      3,622 / 3,658     3,622 / 3,694     3,631 / 3,673
+7        ``clk``      3,622 / 3,660     3,622 / 3,700     3,631 / 3,683
+8        ``clk``      3,623 / 3,659     3,623 / 3,691     3,632 / 3,698
+9        ``clk``      3,622 / 3,656     3,622 / 3,694     3,631 / 3,669
+10       ``clk``      3,622 / 3,654     3,622 / 3,692     3,632 / 3,678
+11       ``clk``      3,622 / 3,654     3,622 / 3,692     3,620 / 3,666
+12       ``clk``      3,623 / 3,675     3,623 / 3,695     3,632 / 3,680
+13       ``clk``      3,624 / 3,654     3,624 / 3,694     3,632 / 3,692
+14       ``clk``      3,622 / 3,656     3,622 / 3,700     3,632 / 3,672
+15       ``clk``      3,622 / 3,666     3,622 / 3,710     3,631 / 3,679
+16       ``apb_clk``  79 / 87           79 / 79           80 / 90
+shift                 3,624             3,624             3,632
+=======  ===========  ================  ================  ================
 
-   * - chains
-     - scan in
-     - scan out
-     - clock
-     - length
-     - inversions
-   * - 0 to 15
-     - ``scan_in[i]``
-     - ``scan_out[i]``
-     - ``clk``
-     - 3,597 to 3,599
-     - 3,631 to 3,645
-   * - 16
-     - ``scan_in[16]``
-     - ``scan_out[16]``
-     - ``apb_clk``
-     - 74
-     - 78
+``sgm_tile``'s chain holds 3,163 flip-flops with 3,193 inversions, and 3,231
+inversions in ``sgm_tile_1500``. Where a chain's inversions are odd, a bit
+leaves its scan output inverted against the value shifted into its scan
+input.
 
-Chain i (0 to 15) passes a share of the top's core flip-flops and then tile i,
-whose own chain holds 3,145 flip-flops with 3,179 inversions. Chain 16 holds
-the APB domain. No chain mixes clock domains or ends on a synchronizer's
-first stage. The figures are from the sign-off run.
+In ``sgm_top`` and ``sgm_top_1500``, chain i (0 to 15) starts on a top
+flip-flop beside ``scan_in[i]``, passes a share of the top's core flip-flops
+and ends with tile i's chain, whose last flip-flop drives ``scan_out[i]``. In
+``sgm_top_2k``, chain i starts on the top flip-flop nearest ``scan_in[i]``
+and leaves tile i into a top flip-flop beside ``scan_out[i]``, which ends the
+chain. Chain 16 holds the APB domain. No chain mixes clock domains or ends on
+a synchronizer's first stage.
 
 Shift procedure:
 
 #. Stop both clocks, then set ``scan_en`` to 1. This selects every scan
    input and holds every clock gate open.
 #. Run ``clk`` and ``apb_clk`` at 10 ns (the ``shift`` mode) for at least
-   3,599 cycles to load or unload every chain.
+   the shift row's cycles to load or unload every chain: 3,624 in
+   ``sgm_top`` and ``sgm_top_1500``, 3,632 in ``sgm_top_2k`` and 3,163 in
+   ``sgm_tile``.
 #. Stop both clocks before ``scan_en`` returns to 0 for capture.
 
 Capture runs on the functional paths, which the ``func`` constraints time.

@@ -78,7 +78,13 @@ offset   name           access  reset            fields
 
 Bits that the table does not name read as 0 and are ignored on writes. The
 STATUS reset value holds while the core is also leaving reset, and ``busy``
-stays set until the first transfer after reset has completed.
+stays set until the first transfer after reset has completed. ``busy`` reads 0
+at most 8 ``clk`` cycles plus 8 ``apb_clk`` cycles after a legal settings write
+completes, or after ``core_ready`` first reads 1 following either reset, unless
+a later write or reset starts another transfer: the request rises at the
+write's completing edge, the core takes the set at the third ``clk`` edge after
+it, and the four-phase return clears ``busy``. A driver can base its time-out
+on this bound.
 
 Responses:
 
@@ -117,9 +123,15 @@ transfer reaching the core between the first pixels of slots   the frame keeps t
 0 and 3 of a frame                                             every slot
 several writes meant for one frame                             the frame uses the set held by the core at its start;
                                                                wait for ``busy`` to clear before starting it
-read of STATUS during a core reset                             completes with ``core_ready`` = 0
+read of STATUS during a core reset                             completes with ``core_ready`` = 0 and ``busy`` = 1
+                                                               when its setup phase is sampled 5 ``clk`` cycles
+                                                               plus 5 ``apb_clk`` cycles or more after ``rst_n``
+                                                               falls; ``core_ready`` reads 1 again from 5 ``clk``
+                                                               cycles plus 4 ``apb_clk`` cycles after ``rst_n``
+                                                               rises
 APB write during a core reset                                  completes; the register reaches the core after its
-                                                               reset has ended
+                                                               reset has ended, in the first transfer after the
+                                                               reset or in the next
 core reset in any cycle of a transfer                          the transfer is abandoned and made again, with all
                                                                current registers, after the core reset
 APB reset in any cycle of a transfer                           the registers return to their reset values, which

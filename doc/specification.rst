@@ -517,9 +517,12 @@ clock (SDC name)   port             func         shift
 ``apb_clk``        ``apb_clk``      10 ns        10 ns
 =================  ===============  ===========  ===========
 
-``apb_clk`` is asynchronous to ``core_clk``. Uncertainty is 21 ps for setup and
-8 ps for hold in both modes, and OCV is 5% (10% on the SRAMs). Setup is signed
-off at SS with maximum RC and hold at SS and FF.
+``apb_clk`` is asynchronous to ``core_clk``. Within the periods above the
+clocks may run at any ratio, and either may stop outside the resets; a settings
+transfer, and a settings write that waits for one, completes once both clocks
+run. Uncertainty is 21 ps for setup and 8 ps for hold in both modes, and OCV is
+5% (10% on the SRAMs). Setup is signed off at SS with maximum RC and hold at SS
+and FF.
 
 Resets
 ~~~~~~
@@ -549,8 +552,11 @@ frame cut by the reset must not go on entering after the next frame start, as
 the stream order section requires.
 The core's settings return to their reset values, and the APB side sends its
 current registers again once it sees the core out of reset. A frame that starts
-before that transfer has completed uses the values the core then holds. APB
-transfers continue through a core reset, and STATUS reports it.
+before that transfer has completed uses the values the core then holds. If its
+rows are shorter than the reset W (1,024, or 2,048 in ``sgm_top_2k``), its
+disparity, cost and invalid flag are not defined, while ``out_valid``, the
+markers and the frames that start after the transfer are exact. APB transfers
+continue through a core reset, and STATUS reports it.
 
 An APB reset alone returns the APB registers to their reset values and sends
 them to the core after the reset ends, so frames that start after that transfer
@@ -559,7 +565,10 @@ use the reset values. Pixel processing continues undisturbed.
 No port accepts a transfer while the logic behind it is in reset: the core
 drops pixels while in reset and until the next frame start, and ``apb_pready``
 stays low while the APB logic is in reset. The first edge at which a port
-accepts is the third rising edge of its clock after its reset pin rises.
+accepts is the third rising edge of its clock after its reset pin rises. At the
+APB port that edge samples the first setup phase, or an access held through the
+reset, and ``apb_pready`` is first high after it, so that this access completes
+at the fourth edge.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
@@ -674,12 +683,16 @@ WIDTH (0x00C)         [10:0] W, reset 1,024              [11:0] W, reset 2,048
 stream register file  32 ``fakeram7_256x256``,           64 ``fakeram7_256x256``,
                       4 banks in each of 8 columns       8 banks in each of 8 columns
 ID (0x000)            0x5347_4D02                        0x5347_4B02
+scan chains 0 to 15   top flip-flops, then tile i        top flip-flops, tile i, then a
+                                                         top flip-flop beside
+                                                         ``scan_out[i]`` (section
+                                                         "Floorplan of the derivative")
 ====================  =================================  =================================
 
 Ports, the other registers, the latency of 14 cycles, one pixel a clock, the
-modes, scan and every timing target are ``sgm_top``'s. A WIDTH write outside
-128 to 2,048 is refused with ``apb_pslverr``, and bits above the field are
-ignored, as in ``sgm_top``.
+modes, the scan ports and every timing target are ``sgm_top``'s. A WIDTH write
+outside 128 to 2,048 is refused with ``apb_pslverr``, and bits above the field
+are ignored, as in ``sgm_top``.
 
 Both tops are modules of their own on one body (``rtl/sgm_top_body.svh``)
 with three parameters: the widest row, the banks of a column and the ID.
